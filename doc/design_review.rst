@@ -1,0 +1,142 @@
+tephra-ebuf design review
+=========================
+
+The plan was reviewed before design work, from the statement of work and the
+plan alone, by working concrete cases through it. A second review of the fixed
+plan added the cases C1 to C4. Each row gives the failing case, the fix now in
+the specification, and the test or run that covers it. Bench runs are named
+by their ``+test`` argument. The rows marked pending are not covered until the
+first full sign-off pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A segment that opens inside a line left in the read register by the
+       previous replay requests with the old copy and sends stale words.
+     - A write to the line held in a read register clears its valid bit, and
+       a head line is read only after it has left the skid.
+     - ``shared_lines``, bank pipeline model
+   * - R2
+     - medium
+     - With realignment after the crossbar a 512-byte segment at word 3 takes
+       33 bus cycles, and the lanes reach only 275.5 Gb/s.
+     - Realignment moves to the bank read port in the slice, so only output
+       lines cross the crossbar.
+     - ``workload`` (``FIGURE lane_gbps``)
+   * - R3
+     - medium
+     - Bank choice by segment parity puts every long segment of 600-byte
+       bursts into one bank, which fills while the pair is 41% free.
+     - A segment opens in the bank with more free lines, on a tie not the
+       previous one. The smallest skid that rides out a replay is derived
+       (6 lines).
+     - ``order``
+   * - R4
+     - medium
+     - A next grant parked on a lane busy with a 33-line segment waits while
+       the other lane idles.
+     - A lane offers its next slot only within its read pipeline's lead of
+       the end of its current segment.
+     - ``ready``
+   * - R5
+     - low
+     - Age counted from the request grants a later close first when the
+       earlier one waits behind its port's segment in flight.
+     - Superseded by C4, which ranks by close stamp.
+     - ``order``
+   * - R6
+     - high
+     - A lane that advances on a registered ready loses a line when ready
+       falls for one cycle and repeats it when ready rises.
+     - The output register advances on the pin's ready in the same cycle, and
+       the FIFO holds every line in the read pipeline.
+     - ``ready``
+   * - R7
+     - high
+     - A drop rolls back the bank pointer but leaves the segment's lines in
+       the skid, which later shift every segment of that bank. A lost end
+       word makes the port ignore the next good burst.
+     - The skid's write pointer rolls back with the bank's. The ignore state
+       ends at the next ``eob`` or ``sob``.
+     - ``drop``, message model
+   * - R8
+     - high
+     - A 65th one-word burst with all 64 descriptors full has nowhere to go.
+     - A burst drops when a segment closes with one entry free, which is kept
+       for a closing marker.
+     - ``queue_full``
+   * - R9
+     - medium
+     - A synchronous reset misses the flops behind a closed clock gate.
+     - The clock gate ORs the synchronized reset into its enable, and the
+       minimum reset length covers the gate's latch.
+     - ``core_reset``, four-state simulation after reset
+   * - R10
+     - medium
+     - A core reset during an APB write can complete it with PSLVERR while
+       the core still performs the write.
+     - The outcome is decided in the core domain. The core half of the bridge
+       is reset by the APB reset and answers every request.
+     - ``apb_reset``, ``core_reset``
+   * - R11
+     - high
+     - Gated clock branches of a hand-built tree and the unbuffered trunk
+       over the north row break the 60 ps skew limit.
+     - Trunk and first H-tree levels by script, the tree builder balances
+       every gated net, strong gates or buffers below them.
+     - clock insertion and skew script on the routed design (pending)
+   * - R12
+     - medium
+     - A descriptor macro clocked every cycle draws 3.1 mW against its
+       0.6 mW budget.
+     - Every macro clock is gated by its access enable.
+     - sign-off power and ir figures with the per-instance macro power table
+       (pending)
+   * - R13
+     - low
+     - The flop estimate left out the lane FIFOs and port input registers,
+       about 4,500 placed instances.
+     - The estimate includes them. No skid depth below 6 is taken to meet the
+       instance count.
+     - synthesis cell count
+   * - C1
+     - high
+     - A segment that shares a line with a 33-line segment of the same bank
+       needs no head-line read, requests at once and reads its last lines
+       before the skid has written them.
+     - A bank requests only when every line of its head segment is in the
+       bank and its first line is valid in the read register.
+     - ``shared_lines``, bank pipeline model
+   * - C2
+     - high
+     - A lost end word merges two bursts under one Alloc-ID.
+     - A ``sob`` in an open burst closes it with ``eob`` and ``err`` (an empty
+       marker if its segment holds no word), then opens the new burst.
+     - ``errors``, message model
+   * - C3
+     - medium
+     - An APB reset during a write clears the held address and data while
+       the core side still writes a configuration register.
+     - Both edges of each reset are synchronized in every domain, and the
+       crossing's held flops have no reset.
+     - ``apb_reset``
+   * - C4
+     - high
+     - Age from the request lets a port with short bursts fill its queue and
+       drop under backlog while younger segments are served.
+     - Each descriptor carries a 10-bit close stamp in a flop FIFO, and the
+       scheduler ranks heads by it.
+     - ``order``
+
+The first review also checked, and found sound, the utilization of the
+192 x 288 um core, the pin counts per edge, the pin channel capacity, the
+port budgets, the scheduler's grant loop and the throughput comparison. The
+static drop was not computed then, because the plan gave no strap pitch.

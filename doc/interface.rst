@@ -1,0 +1,566 @@
+tephra-ebuf interface specification
+===================================
+
+tephra-ebuf takes the decoded payload of eight PON ports as word streams that
+cannot be stalled, and hands each burst to the reassembly engine as segments
+of 128-bit lines on two valid/ready lanes. Segments of one port arrive in the
+order in which they closed. An APB slave holds the configuration and the
+counters. This document gives what is seen at the pins and registers, and is
+the reference for the testbench and the reference model.
+
+
+Ports
+-----
+
+Every output comes straight from a flop. Port p runs from 0 to 7 and lane l
+from 0 to 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, 1.11 GHz
+   * - ``clk_apb``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous
+   * - ``rst_apb_n``
+     - in
+     - 1
+     - APB reset, active low, asynchronous
+   * - ``port<p>_valid``
+     - in
+     - 1
+     - word valid
+   * - ``port<p>_sob``
+     - in
+     - 1
+     - first word of a burst
+   * - ``port<p>_eob``
+     - in
+     - 1
+     - last word of a burst
+   * - ``port<p>_nbytes``
+     - in
+     - 2
+     - valid bytes of the word minus one, read only with ``eob``
+   * - ``port<p>_err``
+     - in
+     - 1
+     - FEC error on this word
+   * - ``port<p>_alloc_id``
+     - in
+     - 14
+     - Alloc-ID, read only with ``sob``
+   * - ``port<p>_data``
+     - in
+     - 32
+     - payload, byte 0 in ``data[7:0]``
+   * - ``lane<l>_valid``
+     - out
+     - 1
+     - line valid
+   * - ``lane<l>_ready``
+     - in
+     - 1
+     - engine ready
+   * - ``lane<l>_data``
+     - out
+     - 128
+     - output line j of a segment, byte 16j+i in ``data[8i+7:8i]``
+   * - ``lane<l>_sop``
+     - out
+     - 1
+     - first line of a segment
+   * - ``lane<l>_eop``
+     - out
+     - 1
+     - last line of a segment
+   * - ``lane<l>_nbytes``
+     - out
+     - 4
+     - valid bytes of the line minus one
+   * - ``lane<l>_port``
+     - out
+     - 3
+     - source port of the segment
+   * - ``lane<l>_alloc_id``
+     - out
+     - 14
+     - Alloc-ID of the segment's burst
+   * - ``lane<l>_sob``
+     - out
+     - 1
+     - the segment is the first of its burst
+   * - ``lane<l>_eob``
+     - out
+     - 1
+     - the segment is the last of its burst
+   * - ``lane<l>_err``
+     - out
+     - 1
+     - the segment carries an error
+   * - ``lane<l>_dropped``
+     - out
+     - 1
+     - marker line, the burst is dropped or empty and the line has no data
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - transfer done
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - transfer failed
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs
+
+The port and lane signals are synchronous to ``clk_core``, and the APB
+signals to ``clk_apb``.
+
+
+Input word stream
+-----------------
+
+A port carries one word in each ``clk_core`` cycle with ``port<p>_valid``
+high. Cycles with valid low are idle and are ignored. The stream cannot be
+stalled, and the block accepts every valid word or drops the burst that it
+belongs to.
+
+- Bytes are numbered in wire order. Byte 0 of a word, the first on the wire,
+  is in ``data[7:0]`` and byte 3 in ``data[31:24]``.
+- A word with ``sob`` opens a burst, and its ``alloc_id`` names the burst.
+  The burst ends with the word that has ``eob``. A word with both is a
+  one-word burst.
+- Every word carries 4 bytes except the ``eob`` word, which carries
+  ``nbytes`` + 1 (1 to 4), in its low bytes. ``nbytes`` is read only with
+  ``eob``, and ``alloc_id`` only with ``sob``.
+- ``err`` on any word of a segment sets that segment's error flag.
+- A valid word outside a burst (no ``sob`` seen since the last ``eob``) is a
+  stray word. It is discarded and not counted.
+- A burst whose ``sob`` arrives while its port is disabled in ``CTRL`` is
+  ignored to its end and not counted. A burst in progress when its port is
+  disabled completes normally.
+
+
+Segments at the lanes
+---------------------
+
+A burst is cut into segments of 512 bytes, and the last segment holds the
+rest. A burst of B bytes therefore gives ceil(B / 512) segments. A segment
+is sent as ceil(L / 16) lines, where L is its length in bytes, and output
+line j carries segment bytes 16j to 16j+15 whatever the segment's position in
+the bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Output
+     - Value on every line of a segment
+   * - ``sop``, ``eop``
+     - 1 on the first and on the last line (both on a one-line segment)
+   * - ``nbytes``
+     - 15, except on the ``eop`` line, where it is (L - 1) mod 16
+   * - ``port``, ``alloc_id``
+     - source port and Alloc-ID of the burst
+   * - ``sob``
+     - 1 if the segment starts the burst
+   * - ``eob``
+     - 1 if the segment ends the burst
+   * - ``err``
+     - 1 if a word of the segment had ``err``, or the segment was closed by a
+       lost end word
+   * - ``dropped``
+     - 0 on data lines, 1 on a marker
+
+The bytes above ``nbytes`` on the ``eop`` line carry no data. Their value is
+undefined, and a checker masks them.
+
+A marker is a single line with ``sop``, ``eop``, ``eob`` and ``dropped`` at
+1, ``sob`` at 0, ``data`` and ``nbytes`` at 0, and the port and Alloc-ID of
+its burst. It tells the engine to discard the segments of that burst that it
+has already received. A marker for a dropped burst has ``err`` at 0. The
+marker that closes a burst whose end word was lost right after a 512-byte cut
+has ``err`` at 1.
+
+
+Lane link
+---------
+
+A line moves in a cycle in which ``lane<l>_valid`` and ``lane<l>_ready`` are
+both 1 at the rising edge of ``clk_core``.
+
+- Once valid is 1, the line and its sideband hold until the line moves. No
+  line is withdrawn or changed before it moves, except by a core reset.
+- The lane uses ready in the same cycle, so ready may change in any cycle.
+- The lines of one segment are sent on one lane, in order, and no other line
+  is sent on that lane between its ``sop`` and ``eop`` lines.
+- While ready stays high, a lane moves a line in every cycle from a segment's
+  first line to its last, and from one segment to a next one that is already
+  granted.
+- When ``lane<l>_valid`` is 0, the other outputs of the lane carry no line and
+  must be ignored. After reset, and while the lane has no segment, they are 0.
+
+Order
+~~~~~
+
+- The segments of one port leave in the order in which they closed, which is
+  the input order of their bursts. A port's next segment starts on either lane
+  only after the last line of its previous segment has moved.
+- The order between ports is free, and so is the lane that a segment takes.
+  A checker compares each port's line stream on its own.
+- The block grants the segment that closed first among those ready to be
+  replayed (see Contention and ordering).
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Without contention, the first line of a granted segment is valid at the lane
+pins at most 10 ``clk_core`` cycles after its grant (6 by design). The grant is
+internal. At the pins, in a block with no other traffic and ready high, the
+first line of a segment is valid at most 20 cycles after the port pins sample
+the word that closes it.
+
+With backlog on every port and ready high, each lane moves one line per cycle,
+284.16 Gb/s for the two.
+
+
+Drops
+-----
+
+A burst is dropped when one of its lines finds the port's skid full, or when
+one of its segments closes while only one descriptor entry of the port is
+free. The outcome at the lanes depends on what of the burst is already queued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - At the lanes
+   * - no segment of the burst queued yet
+     - nothing of the burst
+   * - earlier segments queued
+     - those segments, then a marker
+   * - lost end word, open segment holds words
+     - the segments so far, the last one with ``eob`` and ``err``
+   * - lost end word, open segment empty
+     - the segments so far, then a marker with ``err``
+
+After a drop the rest of the burst is ignored until its ``eob``, or until the
+next ``sob``, which opens a new burst normally. Other bursts of the port and
+every other port are not affected. A drop can happen at any word of a burst,
+so a checker that cannot predict the skid or queue state accepts, for a burst
+that may be dropped, either the whole burst or one of its drop outcomes.
+
+A ``sob`` while a burst is open is a lost end word. The open burst is closed
+as described above, and counts as complete with an error. If the new burst is
+a single word, its descriptor is pushed in the next cycle.
+
+Counters
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Counter
+     - Increments by one
+   * - ``PORT_BURSTS``
+     - when the last segment of a burst is queued, after ``eob`` or a lost
+       end word
+   * - ``PORT_DROPS``
+     - when a burst is dropped
+   * - ``PORT_ERRORS``
+     - with ``PORT_BURSTS``, for a burst with ``err`` on a word or a lost end
+       word
+   * - ``LANE_SEGMENTS``
+     - when the ``eop`` line of a segment or marker moves on the lane
+   * - ``LANE_LINES``
+     - for every line that moves on the lane
+
+Every burst that is not ignored is counted once, in ``PORT_BURSTS`` or in
+``PORT_DROPS``. A dropped burst counts only as a drop, even if it carried
+``err``.
+
+
+Resets
+------
+
+Each reset is synchronized in every domain that it resets, in assertion as in
+release, through two flops. Counting as edge 1 the first rising edge of the
+receiving clock that samples the pin at its new level, the domain is in reset
+from edge 3 after the pin falls and leaves it at edge 3 after the pin rises.
+A pin that changes within a flop's setup and hold window may be seen one edge
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 22 63
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - datapath, skids, queues, scheduler, lanes, configuration registers
+       and counters
+   * - ``rst_apb_n``
+     - 4 ``clk_apb`` cycles
+     - APB side of the bridge, and the core half of the bridge through its
+       own synchronizer
+
+A shorter pulse is outside this specification.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+- No word is accepted while the core is in reset. A word sampled at edge 3
+  after ``rst_core_n`` rises, or later, is accepted. Everything accepted
+  before the reset and not yet moved on a lane is discarded.
+- The lane valid outputs fall to 0, also in the middle of a segment, so the
+  engine must discard a segment that a core reset cuts.
+- After the reset every queue and skid is empty, every counter reads 0,
+  ``CTRL`` reads 0x000000FF and ``SCRATCH`` reads 0.
+- The APB side keeps running. An access performed while the core is in reset
+  completes with ``pslverr`` at 1 and no effect, and a read returns 0.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+- While the APB side is in reset, ``apb_pready`` and ``apb_pslverr`` are 0 and
+  no transfer is accepted. ``apb_prdata`` carries meaning only in a read's
+  completing cycle.
+- The datapath keeps running, and the configuration registers and counters
+  keep their values, because only the core reset clears them.
+- An access cut by the APB reset is never completed on the APB. It has taken
+  effect entirely or not at all, and never in part.
+- An access phase that the master holds through the reset is taken as a new
+  access at edge 3 after ``rst_apb_n`` rises, or later.
+
+Both resets
+~~~~~~~~~~~
+
+The two resets may assert and release in either order, at any time, and
+overlap in any way. After both have ended the block is in the same state as
+after a core reset followed by an APB reset.
+
+
+APB
+---
+
+The slave follows AMBA 3 APB with ``pready`` and ``pslverr``, without
+``pstrb`` or ``pprot``. Registers are 32 bits wide, at byte addresses, and
+``paddr[1:0]`` must be 0.
+
+Every access crosses into ``clk_core`` and back, so every transfer has wait
+states. At the nominal clocks an access holds ``pready`` low for 4 or 5
+cycles of its access phase, and up to 7 when it follows the previous one
+closely. A master must not count on a fixed number. ``pready`` is high for
+exactly one cycle, which completes the transfer.
+
+A transfer completes with ``pslverr`` at 1 and no effect in these cases:
+
+- a write to a read-only register,
+- an access to an unmapped address, where a read returns 0,
+- an access with ``paddr[1:0]`` other than 0, where a read returns 0,
+- an access performed while the core is in reset, where a read returns 0.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 14 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x45425546
+     - constant, "EBUF" in ASCII
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x000000FF
+     - [7:0] ``port_enable``, one bit per port. Other bits read 0 and
+       ignore writes
+   * - 0x008
+     - ``SCRATCH``
+     - RW
+     - 0
+     - [31:0] free for software
+   * - 0x100 + 0x10 p
+     - ``PORT_BURSTS``
+     - RO
+     - 0
+     - [31:0] bursts queued complete
+   * - 0x104 + 0x10 p
+     - ``PORT_DROPS``
+     - RO
+     - 0
+     - [31:0] bursts dropped
+   * - 0x108 + 0x10 p
+     - ``PORT_ERRORS``
+     - RO
+     - 0
+     - [31:0] complete bursts with an error or a lost end word
+   * - 0x10C + 0x10 p
+     - ``PORT_STATUS``
+     - RO
+     - 0x02010000
+     - [6:0] descriptors queued (head included, 0 to 64), [16:8] free lines
+       of bank 0 (0 to 256), [25:17] free lines of bank 1. Other bits
+       read 0
+   * - 0x200 + 0x10 l
+     - ``LANE_SEGMENTS``
+     - RO
+     - 0
+     - [31:0] segments and markers sent
+   * - 0x204 + 0x10 l
+     - ``LANE_LINES``
+     - RO
+     - 0
+     - [31:0] lines sent
+
+Every other address is unmapped. The counters are 32 bits, wrap around and
+are cleared only by the core reset. A bank's free lines are its 256 lines less
+those that hold data not yet replayed or are claimed by the open segment,
+including lines still in the skid. ``PORT_STATUS`` is a live view and shows
+its reset value only while the port is idle after a reset.
+
+A read returns the value held at the start of the core cycle that performs
+it. A write takes effect at the end of that cycle, and the transfer completes
+after it.
+
+
+Contention and ordering
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - two or more ports close segments in one cycle
+     - they take the same close stamp, and among equal stamps the lower port
+       is granted first
+   * - heads of different ports
+     - the earlier close stamp is granted first. A head can fall more than 511
+       stamps behind only while its port's previous segment waits on a lane
+       with ready low and the other lane serves 512 closes. The order between
+       ports is then free until that head is granted
+   * - a read and a skid write on one bank
+     - the read goes first, and the line waits in the skid. The skid drains at
+       most one line per cycle
+   * - a skid write to the line held in a read register
+     - the write goes to the bank and clears the register's valid bit, so the
+       line is read again before it is replayed
+   * - a segment's request and its own last lines still in the skid
+     - the bank does not request until every line of the segment is in the
+       bank
+   * - both lanes offer a slot to one grant
+     - the grant goes to an idle lane, else to lane 0
+   * - two segments of one port
+     - never in flight together. The second is granted after the last line of
+       the first has moved
+   * - new segment, both banks of the pair with equal free lines
+     - the segment opens in the bank that did not take the port's previous
+       segment
+   * - a full skid and a full descriptor queue in one cycle
+     - the burst is dropped once and counted once
+   * - a lost end word followed by a one-word burst
+     - two descriptors in successive cycles, the closing one first, each
+       with its own close stamp. If only two entries are free, the one-word
+       burst is dropped and nothing of it is sent
+   * - a drop while earlier segments of the burst are queued
+     - those segments are sent, then a marker. The queue's last entry is
+       always kept for that marker
+   * - an APB read of a counter in the cycle it increments
+     - the old value is returned, and the increment is kept and shows in the
+       next read
+   * - an APB write of ``CTRL`` and a ``sob``
+     - a ``sob`` sampled after the transfer completes sees the new enable. One
+       sampled during the transfer may see either value
+   * - an APB access during a core reset
+     - ``pslverr`` at 1 and no effect, decided in the core cycle that performs
+       it. An access performed after the reset ends acts normally
+   * - an APB access during an APB reset
+     - either the core half has performed it, with full effect, or it never
+       starts. It is not completed on the APB in either case
+
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Use
+   * - func
+     - 0
+     - 0
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - both clocks at 100 MHz from the tester, every clock gate open, resets
+       taken straight from their pins
+
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+14 hold the ``clk_core`` flops and chain 15 the ``clk_apb`` flops, so that no
+chain mixes clocks. In shift mode each ``clk_core`` chain shifts on
+``clk_core`` and chain 15 on ``clk_apb``, one bit per rising edge. In func
+mode ``scan_in`` is ignored and ``scan_out`` carries no meaning. The chain
+lengths are given in the specification once the chains are stitched.
