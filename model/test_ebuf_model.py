@@ -1,0 +1,197 @@
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import ebuf_model as model
+import generate_cases
+from ebuf_model import Word
+
+
+def burst_words(count, alloc_id=0x155, nbytes=3, eob=True, first_data=0, err_at=()):
+    words = []
+    for i in range(count):
+        data = int.from_bytes(bytes((4 * (first_data + i) + b) & 0xFF for b in range(4)), "little")
+        last = eob and i == count - 1
+        words.append(Word(data=data, sob=i == 0, eob=last, err=i in err_at,
+                          nbytes=nbytes if last else 3, alloc_id=alloc_id))
+    return words
+
+
+def run(words, drops=None, disabled=()):
+    bursts = model.parse_bursts(words, disabled)
+    return bursts, model.port_lines(bursts, drops), model.port_counters(bursts, drops)
+
+
+class HandWorked(unittest.TestCase):
+    def test_three_word_burst(self):
+        _, lines, counters = run(burst_words(3, nbytes=1))
+        self.assertEqual(len(lines), 1)
+        line = lines[0]
+        self.assertEqual(line.data, int.from_bytes(bytes(range(10)), "little"))
+        self.assertEqual(line.nbytes, 9)
+        self.assertEqual((line.sop, line.eop, line.sob, line.eob, line.err, line.dropped),
+                         (True, True, True, True, False, False))
+        self.assertEqual(line.alloc_id, 0x155)
+        self.assertEqual(counters, model.Counters(1, 0, 0))
+
+    def test_129_words_cut_at_512_bytes(self):
+        bursts, lines, _ = run(burst_words(129, nbytes=2))
+        self.assertEqual([len(s.words) for s in bursts[0].segments], [128, 1])
+        self.assertEqual(len(lines), 33)
+        first, last = lines[:32], lines[32]
+        self.assertTrue(first[0].sop and not first[0].eop)
+        self.assertTrue(first[31].eop and first[31].nbytes == 15)
+        self.assertTrue(all(line.sob and not line.eob for line in first))
+        self.assertEqual((last.sop, last.eop, last.sob, last.eob, last.nbytes), (True, True, False, True, 2))
+        self.assertEqual(last.data, int.from_bytes(bytes(range(512 & 0xFF, (512 & 0xFF) + 3)), "little"))
+
+    def test_line_data_realigned(self):
+        # A burst of 5 words gives one full line and one of 4 bytes.
+        _, lines, _ = run(burst_words(5))
+        self.assertEqual(lines[0].data, int.from_bytes(bytes(range(16)), "little"))
+        self.assertEqual(lines[1].data, int.from_bytes(bytes(range(16, 20)), "little"))
+        self.assertEqual((lines[0].nbytes, lines[1].nbytes), (15, 3))
+
+    def test_partial_end_word_masked(self):
+        words = [Word(data=0xDDCCBBAA, sob=True, eob=True, nbytes=0, alloc_id=7)]
+        _, lines, _ = run(words)
+        self.assertEqual((lines[0].data, lines[0].nbytes), (0xAA, 0))
+
+    def test_forced_close(self):
+        words = burst_words(5, eob=False) + burst_words(2, alloc_id=9)
+        bursts, lines, counters = run(words)
+        self.assertTrue(bursts[0].truncated)
+        self.assertEqual(len(lines), 3)
+        self.assertTrue(all(line.err and line.eob and line.sob for line in lines[:2]))
+        self.assertEqual(lines[1].nbytes, 3)
+        self.assertEqual((lines[2].burst_index, lines[2].alloc_id, lines[2].err), (1, 9, False))
+        self.assertEqual(counters, model.Counters(2, 0, 1))
+
+    def test_one_word_burst_after_forced_close_at_cut(self):
+        words = burst_words(128, eob=False) + burst_words(1, alloc_id=3, nbytes=0)
+        _, lines, counters = run(words)
+        self.assertEqual(len(lines), 34)
+        self.assertFalse(any(line.eob or line.err for line in lines[:32]))
+        closing = lines[32]
+        self.assertEqual((closing.sop, closing.eop, closing.dropped, closing.sob, closing.eob, closing.err),
+                         (True, True, True, False, True, True))
+        self.assertEqual((closing.burst_index, closing.data, closing.nbytes), (0, 0, 0))
+        single = lines[33]
+        self.assertEqual((single.burst_index, single.sob, single.eob, single.nbytes), (1, True, True, 0))
+        self.assertEqual(counters, model.Counters(2, 0, 1))
+
+    def test_drop_after_queued_segment_gives_marker(self):
+        words = burst_words(300, alloc_id=0x2001) + burst_words(2)
+        bursts, lines, counters = run(words, drops={0: 1})
+        self.assertEqual(len(lines), 32 + 1 + 1)
+        marker = lines[32]
+        self.assertEqual((marker.sop, marker.eop, marker.dropped, marker.sob, marker.eob, marker.err),
+                         (True, True, True, False, True, False))
+        self.assertEqual((marker.alloc_id, marker.data, marker.nbytes), (0x2001, 0, 0))
+        self.assertEqual(counters, model.Counters(1, 1, 0))
+
+    def test_drop_in_first_segment_leaves_nothing(self):
+        _, lines, counters = run(burst_words(300) + burst_words(1), drops={0: 0})
+        self.assertEqual([line.burst_index for line in lines], [1])
+        self.assertEqual(counters, model.Counters(1, 1, 0))
+
+    def test_drop_outcomes(self):
+        bursts = model.parse_bursts(burst_words(200))
+        outcomes = model.drop_outcomes(bursts[0])
+        self.assertEqual([len(lines) for lines in outcomes], [0, 33])
+        with self.assertRaises(ValueError):
+            model.burst_lines(bursts[0], 2)
+
+    def test_stray_words_discarded(self):
+        stray = [Word(data=1, eob=True), Word(data=2, err=True)]
+        words = stray + burst_words(2) + stray + burst_words(1)
+        bursts, lines, counters = run(words)
+        self.assertEqual(len(bursts), 2)
+        self.assertEqual([line.burst_index for line in lines], [0, 1])
+        self.assertEqual(counters, model.Counters(2, 0, 0))
+
+    def test_disabled_burst_keeps_its_index(self):
+        words = burst_words(3) + burst_words(6, alloc_id=1) + burst_words(2, alloc_id=2)
+        bursts, lines, counters = run(words, disabled={1})
+        self.assertEqual([line.burst_index for line in lines], [0, 2])
+        self.assertEqual(counters, model.Counters(2, 0, 0))
+
+    def test_err_per_segment(self):
+        _, lines, counters = run(burst_words(200, err_at=(130,)))
+        self.assertFalse(any(line.err for line in lines[:32]))
+        self.assertTrue(all(line.err for line in lines[32:]))
+        self.assertEqual(counters, model.Counters(1, 0, 1))
+
+    def test_counters(self):
+        words = (burst_words(4) + burst_words(3, err_at=(1,)) + burst_words(9, eob=False)
+                 + burst_words(130) + burst_words(2) + burst_words(1))
+        _, _, counters = run(words, drops={3: 1}, disabled={4})
+        self.assertEqual(counters, model.Counters(bursts=4, drops=1, errors=2))
+
+
+class Records(unittest.TestCase):
+    def test_stimulus_record(self):
+        word = Word(data=0xDEADBEEF, sob=True, eob=True, nbytes=1, alloc_id=0x1234, idle=2)
+        self.assertEqual(model.stimulus_record(word), "0002c11234deadbeef")
+        self.assertEqual(model.unpack_stimulus("0002c11234deadbeef"), word)
+
+    def test_expected_record(self):
+        line = model.Line(1, True, True, True, False, True, False, 0, 0x2ABC, 0)
+        value = (1 << 156) | (0b111010 << 150) | (0x2ABC << 128)
+        self.assertEqual(model.expected_record(line), f"{value:043x}")
+        self.assertEqual(model.unpack_expected(model.expected_record(line)), line)
+
+    def test_idle_overflow(self):
+        with self.assertRaises(ValueError):
+            model.stimulus_record(Word(data=0, idle=1 << 16))
+
+    def test_generated_case_matches_model(self):
+        with tempfile.TemporaryDirectory() as folder:
+            case = generate_cases.Case("errors", 1)
+            generate_cases.case_errors(case)
+            generate_cases.write_case(case, Path(folder))
+            root = Path(folder) / "errors"
+            for port in range(model.PORTS):
+                stimulus = read_records(root / f"stimulus_p{port}.hex")
+                expected = read_records(root / f"expected_p{port}.hex")
+                words = [model.unpack_stimulus(text) for text in stimulus]
+                lines = model.port_lines(model.parse_bursts(words))
+                self.assertEqual([model.expected_record(line) for line in lines] or ["0" * 43], expected)
+            self.assertEqual(len(read_records(root / "counters.hex")), 8)
+            self.assertEqual(read_records(root / "drops.hex"), ["000000"])
+
+
+def read_records(path):
+    text = path.read_text().splitlines()
+    if text[0] != generate_cases.HEADER:
+        raise ValueError(f"{path}: no generator header")
+    return text[1:]
+
+
+class GeneratorChecks(unittest.TestCase):
+    def test_window_check_catches_overload(self):
+        stream = generate_cases.Stream(generate_cases.random.Random(5))
+        generate_cases.line_rate_traffic(stream, 7000)
+        generate_cases.window_check(stream.words, 2200)
+        with self.assertRaises(ValueError):
+            generate_cases.window_check(stream.words, 5000)
+
+    def test_queue_peak_catches_dense_short_bursts(self):
+        stream = generate_cases.Stream(generate_cases.random.Random(6))
+        for _ in range(200):
+            stream.burst(3, pace="peak")
+            stream.gap(2)
+        self.assertGreater(generate_cases.queue_peak(stream.words), 48)
+
+    def test_sweep_drops_when_queue_full(self):
+        words = [Word(data=i, sob=True, eob=True, nbytes=3) for i in range(80)]
+        kinds = generate_cases.sweep(words)
+        self.assertNotIn(60, kinds)
+        self.assertEqual(kinds[70][0], 2)
+
+
+if __name__ == "__main__":
+    unittest.main()
