@@ -1,0 +1,538 @@
+-- SIZES
+const
+  PORTS: 3;
+  LANES: 2;
+  QUEUE_DEPTH: 3;
+  BURSTS: 2;          -- port 0 only; the other ports send one single-segment burst
+  SEGMENTS: 2;        -- segments per burst
+  STAMPS: 16;
+
+-- run.sh sets this to 1 and expects the invariant below it to fail.
+const
+  STAMP_SPREAD_CHECK: 0;
+
+-- TYPES
+type
+  port_t: 0..PORTS - 1;
+  lane_t: 0..LANES - 1;
+  burst_t: 0..BURSTS - 1;
+  segment_t: 0..SEGMENTS - 1;
+  stamp_t: 0..STAMPS - 1;
+  queue_count_t: 0..QUEUE_DEPTH;
+
+  phase_t: enum { IDLE, OPEN, DROPPING };
+
+  descriptor_t: record
+    burst: burst_t;
+    segment: segment_t;
+    last: boolean;
+    dropped: boolean;
+    stamp: stamp_t;
+  end;
+
+  slot_t: record
+    valid: boolean;
+    port: port_t;
+    descriptor: descriptor_t;
+  end;
+
+-- STATE
+var
+  -- write side of each port
+  phase: array [port_t] of phase_t;
+  bursts_left: array [port_t] of 0..BURSTS;
+  burst: array [port_t] of burst_t;
+  segment: array [port_t] of segment_t;
+  segment_has_word: array [port_t] of boolean;
+  burst_queued: array [port_t] of boolean;
+  closed_this_cycle: array [port_t] of boolean;
+
+  -- descriptor queue and read side of each port
+  queue: array [port_t] of array [0..QUEUE_DEPTH - 1] of descriptor_t;
+  queue_count: array [port_t] of queue_count_t;
+  in_flight: array [port_t] of boolean;
+
+  -- close stamp counter
+  close_count: stamp_t;
+
+  -- messages in transit
+  request_held: array [port_t] of boolean;      -- at the scheduler
+  request_stamp: array [port_t] of stamp_t;
+  done_message: array [port_t] of boolean;      -- lane to port
+
+  -- lanes
+  current: array [lane_t] of slot_t;
+  current_tail: array [lane_t] of boolean;      -- within the read lead of its end
+  next: array [lane_t] of slot_t;
+
+  -- engine side checker
+  outstanding: array [port_t] of 0..QUEUE_DEPTH + 1;   -- pushed, not yet delivered
+  engine_last_burst: array [port_t] of burst_t;
+  engine_open: array [port_t] of boolean;
+  engine_burst: array [port_t] of burst_t;
+  engine_segment: array [port_t] of segment_t;
+  silent_drop: array [port_t] of array [burst_t] of boolean;
+
+-- HELPERS
+function older(a: port_t; b: port_t): boolean;
+begin
+  return request_stamp[a] < request_stamp[b]
+       | (request_stamp[a] = request_stamp[b] & a < b);
+end;
+
+function slot_open(l: lane_t): boolean;
+begin
+  return !current[l].valid | (current_tail[l] & !next[l].valid);
+end;
+
+function queued_total(): 0..PORTS * (QUEUE_DEPTH + 1);
+var total: 0..PORTS * (QUEUE_DEPTH + 1);
+begin
+  total := 0;
+  for p: port_t do
+    total := total + queue_count[p];
+    if in_flight[p] then total := total + 1; end;
+  end;
+  return total;
+end;
+
+function lane_slots(p: port_t): 0..2 * LANES;
+var count: 0..2 * LANES;
+begin
+  count := 0;
+  for l: lane_t do
+    if current[l].valid then
+      if current[l].port = p then count := count + 1; end;
+    end;
+    if next[l].valid then
+      if next[l].port = p then count := count + 1; end;
+    end;
+  end;
+  return count;
+end;
+
+function drained(): boolean;
+begin
+  for p: port_t do
+    if bursts_left[p] > 0 | phase[p] = OPEN | queue_count[p] > 0 | in_flight[p]
+       | done_message[p] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- QUEUE
+procedure push(p: port_t; last: boolean; dropped: boolean);
+var slot: 0..QUEUE_DEPTH - 1;
+begin
+  if queue_count[p] = QUEUE_DEPTH then
+    error "descriptor pushed into a full queue";
+  end;
+  slot := queue_count[p];
+  queue[p][slot].burst := burst[p];
+  queue[p][slot].segment := segment[p];
+  queue[p][slot].last := last;
+  queue[p][slot].dropped := dropped;
+  queue[p][slot].stamp := close_count;
+  queue_count[p] := queue_count[p] + 1;
+  outstanding[p] := outstanding[p] + 1;
+  closed_this_cycle[p] := true;
+end;
+
+-- Stamps are only compared, so shift them down to keep equal states equal.
+procedure normalize_stamps();
+var low: stamp_t;
+begin
+  low := close_count;
+  for p: port_t do
+    if queue_count[p] > 0 then
+      if queue[p][0].stamp < low then low := queue[p][0].stamp; end;
+    end;
+  end;
+  close_count := close_count - low;
+  for p: port_t do
+    for i: 0..QUEUE_DEPTH - 1 do
+      if i < queue_count[p] then
+        queue[p][i].stamp := queue[p][i].stamp - low;
+      end;
+    end;
+    if request_held[p] then
+      request_stamp[p] := request_stamp[p] - low;
+    end;
+  end;
+end;
+
+procedure pop(p: port_t);
+begin
+  for i: 0..QUEUE_DEPTH - 2 do
+    queue[p][i] := queue[p][i + 1];
+  end;
+  undefine queue[p][QUEUE_DEPTH - 1];
+  queue_count[p] := queue_count[p] - 1;
+end;
+
+-- DROP
+-- A burst with segments already pushed gets a marker. The marker may take the
+-- last queue entry, which no data segment can.
+procedure drop(p: port_t; end_of_burst: boolean);
+begin
+  if burst_queued[p] then
+    cover queue_count[p] = QUEUE_DEPTH - 1 "marker takes the reserved entry";
+    push(p, true, true);
+  else
+    silent_drop[p][burst[p]] := true;
+  end;
+  burst_queued[p] := false;
+  undefine segment[p];
+  segment_has_word[p] := false;
+  if end_of_burst then
+    phase[p] := IDLE;
+  else
+    phase[p] := DROPPING;
+  end;
+end;
+
+-- SEGMENT CLOSE
+procedure close_segment(p: port_t; last: boolean);
+begin
+  if queue_count[p] + 1 >= QUEUE_DEPTH then
+    cover true "close with one free entry drops the burst";
+    drop(p, last);
+    return;
+  end;
+
+  push(p, last, false);
+  if last then
+    phase[p] := IDLE;
+    burst_queued[p] := false;
+    undefine segment[p];
+  else
+    burst_queued[p] := true;
+    segment[p] := segment[p] + 1;
+  end;
+  segment_has_word[p] := false;
+end;
+
+procedure open_burst(p: port_t);
+begin
+  if p = 0 then
+    burst[p] := BURSTS - bursts_left[p];
+  else
+    burst[p] := 0;
+  end;
+  bursts_left[p] := bursts_left[p] - 1;
+  segment[p] := 0;
+  segment_has_word[p] := true;
+  burst_queued[p] := false;
+  phase[p] := OPEN;
+end;
+
+-- ENGINE CHECK
+procedure deliver(p: port_t; d: descriptor_t);
+begin
+  if outstanding[p] = 0 then
+    error "a segment was replayed twice";
+  end;
+  outstanding[p] := outstanding[p] - 1;
+
+  if silent_drop[p][d.burst] then
+    error "a burst dropped before any segment was queued reached a lane";
+  end;
+
+  if d.dropped then
+    if !engine_open[p] | engine_burst[p] != d.burst then
+      error "marker for a burst with no segment sent";
+    end;
+    engine_open[p] := false;
+    undefine engine_burst[p];
+    undefine engine_segment[p];
+  else
+    if engine_open[p] then
+      if d.burst != engine_burst[p] | d.segment != engine_segment[p] + 1 then
+        error "open burst not continued or closed by a marker";
+      end;
+    elsif d.segment != 0 then
+      error "burst starts without its first segment";
+    elsif !isundefined(engine_last_burst[p]) then
+      if d.burst <= engine_last_burst[p] then
+        error "bursts of a port left out of order";
+      end;
+    end;
+    engine_last_burst[p] := d.burst;
+    if d.last then
+      engine_open[p] := false;
+      undefine engine_burst[p];
+      undefine engine_segment[p];
+    else
+      engine_open[p] := true;
+      engine_burst[p] := d.burst;
+      engine_segment[p] := d.segment;
+    end;
+  end;
+end;
+
+-- STARTSTATE
+startstate "reset"
+begin
+  for p: port_t do
+    phase[p] := IDLE;
+    if p = 0 then
+      bursts_left[p] := BURSTS;
+    else
+      bursts_left[p] := 1;
+    end;
+    undefine burst[p];
+    undefine segment[p];
+    segment_has_word[p] := false;
+    burst_queued[p] := false;
+    closed_this_cycle[p] := false;
+    undefine queue[p];
+    queue_count[p] := 0;
+    in_flight[p] := false;
+    request_held[p] := false;
+    undefine request_stamp[p];
+    done_message[p] := false;
+    outstanding[p] := 0;
+    undefine engine_last_burst[p];
+    engine_open[p] := false;
+    undefine engine_burst[p];
+    undefine engine_segment[p];
+    for b: burst_t do
+      silent_drop[p][b] := false;
+    end;
+  end;
+  close_count := 0;
+  for l: lane_t do
+    current[l].valid := false;
+    undefine current[l].port;
+    undefine current[l].descriptor;
+    current_tail[l] := false;
+    next[l].valid := false;
+    undefine next[l].port;
+    undefine next[l].descriptor;
+  end;
+end;
+
+-- CLOSE STAMP COUNTER
+-- Ports that close in the same cycle share a stamp.
+rule "cycle with a close ends"
+  exists p: port_t do closed_this_cycle[p] end
+==>
+begin
+  close_count := close_count + 1;
+  for p: port_t do
+    closed_this_cycle[p] := false;
+  end;
+  normalize_stamps();
+end;
+
+ruleset p: port_t do
+
+  -- WRITE SIDE
+  rule "sob opens a burst"
+    phase[p] != OPEN & bursts_left[p] > 0
+  ==>
+  begin
+    open_burst(p);
+  end;
+
+  -- A sob during an open burst closes it as truncated, or pushes an empty
+  -- closing marker when the burst had just been cut.
+  rule "sob during an open burst"
+    p = 0 & phase[p] = OPEN & bursts_left[p] > 0 & !closed_this_cycle[p]
+  ==>
+  begin
+    if segment_has_word[p] then
+      close_segment(p, true);
+    else
+      cover true "forced close with an empty segment";
+      push(p, true, true);
+      phase[p] := IDLE;
+      burst_queued[p] := false;
+    end;
+    open_burst(p);
+  end;
+
+  rule "segment reaches 512 bytes"
+    p = 0 & phase[p] = OPEN & segment_has_word[p] & segment[p] < SEGMENTS - 1
+    & !closed_this_cycle[p]
+  ==>
+  begin
+    close_segment(p, false);
+  end;
+
+  rule "word after a cut"
+    phase[p] = OPEN & !segment_has_word[p]
+  ==>
+  begin
+    segment_has_word[p] := true;
+  end;
+
+  rule "eob closes the burst"
+    phase[p] = OPEN & !closed_this_cycle[p]
+  ==>
+  begin
+    close_segment(p, true);
+  end;
+
+  rule "eob ends a dropped burst"
+    phase[p] = DROPPING
+  ==>
+  begin
+    phase[p] := IDLE;
+  end;
+
+  rule "skid overflow drops the burst"
+    p = 0 & phase[p] = OPEN & !closed_this_cycle[p]
+  ==>
+  begin
+    cover burst_queued[p] "overflow after a queued segment";
+    drop(p, false);
+  end;
+
+  -- READ SIDE
+  -- The request may come any time after the close, which stands for the wait
+  -- on the C1 rule and the head-line prefetch.
+  rule "request"
+    queue_count[p] > 0 & !in_flight[p] & !request_held[p]
+  ==>
+  begin
+    request_held[p] := true;
+    request_stamp[p] := queue[p][0].stamp;
+  end;
+
+  rule "replay done reaches the port"
+    done_message[p]
+  ==>
+  begin
+    if !in_flight[p] then
+      error "replay done for a port with nothing in flight";
+    end;
+    done_message[p] := false;
+    in_flight[p] := false;
+  end;
+
+  -- SCHEDULER
+  -- The oldest held request wins, the lower port on equal stamps. An idle lane
+  -- takes the grant before a lane in its tail, and lane 0 before lane 1.
+  ruleset l: lane_t do
+    rule "grant"
+      request_held[p]
+      & (forall q: port_t do q = p | !request_held[q] | older(p, q) end)
+      & slot_open(l)
+      & (forall k: lane_t do k = l | !slot_open(k)
+           | (!current[l].valid & (current[k].valid | l < k))
+           | (current[k].valid & current[l].valid & l < k) end)
+    ==>
+    begin
+      if in_flight[p] | queue_count[p] = 0 then
+        error "grant to a port with a segment in flight or nothing queued";
+      end;
+      if request_stamp[p] != queue[p][0].stamp then
+        error "request stamp is not the head's close stamp";
+      end;
+      for q: port_t do
+        if q != p & queue_count[q] > 0 & request_held[q] then
+          assert queue[p][0].stamp < queue[q][0].stamp
+               | (queue[p][0].stamp = queue[q][0].stamp & p < q)
+            "grant passed an older request";
+          cover queue[p][0].stamp = queue[q][0].stamp "equal stamps meet at the scheduler";
+        end;
+      end;
+
+      if current[l].valid then
+        if next[l].valid then
+          error "grant to a lane that holds a next grant";
+        end;
+        cover true "grant into the next slot of a busy lane";
+        next[l].valid := true;
+        next[l].port := p;
+        next[l].descriptor := queue[p][0];
+        undefine next[l].descriptor.stamp;
+      else
+        current[l].valid := true;
+        current[l].port := p;
+        current[l].descriptor := queue[p][0];
+        undefine current[l].descriptor.stamp;
+        current_tail[l] := false;
+      end;
+
+      pop(p);
+      in_flight[p] := true;
+      request_held[p] := false;
+      undefine request_stamp[p];
+      normalize_stamps();
+    end;
+  end;
+end;
+
+-- LANES
+ruleset l: lane_t do
+  rule "lane reaches the tail of its segment"
+    current[l].valid & !current_tail[l]
+  ==>
+  begin
+    current_tail[l] := true;
+  end;
+
+  -- The next segment starts in the cycle after the last line, with no idle cycle.
+  rule "last line accepted"
+    current[l].valid & current_tail[l]
+  ==>
+  var p: port_t;
+  begin
+    p := current[l].port;
+    deliver(p, current[l].descriptor);
+    if done_message[p] then
+      error "second replay done in transit";
+    end;
+    done_message[p] := true;
+
+    current[l] := next[l];
+    current_tail[l] := false;
+    next[l].valid := false;
+    undefine next[l].port;
+    undefine next[l].descriptor;
+    if !current[l].valid then
+      undefine current[l].port;
+      undefine current[l].descriptor;
+    end;
+  end;
+end;
+
+-- PROPERTIES
+invariant "a lane never holds two segments of one port"
+  forall l: lane_t do
+    (current[l].valid & next[l].valid) -> current[l].port != next[l].port
+  end;
+
+invariant "a port has at most one segment on the lanes, and only while in flight"
+  forall p: port_t do
+    lane_slots(p) <= 1 & (lane_slots(p) = 1 -> in_flight[p])
+  end;
+
+invariant "an open burst with queued segments can still take a marker"
+  forall p: port_t do
+    (phase[p] = OPEN & burst_queued[p]) -> queue_count[p] < QUEUE_DEPTH
+  end;
+
+invariant "every segment and marker delivered once drained"
+  drained() ->
+    forall p: port_t do
+      outstanding[p] = 0 & !engine_open[p]
+    end;
+
+-- Premise of a wrap-around stamp comparison: two heads never lie further
+-- apart than the number of descriptors queued.
+invariant "head stamps lie within the queued count"
+  STAMP_SPREAD_CHECK = 1 ->
+    forall a: port_t do
+      forall b: port_t do
+        (queue_count[a] > 0 & queue_count[b] > 0)
+        -> queue[b][0].stamp <= queue[a][0].stamp + queued_total()
+      end
+    end;
+
+liveness "everything drains"
+  drained() & forall l: lane_t do !current[l].valid end;
