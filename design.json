@@ -79,8 +79,7 @@
   "flow": {
     "config": "tools/flow.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,39 @@
+# tephra-ebuf build
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+BUILD := build
+CONFIG := signoff/tephra_ebuf.toml
+PYTHON ?= python3
+
+.PHONY: all ci model model-test cases signoff-function early check-floorplan signoff
+
+all: place
+
+# TOOL-SPECIFIC STAGES
+include tools/flow.mk
+include tools/sim.mk
+
+# REFERENCE MODEL AND PROTOCOL MODELS
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
+
+cases:
+	$(PYTHON) model/generate_cases.py
+
+model:
+	bash model/protocol/run.sh
+
+# SIGN-OFF GROUPS USED ON EVERY LANDING
+signoff-function:
+	signoff run $(CONFIG) --only lock,design,bench
+
+early: place
+	signoff run $(CONFIG) --early $(BUILD)/place/placed.def
+
+check-floorplan: place
+	$(PYTHON) flow/check_floorplan.py $(BUILD)/place/placed.def
+
+ci: model-test signoff-function place early check-floorplan
+
+signoff:
+	signoff run $(CONFIG)

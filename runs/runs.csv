@@ -1,0 +1,6 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
+synth-1,synthesis,,,,,,35370.9,74640,first complete RTL; SKID_LINES 8; slack only estimated
+synth-2,synthesis,,,,,,34798.9,64998,revised RTL; SKID_LINES 8
+place-1,placement,25.7,0.0,11.6,,,38705,86257,first RTL; scan-enable tree fanout 24 (2184 buffers)
+place-2,placement,-65.9,-110.6,13.0,,,38742,86149,first RTL update; tree fanout 48; crossing path to RTL
+place-3,placement,15.45,0.0,12.92,0,,37976,74925,revised RTL; second repair; overflow from a global route probe
