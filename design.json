@@ -67,7 +67,8 @@
       "+test=order",
       "+test=latency",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/ebuf_model.py",

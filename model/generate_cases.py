@@ -644,6 +644,11 @@ def case_apb_reset(case):
     case_moderate(case, 0.35)
 
 
+def case_apb(case):
+    # Register tests read the counters while moderate traffic moves them.
+    case_moderate(case, 0.3)
+
+
 def case_ready(case):
     # Moderate load that one lane carries alone, for ready pulses and a lane held low.
     case_moderate(case, 0.3)
@@ -685,6 +690,7 @@ CASES = {
     "order": (case_order, 109),
     "latency": (case_latency, 110),
     "random": (case_random, 111),
+    "apb": (case_apb, 112),
 }
 
 
