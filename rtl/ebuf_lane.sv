@@ -11,6 +11,7 @@ module ebuf_lane #(
   input  logic [223:0] head_descriptor,   // port p at [28p+27:28p]
   output logic         slot_open,
   output logic         idle,
+  output logic         held,              // the engine held the output line in the last cycle
   output logic [7:0]   step,              // one-hot port
   output logic [7:0]   done,              // one-hot port
   input  logic         bus_valid,
@@ -143,9 +144,18 @@ module ebuf_lane #(
     end
   end
 
-  // A lane that the engine holds back offers no slot, so a new segment is not parked
-  // behind a stalled replay while the other lane can take it.
-  assign idle = ~current_valid;
+  // A lane is idle only once every line it stepped has left its pins. The scheduler
+  // prefers an idle lane, then one that the engine did not hold back in the last cycle,
+  // so a new segment is not parked behind a stalled replay while the other lane is free.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held <= 1'b0;
+    end else begin
+      held <= lane_valid & ~lane_ready;
+    end
+  end
+
+  assign idle = ~current_valid & (outstanding == '0);
   assign slot_open = ~queued_valid & credit & (~current_valid | (current_left < 5'(LEAD)));
 
   // STEP AND LINE TAGS

@@ -6,6 +6,7 @@ module ebuf_scheduler (
   input  logic [79:0] request_stamp,    // close stamp of port p at [10p+9:10p]
   input  logic [1:0]  lane_slot_open,
   input  logic [1:0]  lane_idle,
+  input  logic [1:0]  lane_held,
   output logic        grant_valid,
   output logic [2:0]  grant_port,
   output logic        grant_lane
@@ -70,12 +71,14 @@ module ebuf_scheduler (
 
   // LANE CHOICE
   // A lane granted in this cycle has not yet taken the grant, so its slot counts as closed.
+  // Of two open lanes an idle one wins, then one that the engine is not holding back.
   logic [1:0] lane_open;
   logic       choose_lane_one;
 
   assign lane_open[0] = lane_slot_open[0] & ~(grant_valid & ~grant_lane);
   assign lane_open[1] = lane_slot_open[1] & ~(grant_valid & grant_lane);
-  assign choose_lane_one = lane_open[1] & (~lane_open[0] | (lane_idle[1] & ~lane_idle[0]));
+  assign choose_lane_one = lane_open[1] & (~lane_open[0] | (lane_idle[1] & ~lane_idle[0]) |
+                                            (~lane_idle[0] & ~lane_idle[1] & lane_held[0] & ~lane_held[1]));
 
   // GRANT REGISTER
   always_ff @(posedge clk) begin

@@ -170,6 +170,7 @@ module tephra_ebuf #(
   logic          grant_lane;
   logic [1:0]    lane_slot_open;
   logic [1:0]    lane_idle;
+  logic [1:0]    lane_held;
   logic [7:0]    lane_step [2];
   logic [7:0]    lane_done [2];
   logic [1:0]    bus_valid;
@@ -275,6 +276,7 @@ module tephra_ebuf #(
     .request_stamp  (port_stamp),
     .lane_slot_open (lane_slot_open),
     .lane_idle      (lane_idle),
+    .lane_held      (lane_held),
     .grant_valid    (grant_valid),
     .grant_port     (grant_port),
     .grant_lane     (grant_lane)
@@ -319,6 +321,7 @@ module tephra_ebuf #(
       .head_descriptor (port_head),
       .slot_open       (lane_slot_open[l]),
       .idle            (lane_idle[l]),
+      .held            (lane_held[l]),
       .step            (lane_step[l]),
       .done            (lane_done[l]),
       .bus_valid       (bus_valid[l]),
