@@ -25,10 +25,10 @@ model:
 
 # SIGN-OFF GROUPS USED ON EVERY LANDING
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
 early: place
-	signoff run $(CONFIG) --early $(BUILD)/place/placed.def
+	signoff run $(CONFIG) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early
 
 check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/place/placed.def
