@@ -24,7 +24,7 @@ model:
 	bash model/protocol/run.sh
 
 # SIGN-OFF GROUPS USED ON EVERY LANDING
-signoff-function:
+signoff-function: kit
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function
 
 early: place
