@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import random
 import sys
 import time
@@ -30,6 +31,11 @@ DRAIN_CYCLES = 2500
 # Slowest replay of one port when ready is high: one segment in flight at a time,
 # ten cycles to the first line plus request and grant.
 SEGMENT_SERVICE_CYCLES = 16
+
+# Skid depth that the replay check assumes, the one the design is built with. A replay
+# holds its bank's port for one cycle per line of its segment, so a burst that writes
+# the same bank faster than the port rate can fill the skid meanwhile.
+REPLAY_SKID_LINES = 8
 
 
 # STIMULUS BUILDER
@@ -229,6 +235,63 @@ class Backlog:
         self.segments += 1
         self.count = 0
         return True
+
+
+class Writes(Backlog):
+    """The write side with no limits, noting when each line enters the skid."""
+
+    def __init__(self):
+        super().__init__(bank_lines=1 << 30, skid_lines=1 << 30, queue_depth=1 << 30)
+        self.cycle = 0
+        self.burst = -1
+        self.owner = {}                 # segment serial -> burst index
+        self.pushes = ([], [])          # per bank: (cycle, burst)
+        self.closes = []                # (cycle, bank, lines of the segment)
+
+    def open_segment(self):
+        super().open_segment()
+        self.owner[self.serial] = self.burst
+
+    def push_line(self, bank, line):
+        self.pushes[bank].append((self.cycle, self.owner[self.serial]))
+        return True
+
+    def close(self, last):
+        lines = -(-self.position[self.bank] // 4) - self.start // 4
+        self.closes.append((self.cycle, self.bank, lines))
+        return super().close(last)
+
+
+def replay_check(words, window):
+    """Bursts whose lines can find the skid full while their bank is replayed.
+
+    Any segment closed in the last window cycles may be replayed at any time, taking
+    its bank for one cycle per line. A line is at risk when more than the skid holds
+    enter for that bank between the segment's close and the line, within that many
+    cycles. This ignores the lanes' timing, so it may list a burst that never drops.
+    """
+    writes = Writes()
+
+    def timed():
+        for word, cycle in zip(words, word_cycles(words)):
+            writes.cycle = cycle
+            writes.burst += word.sob
+            yield word
+
+    writes.run(timed())
+    at_risk = set()
+    for bank in (0, 1):
+        times = [cycle for cycle, _ in writes.pushes[bank]]
+        for cycle, burst in writes.pushes[bank]:
+            for closed, replay_bank, lines in writes.closes:
+                if replay_bank != bank or not cycle - window <= closed < cycle:
+                    continue
+                start = max(closed, cycle - lines)
+                waiting = bisect.bisect_right(times, cycle) - bisect.bisect_right(times, start)
+                if waiting > REPLAY_SKID_LINES:
+                    at_risk.add(burst)
+                    break
+    return at_risk
 
 
 def sweep(words):
@@ -655,7 +718,8 @@ def case_ready(case):
 
 
 def case_random(case):
-    # A mix of every feature at a moderate rate, no drops expected.
+    # A mix of every feature at a moderate rate. One burst in three runs at one word a
+    # cycle, and those that can meet a replay of the bank they write may drop.
     for stream in case.streams:
         stream.gap(stream.rng.randint(0, 40))
         while stream.end() < 4000:
@@ -706,6 +770,22 @@ def classify(case):
         for index, (kind, found) in sweep(words).items():
             case.drop_kinds[(port, index)] = kind
             case.outcomes[(port, index)] = found
+
+
+def list_replay_collisions(case):
+    """List as may drop every burst that a replay of its own bank can drop.
+
+    Before phase one ends both lanes are held low, so nothing is replayed there.
+    """
+    window = case.ready_low_window + 200
+    for port, stream in enumerate(case.streams):
+        words = stream.words
+        if case.phase_one is not None:
+            cycles = word_cycles(words)
+            words = [word for word, cycle in zip(words, cycles) if cycle >= case.phase_one]
+        skipped = stream.bursts - sum(1 for word in words if word.sob)
+        for index in replay_check(words, window):
+            case.drop_kinds.setdefault((port, skipped + index), 1)
 
 
 def check(case):
@@ -817,6 +897,7 @@ def main():
         case = Case(name, seed)
         builder(case)
         classify(case)
+        list_replay_collisions(case)
         check(case)
         write_case(case, args.out)
         summary(case, args.detail)

@@ -11,7 +11,7 @@ module ebuf_lane #(
   input  logic [223:0] head_descriptor,   // port p at [28p+27:28p]
   output logic         slot_open,
   output logic         idle,
-  output logic         held,              // the engine held the output line in the last cycle
+  output logic         held,              // a granted segment waits unstarted while ready is low
   output logic [7:0]   step,              // one-hot port
   output logic [7:0]   done,              // one-hot port
   input  logic         bus_valid,
@@ -106,21 +106,50 @@ module ebuf_lane #(
   logic       issue_last;
   logic       current_free;
 
-  assign issue = current_valid & credit;
+  // ENGINE READY AND HANDOVER
+  // A segment starts its reads only in a cycle after ready was high, so the engine must
+  // not wait for valid before it raises ready. While ready is low the lane offers its
+  // latest grant, if still unstarted, to the other lane through the scheduler, which sends
+  // it there as a second grant of the same port. A lane holds at most one unstarted
+  // segment, because it opens a slot only when it could start one.
+  logic       ready_q;
+  logic       latest_unstarted;
+  logic [2:0] latest_port;
+  logic       handover;
+  logic       start_allowed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= lane_ready;
+    end
+  end
+
+  assign latest_unstarted = queued_valid | (current_valid & current_start);
+  assign latest_port = queued_valid ? queued.port : current.port;
+  assign held = latest_unstarted & ~ready_q;
+  assign handover = grant_valid & (grant_lane != 1'(LANE_INDEX)) & (grant_port == latest_port) & latest_unstarted;
+  assign start_allowed = ready_q & ~handover;
+
+  assign issue = current_valid & credit & (~current_start | start_allowed);
   assign issue_last = issue & current_last;
-  assign current_free = ~current_valid | issue_last;
+  assign current_free = ~current_valid | issue_last | (handover & ~queued_valid);
 
   // The scheduler grants only into an empty queued slot, so a grant and a queued
-  // segment never need the current slot in the same cycle.
+  // segment never need the current slot in the same cycle. A handover takes the
+  // queued segment if there is one, else the unstarted current one.
   always_ff @(posedge clk) begin
     if (reset) begin
       current_valid <= 1'b0;
       queued_valid <= 1'b0;
     end else if (current_free) begin
-      current_valid <= queued_valid | lane_grant;
+      current_valid <= (queued_valid & ~handover) | lane_grant;
       queued_valid <= 1'b0;
     end else if (lane_grant) begin
       queued_valid <= 1'b1;
+    end else if (handover) begin
+      queued_valid <= 1'b0;
     end
   end
 
@@ -144,19 +173,10 @@ module ebuf_lane #(
     end
   end
 
-  // A lane is idle only once every line it stepped has left its pins. The scheduler
-  // prefers an idle lane, then one that the engine did not hold back in the last cycle,
-  // so a new segment is not parked behind a stalled replay while the other lane is free.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held <= 1'b0;
-    end else begin
-      held <= lane_valid & ~lane_ready;
-    end
-  end
-
+  // A lane is idle only once every line it stepped has left its pins. It offers no slot
+  // while the engine holds its ready low, so no segment is granted behind a stalled replay.
   assign idle = ~current_valid & (outstanding == '0);
-  assign slot_open = ~queued_valid & credit & (~current_valid | (current_left < 5'(LEAD)));
+  assign slot_open = ~queued_valid & credit & ready_q & (~current_valid | (current_left < 5'(LEAD)));
 
   // STEP AND LINE TAGS
   // A drop marker takes an issue slot with no step, so its tag reaches the FIFO in order
@@ -308,6 +328,13 @@ module ebuf_lane #(
       done <= (accept & output_eop) ? (PORTS'(1) << output_port) : '0;
       count_segment <= accept & output_eop;
       count_line <= accept;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(queued_valid && current_valid && current_start));
     end
   end
 

@@ -144,15 +144,25 @@ module ebuf_port #(
   );
 
   // GRANT AND STEPS FROM THE LANE
-  logic grant_q;
-  logic step_q;
-  logic in_flight;
-  logic head_valid;
-  logic head_bank;
-  logic head_dropped;
+  // A grant while in flight moves the unstarted segment to the other lane. It only changes
+  // the lane that the slice lines go to, so the queue pops and the bank starts once.
+  logic        grant_q;
+  logic        step_q;
+  logic        in_flight;
+  logic        first_grant;
+  logic        head_valid;
+  logic [27:0] queue_head;
+  logic [27:0] flight_descriptor;
+  logic        head_bank;
+  logic        head_dropped;
+  logic        flight_bank;
+  logic        flight_dropped;
 
-  assign head_bank = head_descriptor[23];
-  assign head_dropped = head_descriptor[27];
+  assign first_grant = grant & ~in_flight;
+  assign head_bank = queue_head[23];
+  assign head_dropped = queue_head[27];
+  assign flight_bank = flight_descriptor[23];
+  assign flight_dropped = flight_descriptor[27];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -161,7 +171,7 @@ module ebuf_port #(
       in_flight <= 1'b0;
       line_lane <= 1'b0;
     end else begin
-      grant_q <= grant;
+      grant_q <= first_grant;
       step_q <= step;
       in_flight <= (in_flight | grant) & ~done;
       if (grant) begin
@@ -169,6 +179,16 @@ module ebuf_port #(
       end
     end
   end
+
+  // The lanes read the descriptor of a segment in flight from here, since the queue has
+  // popped it.
+  always_ff @(posedge clk) begin
+    if (first_grant) begin
+      flight_descriptor <= queue_head;
+    end
+  end
+
+  assign head_descriptor = in_flight ? flight_descriptor : queue_head;
 
   // LINE BANKS
   logic [1:0]       write_accept;
@@ -186,7 +206,7 @@ module ebuf_port #(
     logic       ram_clock;
     logic [7:0] ram_address;
 
-    assign start = grant_q & ~head_dropped & (head_bank == 1'(b));
+    assign start = grant_q & ~flight_dropped & (flight_bank == 1'(b));
 
     ebuf_bank_control u_control (
       .clk           (clk),
@@ -198,7 +218,7 @@ module ebuf_port #(
       .write_last    (skid_last),
       .write_accept  (write_accept[b]),
       .start         (start),
-      .start_words   (head_descriptor[22:16]),
+      .start_words   (flight_descriptor[22:16]),
       .step          (step_q),
       .complete      (bank_complete[b]),
       .head_ready    (bank_ready[b]),
@@ -269,7 +289,7 @@ module ebuf_port #(
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(stage1_valid && closer_valid));
-      assert (!(grant && !head_valid));
+      assert (!(first_grant && !head_valid));
     end
   end
 
@@ -283,7 +303,7 @@ module ebuf_port #(
     .push_stamp      (push_stamp),
     .pop             (grant_q),
     .head_valid      (head_valid),
-    .head_descriptor (head_descriptor),
+    .head_descriptor (queue_head),
     .head_stamp      (request_stamp)
   );
 
@@ -341,8 +361,8 @@ module ebuf_port #(
 
   always_ff @(posedge clk) begin
     if (grant_q) begin
-      replay_bank <= head_bank;
-      replay_offset <= bank_offset[head_bank];
+      replay_bank <= flight_bank;
+      replay_offset <= bank_offset[flight_bank];
     end
   end
 

@@ -6,7 +6,7 @@ module ebuf_scheduler (
   input  logic [79:0] request_stamp,    // close stamp of port p at [10p+9:10p]
   input  logic [1:0]  lane_slot_open,
   input  logic [1:0]  lane_idle,
-  input  logic [1:0]  lane_held,
+  input  logic [1:0]  lane_held,        // lane offers its unstarted latest grant
   output logic        grant_valid,
   output logic [2:0]  grant_port,
   output logic        grant_lane
@@ -71,25 +71,56 @@ module ebuf_scheduler (
 
   // LANE CHOICE
   // A lane granted in this cycle has not yet taken the grant, so its slot counts as closed.
-  // Of two open lanes an idle one wins, then one that the engine is not holding back.
+  // Of two open lanes the idle one wins, else lane 0.
+  logic [1:0] lane_granted;
   logic [1:0] lane_open;
   logic       choose_lane_one;
 
-  assign lane_open[0] = lane_slot_open[0] & ~(grant_valid & ~grant_lane);
-  assign lane_open[1] = lane_slot_open[1] & ~(grant_valid & grant_lane);
-  assign choose_lane_one = lane_open[1] & (~lane_open[0] | (lane_idle[1] & ~lane_idle[0]) |
-                                            (~lane_idle[0] & ~lane_idle[1] & lane_held[0] & ~lane_held[1]));
+  assign lane_granted[0] = grant_valid & ~grant_lane;
+  assign lane_granted[1] = grant_valid & grant_lane;
+  assign lane_open = lane_slot_open & ~lane_granted;
+  assign choose_lane_one = lane_open[1] & (~lane_open[0] | (lane_idle[1] & ~lane_idle[0]));
+
+  // HANDOVER
+  // A segment granted to a lane whose engine then held ready low, and not yet started
+  // there, is granted again to the other lane once that one opens a slot. It was granted
+  // before every request now waiting, so it goes first. A lane's only unstarted segment
+  // is always its latest grant, whose port is kept here. While a grant to the lane is in
+  // the grant register its offer still describes the segment before, so it is not taken.
+  logic [1:0][2:0]  latest_port;
+  logic [1:0]       move;
+  logic             move_any;
+
+  assign move[0] = lane_held[0] & ~lane_granted[0] & lane_open[1];
+  assign move[1] = lane_held[1] & ~lane_granted[1] & lane_open[0];
+  assign move_any = |move;
 
   // GRANT REGISTER
+  logic       next_valid;
+  logic [2:0] next_port;
+  logic       next_lane;
+
+  assign next_valid = move_any | ((|winner) & (|lane_open));
+  assign next_port = move[0] ? latest_port[0] : (move[1] ? latest_port[1] : winner_port);
+  assign next_lane = move[0] | (~move[1] & choose_lane_one);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       grant_valid <= 1'b0;
       grant_port <= '0;
       grant_lane <= 1'b0;
     end else begin
-      grant_valid <= (|winner) & (|lane_open);
-      grant_port <= winner_port;
-      grant_lane <= choose_lane_one;
+      grant_valid <= next_valid;
+      grant_port <= next_port;
+      grant_lane <= next_lane;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (next_valid & (next_lane == 1'(l))) begin
+        latest_port[l] <= next_port;
+      end
     end
   end
 
