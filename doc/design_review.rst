@@ -3,10 +3,10 @@ tephra-ebuf design review
 
 The plan was reviewed before design work, from the statement of work and the
 plan alone, by working concrete cases through it. A second review of the fixed
-plan added the cases C1 to C4. Each row gives the failing case, the fix now in
-the specification, and the test or run that covers it. Bench runs are named
-by their ``+test`` argument. The rows marked pending are not covered until the
-first full sign-off pass.
+plan added the cases C1 to C4, and the protocol models added P1. Each row
+gives the failing case, the fix now in the specification, and the test or run
+that covers it. Bench runs are named by their ``+test`` argument. The rows
+marked pending are not covered until the first full sign-off pass.
 
 .. list-table::
    :header-rows: 1
@@ -42,15 +42,21 @@ first full sign-off pass.
    * - R4
      - medium
      - A next grant parked on a lane busy with a 33-line segment waits while
-       the other lane idles.
-     - A lane offers its next slot only within its read pipeline's lead of
-       the end of its current segment.
-     - ``ready``
+       the other lane idles. So does a grant taken by a lane whose engine
+       then holds ready low.
+     - A lane offers a slot only with at most 4 steps of its current segment
+       left, a free credit and its registered ready high, and starts a
+       segment only after a cycle with ready high. An unstarted grant on a
+       lane with ready low is granted again to the other lane, first, and the
+       port only moves its output lane. The engine must raise ready without
+       waiting for valid.
+     - ``ready``, ``random`` (seeds 1 to 100 pass)
    * - R5
      - low
      - Age counted from the request grants a later close first when the
        earlier one waits behind its port's segment in flight.
-     - Superseded by C4, which ranks by close stamp.
+     - Superseded by C4, which ranks by close stamp, with the counter hold
+       of P1.
      - ``order``
    * - R6
      - high
@@ -64,9 +70,12 @@ first full sign-off pass.
      - A drop rolls back the bank pointer but leaves the segment's lines in
        the skid, which later shift every segment of that bank. A lost end
        word makes the port ignore the next good burst.
-     - The skid's write pointer rolls back with the bank's. The ignore state
-       ends at the next ``eob`` or ``sob``.
-     - ``drop``, message model
+     - The skid's write pointer steps back by the open segment's lines still
+       in the skid, and the bank's allocation pointer returns to the
+       segment's first word. A saved skid pointer underflows or aliases, as
+       the bank pipeline model found. The ignore state ends at the next
+       ``eob`` or ``sob``.
+     - ``drop``, bank pipeline model, message model
    * - R8
      - high
      - A 65th one-word burst with all 64 descriptors full has nowhere to go.
@@ -133,8 +142,21 @@ first full sign-off pass.
      - Age from the request lets a port with short bursts fill its queue and
        drop under backlog while younger segments are served.
      - Each descriptor carries a 10-bit close stamp in a flop FIFO, and the
-       scheduler ranks heads by it.
+       scheduler ranks heads by it. The close counter holds while a queued
+       head is 511 closes old (P1).
      - ``order``
+   * - P1
+     - medium
+     - The argument that 64 entries per port keep every head within 512
+       closes is false. A head can wait behind its own segment on a stalled
+       lane while the other lane serves any number of closes, and past 511
+       the wrapped comparison ranks it behind younger heads.
+     - The close counter holds while any queued head is 511 closes old, so
+       every queued stamp stays within 511 of every other. Segments that
+       close meanwhile share a stamp and go by lower port number.
+     - the stamp spread variant of the message model shows the case. The
+       hold itself is not covered: the model has no 10-bit comparison, and
+       no bench run reaches a head 511 closes old
 
 The first review also checked, and found sound, the utilization of the
 192 x 288 um core, the pin counts per edge, the pin channel capacity, the

@@ -54,6 +54,17 @@ at SS. The Liberty view states the figure of the routed block.
 both clocks come from the tester at 100 MHz.
 
 
+Lane link
+---------
+
+The engine must drive ``lane<l>_ready`` from its own room for a line alone,
+and never wait for ``lane<l>_valid`` before it raises ready. A lane starts a
+segment only after a cycle with its ready high, so an engine that holds ready
+low until it sees valid deadlocks the link. Ready is used by the block in the
+same cycle, within the 450 ps input budget, so the engine may drop it in any
+cycle without losing a line.
+
+
 Reset
 -----
 

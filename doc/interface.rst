@@ -181,7 +181,8 @@ belongs to.
   stray word. It is discarded and not counted.
 - A burst whose ``sob`` arrives while its port is disabled in ``CTRL`` is
   ignored to its end and not counted. A burst in progress when its port is
-  disabled completes normally.
+  disabled completes normally. If that ``sob`` finds a burst of the port still
+  open, it closes the open burst as a lost end word all the same.
 
 
 Segments at the lanes
@@ -235,6 +236,10 @@ both 1 at the rising edge of ``clk_core``.
 - Once valid is 1, the line and its sideband hold until the line moves. No
   line is withdrawn or changed before it moves, except by a core reset.
 - The lane uses ready in the same cycle, so ready may change in any cycle.
+- A lane starts a segment only in a cycle after one in which its ready was
+  high, and it offers no slot for a new segment while ready is low. Ready
+  must therefore reflect only the engine's own room. An engine that waits for
+  ``lane<l>_valid`` before it raises ready can deadlock the link.
 - The lines of one segment are sent on one lane, in order, and no other line
   is sent on that lane between its ``sop`` and ``eop`` lines.
 - While ready stays high, a lane moves a line in every cycle from a segment's
@@ -249,22 +254,26 @@ Order
 - The segments of one port leave in the order in which they closed, which is
   the input order of their bursts. A port's next segment starts on either lane
   only after the last line of its previous segment has moved.
-- The order between ports is free, and so is the lane that a segment takes.
-  A checker compares each port's line stream on its own.
-- The block grants the segment that closed first among those ready to be
-  replayed (see Contention and ordering).
+- Among the segments ready to be replayed, the block grants the one that
+  closed first (see Contention and ordering). When a segment becomes ready
+  depends on the write side's timing, so a checker compares each port's line
+  stream on its own. The lane that a segment takes is free.
+- A segment granted to a lane whose ready is low, and not yet started there,
+  can move to the other lane. It is still sent exactly once.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Without contention, the first line of a granted segment is valid at the lane
-pins at most 10 ``clk_core`` cycles after its grant (6 by design). The grant is
-internal. At the pins, in a block with no other traffic and ready high, the
-first line of a segment is valid at most 20 cycles after the port pins sample
-the word that closes it.
+pins at most 10 ``clk_core`` cycles after its grant (7 by design). The grant is
+internal. At the pins, in a block with no other traffic and with both lanes'
+ready high from the closing word on, the first line of a segment is valid at
+most 20 cycles after the port pins sample the word that closes it.
 
 With backlog on every port and ready high, each lane moves one line per cycle,
-284.16 Gb/s for the two.
+284.16 Gb/s for the two. A lane takes at most one new segment every two
+cycles, so one-line segments and markers move at most every other cycle on a
+lane.
 
 
 Drops
@@ -272,7 +281,11 @@ Drops
 
 A burst is dropped when one of its lines finds the port's skid full, or when
 one of its segments closes while only one descriptor entry of the port is
-free. The outcome at the lanes depends on what of the burst is already queued.
+free. Every descriptor closed and not yet granted holds an entry. The skid
+holds ``SKID_LINES`` = 8 lines and rides out the longest replay of a bank at
+21.7 Gb/s. A burst that arrives at one word per cycle while its bank replays
+a long segment can fill it, so such a burst may drop even with ready high.
+The outcome at the lanes depends on what of the burst is already queued.
 
 .. list-table::
    :header-rows: 1
@@ -289,11 +302,12 @@ free. The outcome at the lanes depends on what of the burst is already queued.
    * - lost end word, open segment empty
      - the segments so far, then a marker with ``err``
 
-After a drop the rest of the burst is ignored until its ``eob``, or until the
-next ``sob``, which opens a new burst normally. Other bursts of the port and
-every other port are not affected. A drop can happen at any word of a burst,
-so a checker that cannot predict the skid or queue state accepts, for a burst
-that may be dropped, either the whole burst or one of its drop outcomes.
+After a drop the rest of the burst is ignored like words outside a burst,
+until its ``eob`` or until the next ``sob``, which opens a new burst normally.
+Other bursts of the port and every other port are not affected. A drop can
+happen at any word of a burst, so a checker that cannot predict the skid or
+queue state accepts, for a burst that may be dropped, either the whole burst
+or one of its drop outcomes.
 
 A ``sob`` while a burst is open is a lost end word. The open burst is closed
 as described above, and counts as complete with an error. If the new burst is
@@ -370,13 +384,14 @@ Core reset alone
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-- While the APB side is in reset, ``apb_pready`` and ``apb_pslverr`` are 0 and
-  no transfer is accepted. ``apb_prdata`` carries meaning only in a read's
-  completing cycle.
+- ``apb_pready`` and ``apb_pslverr`` are 0 from edge 3 after ``rst_apb_n``
+  falls until the APB side leaves reset, and no transfer is accepted in that
+  time. In the two cycles before edge 3 a transfer whose result has already
+  crossed back can still complete, with ``pslverr`` as the core half decided.
 - The datapath keeps running, and the configuration registers and counters
   keep their values, because only the core reset clears them.
-- An access cut by the APB reset is never completed on the APB. It has taken
-  effect entirely or not at all, and never in part.
+- An access that the reset cuts before it completes is never completed on the
+  APB. It has taken effect entirely or not at all, and never in part.
 - An access phase that the master holds through the reset is taken as a new
   access at edge 3 after ``rst_apb_n`` rises, or later.
 
@@ -396,16 +411,23 @@ The slave follows AMBA 3 APB with ``pready`` and ``pslverr``, without
 ``paddr[1:0]`` must be 0.
 
 Every access crosses into ``clk_core`` and back, so every transfer has wait
-states. At the nominal clocks an access holds ``pready`` low for 4 or 5
-cycles of its access phase, and up to 7 when it follows the previous one
-closely. A master must not count on a fixed number. ``pready`` is high for
-exactly one cycle, which completes the transfer.
+states. At the nominal clocks an access takes 6 ``clk_apb`` cycles: the setup
+cycle, 4 wait states and the cycle with ``pready`` high, also when it follows
+the previous transfer at once. The count depends on the clock ratio, so a
+master must wait for ``pready``. ``pready`` is high for exactly one cycle,
+which completes the transfer.
+
+In the completing cycle of a read, ``apb_prdata`` carries the read value. In
+that of a write it carries the addressed register's value before the write,
+which is what a read in the same core cycle would return (0 where such a read
+returns 0). Between transfers it holds the last value, and the APB reset
+clears it.
 
 A transfer completes with ``pslverr`` at 1 and no effect in these cases:
 
 - a write to a read-only register,
 - an access to an unmapped address, where a read returns 0,
-- an access with ``paddr[1:0]`` other than 0, where a read returns 0,
+- a read or write with ``paddr[1:0]`` other than 0, where a read returns 0,
 - an access performed while the core is in reset, where a read returns 0.
 
 Register map
@@ -455,8 +477,8 @@ Register map
      - ``PORT_STATUS``
      - RO
      - 0x02010000
-     - [6:0] descriptors queued (head included, 0 to 64), [16:8] free lines
-       of bank 0 (0 to 256), [25:17] free lines of bank 1. Other bits
+     - [6:0] descriptors closed and not yet granted (0 to 64), [16:8] free
+       lines of bank 0 (0 to 256), [25:17] free lines of bank 1. Other bits
        read 0
    * - 0x200 + 0x10 l
      - ``LANE_SEGMENTS``
@@ -470,10 +492,13 @@ Register map
      - [31:0] lines sent
 
 Every other address is unmapped. The counters are 32 bits, wrap around and
-are cleared only by the core reset. A bank's free lines are its 256 lines less
-those that hold data not yet replayed or are claimed by the open segment,
-including lines still in the skid. ``PORT_STATUS`` is a live view and shows
-its reset value only while the port is idle after a reset.
+are cleared only by the core reset. A bank line counts as used while it holds
+a word not yet replayed, and a bank's used lines run from its oldest such word
+to the place of the port's next word, so they include the open segment's
+lines still in the skid. An empty bank shows 256 free lines, also while its
+partly written last line is kept for the next segment. ``PORT_STATUS`` is a
+live view. It reads 0x02010000 after reset and whenever the port holds no
+descriptor and no unread word.
 
 A read returns the value held at the start of the core cycle that performs
 it. A write takes effect at the end of that cycle, and the transfer completes
@@ -493,21 +518,28 @@ Contention and ordering
      - they take the same close stamp, and among equal stamps the lower port
        is granted first
    * - heads of different ports
-     - the earlier close stamp is granted first. A head can fall more than 511
-       stamps behind only while its port's previous segment waits on a lane
-       with ready low and the other lane serves 512 closes. The order between
-       ports is then free until that head is granted
+     - the earlier close stamp is granted first. The close counter advances
+       once per cycle in which any port closes a segment, and it holds while
+       some queued head is 511 steps old. Segments that close meanwhile share
+       one stamp and go by lower port number, so the order stays exact at any
+       age
    * - a read and a skid write on one bank
      - the read goes first, and the line waits in the skid. The skid drains at
        most one line per cycle
    * - a skid write to the line held in a read register
-     - the write goes to the bank and clears the register's valid bit, so the
-       line is read again before it is replayed
+     - the write goes to the bank and clears the register's valid bit. The
+       line is read again if the segment's reads have not started, also after
+       its grant. A started replay keeps its copy, which holds the segment's
+       own words
    * - a segment's request and its own last lines still in the skid
      - the bank does not request until every line of the segment is in the
        bank
    * - both lanes offer a slot to one grant
      - the grant goes to an idle lane, else to lane 0
+   * - an unstarted segment on a lane with ready low, and a slot on the other
+       lane
+     - the segment is granted again to the other lane, ahead of every waiting
+       request, and is sent there once
    * - two segments of one port
      - never in flight together. The second is granted after the last line of
        the first has moved
@@ -533,8 +565,10 @@ Contention and ordering
      - ``pslverr`` at 1 and no effect, decided in the core cycle that performs
        it. An access performed after the reset ends acts normally
    * - an APB access during an APB reset
-     - either the core half has performed it, with full effect, or it never
-       starts. It is not completed on the APB in either case
+     - a transfer can complete in the two cycles before the APB side enters
+       reset, with ``pslverr`` as the core half decided. Otherwise either the
+       core half has performed it with full effect, or it never starts, and
+       it is not completed on the APB
 
 
 Scan
@@ -562,5 +596,26 @@ The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 14 hold the ``clk_core`` flops and chain 15 the ``clk_apb`` flops, so that no
 chain mixes clocks. In shift mode each ``clk_core`` chain shifts on
 ``clk_core`` and chain 15 on ``clk_apb``, one bit per rising edge. In func
-mode ``scan_in`` is ignored and ``scan_out`` carries no meaning. The chain
-lengths are given in the specification once the chains are stitched.
+mode ``scan_in`` is ignored and ``scan_out`` carries no meaning.
+
+The chains are stitched by location, so their lengths follow the netlist.
+Those of run place-3 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Total
+   * - 0 to 14
+     - ``clk_core``
+     - 1,854 or 1,855
+     - 27,819
+   * - 15
+     - ``clk_apb``
+     - 84
+     - 84
+
+That is 27,903 scan flops in all.

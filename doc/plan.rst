@@ -102,7 +102,7 @@ Units and data flow
      - 8
      - FIFO of ``SKID_LINES`` lines in front of the banks
    * - ``ebuf_bank_control``
-     - 8 or 16
+     - 16
      - single-port arbitration, pointers, open line, head-line read, read
        registers
    * - ``ebuf_descriptor_queue``
@@ -162,11 +162,14 @@ The wrappers are ``ebuf_line_ram`` (fakeram_256x128), ``ebuf_descriptor_ram``
 Write side
 ~~~~~~~~~~
 
-Port inputs are registered at the west edge and then travel to their slice.
-A valid word with ``sob`` opens a burst and its Alloc-ID is taken. The burst
-runs to the word with ``eob``. Idle cycles and stray words outside a burst are
-ignored. ``port_enable`` is sampled at each ``sob``, and a burst that starts
-on a disabled port is ignored to its end.
+Port inputs are registered at the west edge and then travel to their slice,
+where each word is registered once more before the assembler decodes it.
+Trial synthesis showed that the wire from the west edge and the decode did not
+fit one cycle together. The extra register adds a cycle on the write side
+only. A valid word with ``sob`` opens a burst and its Alloc-ID is taken. The
+burst runs to the word with ``eob``. Idle cycles and stray words outside a
+burst are ignored. ``port_enable`` is sampled at each ``sob``, and a burst
+that starts on a disabled port is ignored to its end.
 
 The assembler packs the words of a burst into 128-bit lines. A burst is cut
 into segments, and a segment is a contiguous piece of one burst in one bank.
@@ -182,7 +185,10 @@ one bank when bursts are cut into a long and a short segment.
 Segments of one bank are packed at word granularity, so a segment can start at
 any of the four words of a line. The partial last line of a segment stays in
 flops as the bank's open line, and the next segment in that bank rewrites the
-line with the old words and its own, because the macro has no write mask.
+line with the old words and its own, because the macro has no write mask. The
+open line is updated only when a segment closes, and it is loaded into the
+assembler's line register when a segment opens in that bank. A drop therefore
+needs no saved copy of the shared line.
 
 When a segment closes, its descriptor is pushed into the port's queue:
 
@@ -216,35 +222,68 @@ When a segment closes, its descriptor is pushed into the port's queue:
      - marker with no data, which closes a dropped or empty burst
 
 The start word is not stored, because the segments of a bank are replayed in
-order from the bank's read pointer.
+order from the bank's read pointer. Two descriptors carry no data:
+
+- a drop marker has ``dropped`` 1, ``err`` 0, ``last`` 1, ``first`` 0 and
+  length 0,
+- the empty closing descriptor of a lost end word is the same with ``err`` 1.
 
 A ``sob`` while a burst is open closes that burst with ``last`` and ``err``
 set, and then opens the new burst in a new segment. If the open segment holds
-no word (the burst had just been cut at 512 bytes), an empty closing
-descriptor with ``last``, ``err`` and ``dropped`` set is pushed instead. If the
-new burst is a single word, its own descriptor follows in the next cycle.
+no word (the burst had just been cut at 512 bytes), the empty closing
+descriptor is pushed instead. If the new burst is a single word, its own
+descriptor follows in the next cycle with its own close stamp, so the closing
+descriptor is always queued first. A cut segment and an empty closing
+descriptor can close in the same cycle. They then share a close stamp, and a
+second descriptor stage holds the closer for one cycle behind the cut segment.
 
 Skid and bank port
 ~~~~~~~~~~~~~~~~~~
 
 Every completed line (full, or the partial last line of a segment) enters the
-port's skid with its bank, line address and a last-of-segment tag. The bank's
-single port serves reads first. The skid head is written to its bank in a
-cycle with no read of that bank and only over a line that has been replayed,
-at most one line per cycle. A write to a line held in a read register clears
-that register's valid bit, so a shared line is never replayed stale.
+port's skid with its bank, line address and a last-of-segment tag. The skid
+counts as full when it holds ``SKID_LINES`` entries at the start of a cycle,
+even if its head drains to the bank in that cycle. The bank's single port
+serves a replay read first, then the head-line read, then the skid head, at
+most one line per cycle. The skid head is written only over a line that holds
+no unread word, so at most 255 lines past the oldest line still to be read.
+
+A bank line counts as used while it holds a word not yet read. The used lines
+run from the oldest unread word to the assembler's allocation pointer, so they
+include the open segment and its lines still in the skid. An empty bank shows
+256 free lines even while its open line holds words. The free lines of the two
+banks choose the bank of a new segment and are shown in ``PORT_STATUS``.
+
+A write to a line held in a read register clears that register's valid bit,
+so a shared line is never replayed stale. The bank then reads the line again
+as long as the segment's reads have not started, which can be after its
+grant. Once the reads have started, the replay keeps the copy it holds. That
+copy still has the segment's own words, because a rewrite of a shared line
+keeps its old words.
 
 Drops
 ~~~~~
 
 A burst is dropped when a line must enter a full skid, or when a segment
 closes while only one descriptor entry is free. That last entry is kept for a
-closing marker. On a drop, the skid's write pointer and the bank's allocation
-pointer both roll back to the open segment's first line, which is safe because
-those entries are always the youngest. The rest of the burst is ignored until
-its ``eob``, or until the next ``sob``, which opens a new burst normally. If
-segments of the burst are already queued, a marker descriptor (``dropped``,
-``last``, no data) is pushed so that the engine can discard them.
+closing marker. The reserve counts every descriptor committed and not yet
+granted, including those still in the two descriptor stages in front of the
+queue. On a drop the open segment's lines are discarded in two places:
+
+- the skid's write pointer steps back by the open segment's lines still in the
+  skid, which are always its youngest entries,
+- the bank's allocation pointer returns to the segment's first word, which
+  covers the lines already written to the bank.
+
+A write pointer saved at the segment's first line would not do for the skid.
+It underflows when that line has already drained to the bank, and it aliases
+once a segment has pushed more than twice the skid depth (33 lines against 16
+at a depth of 8). The bank pipeline model found this.
+
+After a drop the port ignores the rest of the burst like words outside a
+burst, until its ``eob`` or until the next ``sob``, which opens a new burst
+normally. If segments of the burst are already queued, a drop marker is pushed
+so that the engine can discard them.
 
 Read side and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,14 +291,17 @@ Read side and scheduler
 The bank named by a port's head descriptor requests when three things hold:
 
 - every line of the head segment has been written from the skid into the bank
-  (its tagged last line has been written),
+  (a segment counts as complete one cycle after its tagged last line is
+  written),
 - the segment's first line is valid in the bank's read register,
 - the port has no segment in flight.
 
-A marker requests as soon as it is the head and nothing of its port is in
-flight. A segment is in flight from its grant until its last line has moved on
-the lane pins. One segment of a port is replayed at a time, so the segments of
-a port leave in closing order and each bank is read by at most one lane.
+A bank reads its head line when its head segment is complete, its read
+register holds no valid copy and the bank is not replaying. A marker requests
+as soon as it is the head and nothing of its port is in flight. A segment is
+in flight from its grant until the cycle after its last line has moved on the
+lane pins. One segment of a port is replayed at a time, so the segments of a
+port leave in closing order and each bank is read by at most one lane.
 
 The first condition was added because the second alone is not enough. A
 segment's last read can leave a shared line in the read register, so the next
@@ -268,19 +310,41 @@ reads would then hold the bank port every cycle and overtake the last one to
 three lines still waiting in the skid.
 
 Each descriptor carries a 10-bit close stamp, kept in a 64-entry flop FIFO
-beside the queue because the 28-bit macro word has no room. A global counter
-in the top advances in every cycle in which some port pushes a descriptor,
-and each pushed descriptor takes its current value. The scheduler ranks the
-16 requests by stamp, oldest first, lower port first on equal stamps, and
-issues one registered grant per cycle. A request's own age would let a port
-with short bursts be overtaken by younger segments under backlog until its
-queue filled, which the close stamp avoids.
+beside the queue because the 28-bit macro word has no room. A counter in the
+top advances in every cycle in which some port signals ``segment_close``, one
+cycle after the close, and each descriptor takes the counter's value in the
+cycle that its ``segment_close`` is shown. The counter holds while a queued
+head is 511 closes old (see Close stamps and descriptor storage). The
+scheduler ranks the 16 requests by stamp, oldest first, lower port first on
+equal stamps, and issues one registered grant per cycle. A request's own age
+would let a port with short bursts be overtaken by younger segments under
+backlog until its queue filled, which the close stamp avoids.
 
-A lane offers its next slot when it has no next grant and its current segment
-has at most its read pipeline's lead (4 lines) left to read, or when it is
-idle. If both lanes offer, the grant goes to an idle lane, else to lane 0.
-A granted segment never waits behind a long or stalled replay while the other
-lane is free.
+A lane offers the scheduler a slot only when all of these hold:
+
+- it holds no queued grant,
+- it has a free credit (see Lane FIFO depth),
+- its registered copy of ``lane<l>_ready`` was high,
+- its current segment has at most 4 steps left, or it has none.
+
+With 4 steps left the grant reaches the lane before its current segment ends,
+so a queued segment starts right behind it and is never parked behind a long
+replay. A segment
+starts its reads only in a cycle after the lane's registered ready was high,
+and a lane holds at most one unstarted segment. A lane is idle only when every
+line that it stepped has left its pins. If both lanes offer a slot, the idle
+one takes the grant, else lane 0. A lane's slot counts as closed while its own
+grant is in the grant register, so a lane takes at most one grant every two
+cycles and one-line segments run at half rate on a lane.
+
+While a lane's ready is low, its latest grant, if unstarted, is offered to the
+other lane. When that lane opens a slot, the scheduler grants the same port
+again, to it, ahead of every waiting request, because that segment was granted
+before all of them. The port then only moves its output lane. Its queue does
+not pop a second time and its bank does not start a second time. An unstarted
+segment therefore leaves a stalled lane as soon as the other lane has a slot.
+The engine must not hold ready low until it sees valid, because a lane whose
+ready stays low offers no slot and starts no segment.
 
 Realignment and lanes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -294,10 +358,12 @@ segment of W words takes ceil(W/4) line cycles whatever its start word.
 Each slice drives its line onto the lane bus chosen by its lane select, and
 the crossbar gathers the eight slices as an AND-OR into a register at the
 lane end. The lane's output register advances on the pin's
-``lane<l>_ready`` in the same cycle. A registered copy of ready only stops new
-bank reads, and the output FIFO holds every line that is still in the read
-pipeline when it does. A lane starts a granted next segment with no idle
-cycle in between.
+``lane<l>_ready`` in the same cycle. Within a segment the lane steps whenever
+it has a credit, so every stepped line finds room in the FIFO and output
+register. The registered copy of ready only gates segment starts and slot
+offers. A lane starts a queued segment with no idle cycle in between. The
+lane's done pulse to the port and its counts for ``LANE_SEGMENTS`` and
+``LANE_LINES`` are registered pulses one cycle after the accept.
 
 
 Sizes and margins
@@ -320,11 +386,11 @@ that sends at that peak through a whole replay of the bank it is writing
 drops the burst. The skid only stalls while its own bank is read, and the
 replay and the open segment are usually in different banks of the pair.
 
-The depth is set after the first synthesis, within 2 to 12, to come nearest
-80,000 placed instances. Each line of depth costs about 1,100 flops and
-1,400 cells over the eight ports. A depth below 6 would drop bursts in normal
-traffic, so we do not go below it to meet the count and record the count as
-off target instead.
+The depth is set within 2 to 12 to come nearest 80,000 placed instances.
+Each line of depth costs about 1,100 flops over the eight ports, and its cost
+in cells and instances is given under Cells and flops. A depth below 6 would
+drop bursts in normal traffic, so we do not go below it to meet the count and
+record the count as off target instead.
 
 Throughput
 ~~~~~~~~~~
@@ -336,18 +402,21 @@ bring. The lanes keep up as long as lines are on average at least
 every burst of 33 bytes or more meets that (33 bytes fill 3 lines to 69%).
 
 A port has only one segment in flight, so short segments are also limited per
-port. The next segment of a port is granted after its previous one has left
-the pins and starts about 8 cycles later, so a port's segment of n lines
-takes about 8 + n cycles. A port keeps 21.7 Gb/s (2.44 bytes per cycle) when
-its segments average about 25 bytes or more. This figure is an estimate from
-the latency count below.
+port. The lane's done pulse comes one cycle after the last line of a segment
+moves, the port leaves the in-flight state a cycle later, and its registered
+request and the grant register take two more cycles. The next grant of the
+port therefore comes 4 cycles after the last line moved, and its first line 7
+cycles after that. A port's segment of n lines takes about 10 + n cycles, and
+a port keeps 21.7 Gb/s (2.44 bytes per cycle) when its segments average about
+30 bytes or more.
 
 Lane latency
 ~~~~~~~~~~~~
 
-The contract between the units is that a slice line appears 3 cycles after
-the lane's step and the crossbar adds one cycle. Counting from the cycle in
-which the grant register is valid:
+A slice line appears 3 cycles after the lane's step reaches the slice, and the
+crossbar and the lane output register add one cycle each. Counting from the
+cycle in which the grant register is valid, with an idle lane and its ready
+high:
 
 .. list-table::
    :header-rows: 1
@@ -355,53 +424,68 @@ which the grant register is valid:
 
    * - Cycle
      - Stage
-   * - 0
-     - grant register
-   * - 1
-     - lane capture and first step flop
-   * - 2
+   * - g
+     - grant register, captured by the lane and the port
+   * - g + 1
+     - first step decided in the lane
+   * - g + 2
+     - step flop at the slice
+   * - g + 3
      - slice step register, macro address and enable
-   * - 3
-     - macro read
-   * - 4
-     - realignment into the slice register
-   * - 5
+   * - g + 4
+     - macro read and realignment
+   * - g + 5
+     - slice line register
+   * - g + 6
      - crossbar register
-   * - 6
-     - lane FIFO and output register, first line valid at the pins
+   * - g + 7
+     - lane output register, first line valid at the pins
 
-The first line is out 6 cycles after the grant, against the specification's
-10 without contention, which leaves 4 cycles for an added crossbar stage or a
+The first line is out 7 cycles after the grant, against the specification's
+10 without contention, which leaves 3 cycles for an added crossbar stage or a
 slower macro. The head line is already in the read register at the grant, so
 the first step reads line 1. The count assumes that the macro read and the
 realignment fit one cycle at SS, which rests on the macro's typical-only
 timing model and is an estimate.
 
+Ahead of the grant, the closing word passes the west-edge and slice word
+registers, the assembler, the skid and the bank write, the completion count,
+the head-line read, the registered request and the grant register. The
+testbench's latency run measured 16 cycles from the sampling of the closing
+word to the first line at the pins, against the 20 that the interface
+specification allows.
+
 Lane FIFO depth
 ~~~~~~~~~~~~~~~
 
-A step issued in cycle s puts its line at the pins in cycle s + 5. When
-ready falls in cycle t, the lane still issues the step of cycle t, because it
-acts on the registered copy of ready, and stops from t + 1. The lines of steps
-t - 4 to t are then in the pipeline behind the line shown at the pins, so the
-FIFO with its output register must hold 6 lines. When ready returns in cycle
-u, the first new step is issued in u + 1 and its line reaches the pins in
-u + 6, so the 6 lines held cover cycles u to u + 5 and the lane moves a line
-in every cycle in which ready is high. ``LANE_FIFO_LINES`` is 8, which leaves
-two lines for an extra crossbar stage if the layout needs one.
+Each line holds a credit of its lane from the cycle in which its step is
+decided until its accept is counted, one cycle after it moves. A step is
+decided only while fewer than 9 credits are held, so every line in the
+pipeline finds room in the FIFO and the output register, which hold
+``LANE_FIFO_LINES`` + 1 = 9 lines. The registered ready does not stop steps
+within a segment, and no line can be lost or repeated whatever ready does.
+
+With ready high, a line stepped in cycle s is at the pins in s + 6, moves at
+the end of that cycle and is counted in s + 7. Each step decision then sees the
+credits of the previous 7 steps held, which is below 9, so a full-rate stream
+never waits for a credit. One more crossbar stage would raise that to 8 and
+still run at full rate.
 
 Close stamps and descriptor storage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At most 8 x 64 = 512 descriptors are queued, so two heads whose closes lie
-fewer than 512 counter steps apart are ordered exactly by a 10-bit
-wrap-around comparison. The counter advances only in cycles with a close.
-While both lanes run, a head is granted within a few segment times of its
-close, and while both lanes stop, at most 512 closes can happen before every
-queue is full. A head can only fall further behind when its port's previous
-segment is held on a lane whose ready stays low while the other lane serves
-512 closes of other ports. The order between ports is then free until that
-head is granted. It never affects data or per-port order.
+The scheduler orders two stamps by the sign of their 10-bit wrapped
+difference, which is exact while they lie at most 511 counter steps apart. The
+queue depth alone does not bound that spread. A head can wait behind its own
+segment started on a lane whose ready stays low, while the other lane serves
+any number of closes of other ports. The message model found such a case, with
+two heads three stamps apart and only two descriptors queued.
+
+The close counter therefore holds while any queued head is 511 closes old.
+Every queued stamp then lies within 511 steps of the counter and of every
+other stamp, and the comparison stays exact. Segments that close while the
+counter holds share its value and go by lower port number. The hold delays no
+data, and the per-port order never depends on the stamps.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +502,7 @@ head is granted. It never affects data or per-port order.
      - flops
    * - close stamps
      - 8 x 64 x 10 bits
-     - flop FIFO beside each queue
+     - flop FIFO beside each queue, each entry behind its own clock gate
    * - close counter
      - 10 bits
      - flops in the top
@@ -432,10 +516,19 @@ forced enable, and the gated flops need 1 edge with reset high. That is 4
 edges, and the other 4 are margin for a reset pin that changes inside the
 synchronizer's setup window and for a reset pulse that must be seen at all.
 
-``rst_apb_n`` must be held low for at least 4 ``clk_apb`` cycles (40 ns). This
-covers the 2 synchronizer stages and the reset edge in ``clk_apb``, and in the
-same time the core half's synchronizer, its request synchronizer and its
-acknowledge flop are cleared many times over (40 ns is 44 core cycles).
+``rst_apb_n`` must be held low for at least 4 ``clk_apb`` cycles (40 ns). The
+handshake sets this length. The APB side clears its request at the third
+``clk_apb`` edge after the pin falls, up to 3 T_apb later. The core half
+leaves reset two ``clk_core`` edges after the pin rises, and its request
+synchronizer samples again at the next edge, which can come 2 T_core after the
+rise. The request must be low by then, or the core half would perform a stale
+access. With about 0.1 ns for the flop's setup and clock-to-output, a pulse
+of length L is long enough when
+
+  L >= 3 T_apb - 2 T_core + 0.1 ns = 30 - 1.8 + 0.1 = 28.3 ns,
+
+which leaves 11.7 ns of margin at 40 ns. The core half's synchronizers and its
+acknowledge flop are cleared within the first few core cycles of the pulse.
 
 Port timing budgets
 ~~~~~~~~~~~~~~~~~~~
@@ -467,8 +560,8 @@ before placement.
 The bank's read data is valid 218 ps after its clock in the macro's only
 timing view, which is typical. We take about 300 ps at SS, so the macro read
 and realignment into the slice register, with about 100 ps of muxing, fits the
-cycle with about 400 ps to spare after skew and uncertainty. Every figure that rests on this model is an
-estimate, and sign-off derates the macros by 10%.
+cycle with about 400 ps to spare after skew and uncertainty. Every figure that
+rests on this model is an estimate, and sign-off derates the macros by 10%.
 
 The slice register to crossbar register path crosses up to about 190 um of
 the band. With repeaters on M5 to M7 we expect about 400 ps at SS, which is
@@ -477,7 +570,7 @@ the longest path of the design and an estimate until the first placement.
 Cells and flops
 ~~~~~~~~~~~~~~~
 
-.. list-table:: Flop estimate at ``SKID_LINES`` = 8
+.. list-table:: Flops at ``SKID_LINES`` = 8
    :header-rows: 1
    :widths: 55 25 20
 
@@ -487,18 +580,24 @@ Cells and flops
    * - skid lines
      - 8 x 8 x 128
      - 8,192
-   * - skid tags (bank, address, last)
-     - 8 x 8 x 10
-     - 640
-   * - read registers and open lines
-     - 16 x 2 x 128
-     - 4,096
+   * - skid tags (last, bank, line address)
+     - 8 x 8 x 11
+     - 704
+   * - read registers
+     - 16 x 128
+     - 2,048
+   * - open lines
+     - 16 x 96
+     - 1,536
    * - assembler line registers
      - 8 x 128
      - 1,024
-   * - slice registers
-     - 8 x 130
-     - 1,040
+   * - slice word registers
+     - 8 x 53
+     - 424
+   * - slice line registers
+     - 8 x 128
+     - 1,024
    * - port input registers
      - 8 x 52
      - 416
@@ -508,31 +607,45 @@ Cells and flops
    * - head descriptors and stamps
      - 8 x 38
      - 304
+   * - descriptor stages and in-flight descriptor
+     - 8 x 94
+     - 752
    * - crossbar registers
      - 2 x 129
      - 258
    * - lane FIFOs
      - 2 x 8 x 155
      - 2,480
+   * - lane output registers and tag pipelines
+     - 2 x 296
+     - 592
    * - counters
      - 8 x 3 x 32 + 2 x 2 x 32
      - 896
    * - configuration, bridge, synchronizers
-     -
+     - 
      - about 200
    * - pointers, scheduler, lane and bank control
-     -
-     - about 1,000
+     - 
+     - about 1,900
    * - total
-     -
-     - about 25,700
+     - 
+     - about 27,900
 
-With the skid, stamp and FIFO read muxes, the realignment muxes, the crossbar
-and about 200 clock gates, we expect 50,000 to 60,000 synthesized cells and
-70,000 to 85,000 placed instances after scan, clock tree, taps and repair.
-The cell area comes to about 13,000 um2 (25,700 scan flops at 0.36 um2 and
-about 3,300 um2 of logic). All of these are estimates until the first
-synthesis.
+Synthesis at ``SKID_LINES`` = 8 (run synth-2) gives 64,998 cells: 27,901
+flops, 698 clock gates, about 36,400 logic cells and the 24 macros. The flop
+count is well above the first estimate of about 18,500, mainly because of the
+close stamps (5,120 flops) and the slice's extra word and line registers,
+which that estimate did not have. Each stamp entry has a clock gate of its
+own, which accounts for 512 of the gates and saved about 10,800 logic cells
+against a hold multiplexer.
+
+Placement (run place-3) gives 74,925 instances before the clock tree, with
+taps, end caps, repair, port and scan-enable buffers. One skid line costs about
+1,900 synthesized cells and 2,750 placed instances over the eight ports.
+``SKID_LINES`` stays 8 until the clock tree and hold repair show the final
+count. Depth 9 would come nearer 80,000 only if those two add fewer than about
+3,800 instances.
 
 
 Protocol models
@@ -542,7 +655,7 @@ The ordering and replay rules are model-checked in Murphi before the RTL that
 implements them, at the smallest size at which requests collide. ``make
 model`` runs both.
 
-- The message model covers the segment stream of two ports over two lanes,
+- The message model covers the segment stream of three ports over two lanes,
   with grants, lane slots, in-flight segments and drop markers. A message
   that a state does not expect is an error. It checks per-port order, that
   every segment leaves exactly once, and that no grant deadlocks.
@@ -552,18 +665,41 @@ model`` runs both.
   last written to it and that a request never comes before the head segment
   is complete.
 
-Their results, and what they leave out, are recorded with the runs.
+The models found two faults in the rules as first written. The spread of
+close stamps between two heads is not bounded by the queue depth, which led
+to the hold of the close counter (see Close stamps and descriptor storage).
+A skid write pointer saved at a segment's first line underflows or aliases,
+which led to the step back by a count (see Drops). Their results, the
+decisions they took and what they leave out are recorded beside the models
+under Protocol models.
 
 
 Floorplan
 ---------
 
-The core is sized from the utilization. The plan's 11,600 um2 of cells and
-23,174 um2 of macros at 63% give about 55,000 um2, and at the 1 by 1.5 aspect
-ratio a core near 192 um wide and 288 um tall. Our flop count above, with the
-close stamps and slice registers, suggests about 13,000 um2 of cells, which
-would need about 196 x 294 um at 63%. The core is sized from the first
-synthesis's cell area before the outline is locked.
+The core is sized from the synthesized netlist, with every flop counted as
+its scan twin, and the macros at 63% utilization. The die is exactly 1 by 1.5,
+and the core keeps a margin of 2.16 um at the west, east and south edges. For
+the netlist of run synth-2 this gives (run place-3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - die
+     - 202.554 x 303.831 um
+   * - core
+     - 198.234 x 299.160 um (59,304 um2)
+   * - macros
+     - 23,174 um2
+   * - standard cells with scan flops
+     - about 14,190 um2
+   * - utilization at the start
+     - 63.0%
+
+The outline follows the netlist until it is locked at RTL freeze.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -681,23 +817,26 @@ data leave the pin channels and cross the macros on M5 to M7.
 Scan
 ----
 
-Every functional flop becomes a scan flop, and the flops are stitched into
-16 chains after the first global placement, by location.
+Every functional flop becomes a scan flop after the floorplan, and the flops
+are stitched into 16 chains by location after the first global placement.
 
 - Chains 0 to 14 hold the ``clk_core`` flops, balanced in length to within
   one flop.
 - Chain 15 holds the ``clk_apb`` flops.
-- No chain mixes clocks, and no chain ends on the first stage of a
-  synchronizer.
+- No chain mixes clocks. The two stages of a synchronizer stay together, so
+  no chain ends on a first stage.
 
-``scan_en`` gets a buffer tree of its own. The chain lengths are stated here
-after stitching. At about 25,700 core flops a core chain is about 1,700 flops
-long, or 17 us of shift at 100 MHz.
+``scan_en`` gets a buffer tree of its own, built by location with at most 48
+scan-enable pins per buffer, because timing repair does not buffer a net held
+constant in both modes. Run place-3 has 27,903 scan flops and a ``scan_en``
+tree of 609 buffers in 2 levels. A core chain of 1,855 flops shifts in
+18.6 us at 100 MHz. The chain lengths are given in the interface
+specification.
 
 
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The outline, the ``SKID_LINES`` value and the
-chain lengths are set from the first synthesis and placement, and the outline
-then joins the locked limits.
+The RTL is not frozen yet. The outline and the chain lengths follow the
+netlist. ``SKID_LINES`` stays 8 until the clock tree and hold repair show the
+final instance count, and the outline then joins the locked limits.
