@@ -12,6 +12,7 @@ all: place
 # TOOL-SPECIFIC STAGES
 include tools/flow.mk
 include tools/sim.mk
+include tools/check.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS
 model-test:
