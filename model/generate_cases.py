@@ -457,10 +457,10 @@ def case_shared_lines(case):
     # Port 1: medium bursts that keep both lanes busy beside port 0.
     line_rate_traffic(case.streams[1], 4200, density=0.45)
 
-    # Ports 2 and 3: a 512-byte burst and right after it one word a cycle, first
+    # Ports 2, 3 and 6: a 512-byte burst and right after it one word a cycle, first
     # as a 20-word burst, then as eight one-word bursts. Whichever lands in the
     # long burst's bank shares its last line while that line is being replayed.
-    for port in (2, 3):
+    for port in (2, 3, 6):
         stream = case.streams[port]
         stream.gap(30 + 17 * port)
         for round_ in range(8):
@@ -474,8 +474,8 @@ def case_shared_lines(case):
                 stream.burst(80 - stream.rng.randint(0, 3), pace="peak")
             stream.gap(300)
 
-    # Ports 4 to 7: light traffic
-    for port in range(4, 8):
+    # Ports 4, 5 and 7: light traffic
+    for port in (4, 5, 7):
         line_rate_traffic(case.streams[port], 4000, density=0.25)
     case.ready_low_window = 300
 
@@ -613,8 +613,28 @@ def case_drop(case):
         stream.gap(4)
         stream.burst(12 - stream.rng.randint(0, 3), pace="peak")
 
-    # Ports 3 to 7: light traffic that fits with ready low
-    for port in range(3, 8):
+    # Port 3: a 600-byte burst leaves one bank with fewer free lines, so the one-word
+    # bursts behind it all open in the other bank. Once the queue is full each of them
+    # drops in the cycle in which the next start word opens its segment in that same
+    # bank, at the place of the dropped one.
+    stream = streams[3]
+    stream.burst(4, pace="peak")
+    stream.gap(8)
+    stream.burst(600, pace="peak")
+    stream.gap(8)
+    for _ in range(75):
+        stream.burst(stream.rng.randint(1, 4), pace="peak")
+
+    # Port 7: as port 1 with seven-word bursts, whose first line has left the skid
+    # when the burst drops at its last word.
+    stream = streams[7]
+    stream.burst(4, pace="peak")
+    for _ in range(70):
+        stream.gap(4)
+        stream.burst(27, pace="peak")
+
+    # Ports 4 to 6: light traffic that fits with ready low
+    for port in range(4, 7):
         line_rate_traffic(streams[port], 2400, density=0.15)
 
     phase_two(case)
