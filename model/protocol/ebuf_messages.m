@@ -7,9 +7,12 @@ const
   SEGMENTS: 2;        -- segments per burst
   STAMPS: 16;
 
--- run.sh sets this to 1 and expects the invariant below it to fail.
+-- run.sh sets STAMP_SPREAD_CHECK to 1 and expects the invariant at the end to
+-- fail. It sets START_GUARD to 0, which lets a lane start a segment in the
+-- cycle in which it is handed over, and expects the handover to find it gone.
 const
   STAMP_SPREAD_CHECK: 0;
+  START_GUARD: 1;
 
 -- TYPES
 type
@@ -21,6 +24,10 @@ type
   queue_count_t: 0..QUEUE_DEPTH;
 
   phase_t: enum { IDLE, OPEN, DROPPING };
+
+  -- WAITING: granted, no line read yet; RUNNING: lines being read; TAIL: within
+  -- the read lead of its last line
+  replay_t: enum { WAITING, RUNNING, TAIL };
 
   descriptor_t: record
     burst: burst_t;
@@ -51,6 +58,8 @@ var
   queue: array [port_t] of array [0..QUEUE_DEPTH - 1] of descriptor_t;
   queue_count: array [port_t] of queue_count_t;
   in_flight: array [port_t] of boolean;
+  flight: array [port_t] of descriptor_t;       -- popped at the first grant
+  line_lane: array [port_t] of lane_t;          -- lane bus the slice steers to
 
   -- close stamp counter
   close_count: stamp_t;
@@ -59,10 +68,21 @@ var
   request_held: array [port_t] of boolean;      -- at the scheduler
   request_stamp: array [port_t] of stamp_t;
   done_message: array [port_t] of boolean;      -- lane to port
+  done_lane: array [port_t] of lane_t;
+
+  -- grant register, seen by the ports and both lanes in the same cycle
+  grant_valid: boolean;
+  grant_port: port_t;
+  grant_lane: lane_t;
+  grant_move: boolean;                          -- a handover, as the scheduler meant it
+
+  -- scheduler
+  latest_port: array [lane_t] of port_t;        -- port of the lane's latest grant
 
   -- lanes
+  ready: array [lane_t] of boolean;             -- registered copy of the engine's ready
   current: array [lane_t] of slot_t;
-  current_tail: array [lane_t] of boolean;      -- within the read lead of its end
+  replay: array [lane_t] of replay_t;
   next: array [lane_t] of slot_t;
 
   -- engine side checker
@@ -80,9 +100,48 @@ begin
        | (request_stamp[a] = request_stamp[b] & a < b);
 end;
 
+-- A lane offers a slot only after its registered ready was high, and never to
+-- a second grant while one for it is in the grant register.
 function slot_open(l: lane_t): boolean;
 begin
-  return !current[l].valid | (current_tail[l] & !next[l].valid);
+  return ready[l] & !next[l].valid
+       & (!current[l].valid | replay[l] = TAIL)
+       & !(grant_valid & grant_lane = l);
+end;
+
+function latest_unstarted(l: lane_t): boolean;
+begin
+  return next[l].valid | (current[l].valid & replay[l] = WAITING);
+end;
+
+function unstarted_port(l: lane_t): port_t;
+begin
+  if next[l].valid then
+    return next[l].port;
+  end;
+  return current[l].port;
+end;
+
+-- The lane reports its latest grant while it is unstarted and ready is low.
+function held(l: lane_t): boolean;
+begin
+  return latest_unstarted(l) & !ready[l];
+end;
+
+function handover_possible(): boolean;
+begin
+  return exists l: lane_t do
+           exists k: lane_t do
+             l != k & held(l) & slot_open(k)
+           end
+         end;
+end;
+
+-- The lane sees its unstarted segment granted to the other lane.
+function handover_seen(l: lane_t): boolean;
+begin
+  return grant_valid & grant_lane != l & latest_unstarted(l)
+       & grant_port = unstarted_port(l);
 end;
 
 function queued_total(): 0..PORTS * (QUEUE_DEPTH + 1);
@@ -113,6 +172,9 @@ end;
 
 function drained(): boolean;
 begin
+  if grant_valid then
+    return false;
+  end;
   for p: port_t do
     if bursts_left[p] > 0 | phase[p] = OPEN | queue_count[p] > 0 | in_flight[p]
        | done_message[p] then
@@ -120,6 +182,17 @@ begin
     end;
   end;
   return true;
+end;
+
+-- The scheduler's copy of a lane's latest grant matters only while that grant
+-- is unstarted or in the grant register.
+procedure forget_latest();
+begin
+  for l: lane_t do
+    if !latest_unstarted(l) & !(grant_valid & grant_lane = l) then
+      undefine latest_port[l];
+    end;
+  end;
 end;
 
 -- QUEUE
@@ -272,6 +345,76 @@ begin
   end;
 end;
 
+-- GRANT DELIVERY
+-- The port pops its head at a first grant. A grant while it is in flight can
+-- only be a handover, which moves the slice's lines to the other lane and
+-- pops nothing. The lane that held the segment unstarted lets it go, and the
+-- granted lane reads the descriptor from the port.
+procedure deliver_grant();
+var p: port_t;
+var k: lane_t;
+var l: lane_t;
+begin
+  p := grant_port;
+  k := grant_lane;
+  l := LANES - 1 - k;
+
+  if in_flight[p] then
+    if !grant_move then
+      error "grant to a port with a segment in flight that is no handover";
+    end;
+    if !latest_unstarted(l) | unstarted_port(l) != p then
+      error "handover of a segment that the other lane does not hold unstarted";
+    end;
+    if next[l].valid then
+      cover true "handover of a lane's next grant";
+      next[l].valid := false;
+      undefine next[l].port;
+      undefine next[l].descriptor;
+    else
+      cover true "handover of a lane's current segment";
+      current[l].valid := false;
+      undefine current[l].port;
+      undefine current[l].descriptor;
+      undefine replay[l];
+    end;
+  else
+    if grant_move then
+      error "handover for a port with nothing in flight";
+    end;
+    if queue_count[p] = 0 then
+      error "grant to a port with nothing queued";
+    end;
+    flight[p] := queue[p][0];
+    undefine flight[p].stamp;
+    pop(p);
+    in_flight[p] := true;
+  end;
+  line_lane[p] := k;
+
+  if !current[k].valid then
+    current[k].valid := true;
+    current[k].port := p;
+    current[k].descriptor := flight[p];
+    replay[k] := WAITING;
+  elsif next[k].valid then
+    error "grant to a lane that holds a next grant";
+  else
+    cover grant_move "handover into the next slot of a busy lane";
+    cover !grant_move "grant into the next slot of a busy lane";
+    next[k].valid := true;
+    next[k].port := p;
+    next[k].descriptor := flight[p];
+  end;
+
+  grant_valid := false;
+  undefine grant_port;
+  undefine grant_lane;
+  undefine grant_move;
+  normalize_stamps();
+  forget_latest();
+end;
+
 -- STARTSTATE
 startstate "reset"
 begin
@@ -290,9 +433,12 @@ begin
     undefine queue[p];
     queue_count[p] := 0;
     in_flight[p] := false;
+    undefine flight[p];
+    undefine line_lane[p];
     request_held[p] := false;
     undefine request_stamp[p];
     done_message[p] := false;
+    undefine done_lane[p];
     outstanding[p] := 0;
     undefine engine_last_burst[p];
     engine_open[p] := false;
@@ -303,11 +449,17 @@ begin
     end;
   end;
   close_count := 0;
+  grant_valid := false;
+  undefine grant_port;
+  undefine grant_lane;
+  undefine grant_move;
   for l: lane_t do
+    undefine latest_port[l];
+    ready[l] := true;
     current[l].valid := false;
     undefine current[l].port;
     undefine current[l].descriptor;
-    current_tail[l] := false;
+    undefine replay[l];
     next[l].valid := false;
     undefine next[l].port;
     undefine next[l].descriptor;
@@ -396,6 +548,7 @@ ruleset p: port_t do
   -- on the C1 rule and the head-line prefetch.
   rule "request"
     queue_count[p] > 0 & !in_flight[p] & !request_held[p]
+    & !(grant_valid & grant_port = p)
   ==>
   begin
     request_held[p] := true;
@@ -409,25 +562,34 @@ ruleset p: port_t do
     if !in_flight[p] then
       error "replay done for a port with nothing in flight";
     end;
+    if done_lane[p] != line_lane[p] then
+      error "replay done from a lane that the port does not send to";
+    end;
     done_message[p] := false;
+    undefine done_lane[p];
     in_flight[p] := false;
+    undefine flight[p];
+    undefine line_lane[p];
   end;
 
   -- SCHEDULER
   -- The oldest held request wins, the lower port on equal stamps. An idle lane
-  -- takes the grant before a lane in its tail, and lane 0 before lane 1.
+  -- takes the grant before a lane in its tail, and lane 0 before lane 1. A
+  -- handover goes before every request.
   ruleset l: lane_t do
     rule "grant"
-      request_held[p]
+      !grant_valid
+      & request_held[p]
       & (forall q: port_t do q = p | !request_held[q] | older(p, q) end)
       & slot_open(l)
+      & !handover_possible()
       & (forall k: lane_t do k = l | !slot_open(k)
            | (!current[l].valid & (current[k].valid | l < k))
            | (current[k].valid & current[l].valid & l < k) end)
     ==>
     begin
       if in_flight[p] | queue_count[p] = 0 then
-        error "grant to a port with a segment in flight or nothing queued";
+        error "request from a port with a segment in flight or nothing queued";
       end;
       if request_stamp[p] != queue[p][0].stamp then
         error "request stamp is not the head's close stamp";
@@ -441,44 +603,84 @@ ruleset p: port_t do
         end;
       end;
 
-      if current[l].valid then
-        if next[l].valid then
-          error "grant to a lane that holds a next grant";
-        end;
-        cover true "grant into the next slot of a busy lane";
-        next[l].valid := true;
-        next[l].port := p;
-        next[l].descriptor := queue[p][0];
-        undefine next[l].descriptor.stamp;
-      else
-        current[l].valid := true;
-        current[l].port := p;
-        current[l].descriptor := queue[p][0];
-        undefine current[l].descriptor.stamp;
-        current_tail[l] := false;
-      end;
-
-      pop(p);
-      in_flight[p] := true;
+      grant_valid := true;
+      grant_port := p;
+      grant_lane := l;
+      grant_move := false;
+      latest_port[l] := p;
       request_held[p] := false;
       undefine request_stamp[p];
-      normalize_stamps();
+      deliver_grant();
     end;
   end;
 end;
 
--- LANES
+-- HANDOVER
+-- The scheduler grants a held lane's latest port again, to the other lane, as
+-- soon as that lane opens a slot.
 ruleset l: lane_t do
-  rule "lane reaches the tail of its segment"
-    current[l].valid & !current_tail[l]
+  rule "handover granted"
+    !grant_valid & held(l) & slot_open(LANES - 1 - l)
   ==>
   begin
-    current_tail[l] := true;
+    cover true "handover granted";
+    grant_valid := true;
+    grant_port := latest_port[l];
+    grant_lane := LANES - 1 - l;
+    grant_move := true;
+    latest_port[LANES - 1 - l] := latest_port[l];
+  end;
+end;
+
+rule "grant register reaches the ports and lanes"
+  grant_valid
+==>
+begin
+  deliver_grant();
+end;
+
+-- LANES
+ruleset l: lane_t do
+  rule "engine raises ready"
+    !ready[l]
+  ==>
+  begin
+    ready[l] := true;
   end;
 
-  -- The next segment starts in the cycle after the last line, with no idle cycle.
+  -- Ready low matters only while the lane holds a segment that waits to start
+  -- or to end. Its middle lines do not depend on ready.
+  rule "engine holds ready low"
+    ready[l] & current[l].valid & replay[l] != RUNNING
+  ==>
+  begin
+    ready[l] := false;
+  end;
+
+  -- A segment starts only after ready was high, and not in the cycle in which
+  -- it is granted to the other lane.
+  rule "lane starts its segment"
+    current[l].valid & replay[l] = WAITING & ready[l]
+    & (START_GUARD = 0 | !handover_seen(l))
+  ==>
+  begin
+    if line_lane[current[l].port] != l then
+      error "a lane reads a segment whose port sends to the other lane";
+    end;
+    replay[l] := RUNNING;
+    forget_latest();
+  end;
+
+  rule "lane reaches the tail of its segment"
+    current[l].valid & replay[l] = RUNNING
+  ==>
+  begin
+    replay[l] := TAIL;
+  end;
+
+  -- The next segment follows in the cycle after the last line, with no idle cycle.
   rule "last line accepted"
-    current[l].valid & current_tail[l]
+    current[l].valid & replay[l] = TAIL & ready[l]
   ==>
   var p: port_t;
   begin
@@ -488,15 +690,18 @@ ruleset l: lane_t do
       error "second replay done in transit";
     end;
     done_message[p] := true;
+    done_lane[p] := l;
 
     current[l] := next[l];
-    current_tail[l] := false;
     next[l].valid := false;
     undefine next[l].port;
     undefine next[l].descriptor;
-    if !current[l].valid then
+    if current[l].valid then
+      replay[l] := WAITING;
+    else
       undefine current[l].port;
       undefine current[l].descriptor;
+      undefine replay[l];
     end;
   end;
 end;
@@ -507,9 +712,22 @@ invariant "a lane never holds two segments of one port"
     (current[l].valid & next[l].valid) -> current[l].port != next[l].port
   end;
 
+invariant "a lane holds at most one unstarted segment"
+  forall l: lane_t do
+    !(next[l].valid & current[l].valid & replay[l] = WAITING)
+  end;
+
 invariant "a port has at most one segment on the lanes, and only while in flight"
   forall p: port_t do
     lane_slots(p) <= 1 & (lane_slots(p) = 1 -> in_flight[p])
+  end;
+
+invariant "a segment on a lane is on the lane that its port sends to"
+  forall p: port_t do
+    forall l: lane_t do
+      ((current[l].valid & current[l].port = p) | (next[l].valid & next[l].port = p))
+      -> line_lane[p] = l
+    end
   end;
 
 invariant "an open burst with queued segments can still take a marker"

@@ -91,6 +91,7 @@ check() {
 
 check ebuf_messages pass
 check ebuf_messages fail STAMP_SPREAD_CHECK=1 'head stamps lie within the queued count'
+check ebuf_messages fail START_GUARD=0 'handover of a segment that the other lane does not hold unstarted'
 check ebuf_bank_pipeline pass
 check ebuf_bank_pipeline fail C1_RULE=0 'replayed word was never written'
 check ebuf_bank_pipeline fail R1_RULE=0 'replayed word was never written'
