@@ -78,3 +78,108 @@ $(BUILD)/place/placed.png: $(BUILD)/place/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  $(PICTURE_TOOL) -no_init -threads 1 -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/place/picture.log; exit 1)
+
+# TIMING VIEWS, CLOCK TREE AND REPAIR
+.PHONY: timing-views cts route check-route stage-times
+
+timing-views: $(BUILD)/timing_views/views.tcl
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/routed.def
+
+$(BUILD)/timing_views/views.tcl: $(BUILD)/kit/kit.json flow/timing_views.py
+	$(PYTHON) flow/timing_views.py --kit $(BUILD)/kit --out $(BUILD)/timing_views
+
+CTS_INPUTS := flow/session.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl \
+  $(BUILD)/timing_views/views.tcl tools/pnr_hooks.tcl
+export FLOW_HOOKS := tools/pnr_hooks.tcl
+
+$(BUILD)/cts/inputs.sha256: FORCE $(BUILD)/place/placed.def $(BUILD)/timing_views/views.tcl
+	@$(STAMP) $@ $(BUILD)/place/placed.odb $(BUILD)/floorplan/floorplan_data.tcl $(BUILD)/kit/kit.json $(CTS_INPUTS) \
+	  --value "FLOW_THREADS=$(FLOW_THREADS)" --value "$(PNR_VERSION)"
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
+	FLOW_OUT=$(BUILD)/cts FLOW_PLACE=$(BUILD)/place FLOW_FLOORPLAN=$(BUILD)/floorplan FLOW_THREADS=$(FLOW_THREADS) \
+	  $(RUN) $(PNR_TOOL) -exit flow/cts.tcl > $(BUILD)/cts/log.txt 2>&1 \
+	  || (tail -40 $(BUILD)/cts/log.txt; exit 1)
+	@grep -h "^clock tree\|^slack \|CTS-0901\|^Design area" $(BUILD)/cts/log.txt
+	@$(PYTHON) flow/stage_times.py $(BUILD)/cts
+
+# ROUTING
+$(BUILD)/route/inputs.sha256: FORCE $(BUILD)/cts/cts.odb
+	@$(STAMP) $@ $(BUILD)/cts/cts.odb $(BUILD)/floorplan/floorplan_data.tcl $(BUILD)/kit/kit.json $(CTS_INPUTS) \
+	  flow/route.tcl flow/layout_checks.tcl --value "FLOW_THREADS=$(FLOW_THREADS)" --value "$(PNR_VERSION)"
+
+$(BUILD)/route/routed.def: $(BUILD)/route/inputs.sha256
+	rm -f $(BUILD)/route/routed.*
+	FLOW_OUT=$(BUILD)/route FLOW_CTS=$(BUILD)/cts FLOW_FLOORPLAN=$(BUILD)/floorplan FLOW_THREADS=$(FLOW_THREADS) \
+	  $(RUN) $(PNR_TOOL) -exit flow/route.tcl > $(BUILD)/route/log.txt 2>&1 \
+	  || (tail -40 $(BUILD)/route/log.txt; exit 1)
+	@grep -h "^slack \|^layout check\|^antenna\|GRT-9038\] Overflow: \|GRT-9011\|^Design area" $(BUILD)/route/log.txt | tail -24
+	@$(PYTHON) flow/stage_times.py $(BUILD)/route
+
+check-route: $(BUILD)/route/routed.def
+	$(PYTHON) flow/check_route.py $(BUILD)/route
+
+stage-times:
+	@$(PYTHON) flow/stage_times.py $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+
+# ECO ROUND, FINAL DATABASE AND GDS
+.PHONY: final clock-report check-pins check-utilization vt-mix handoff
+
+final: $(BUILD)/final/final.gds $(BUILD)/final/final.png
+
+$(BUILD)/final/inputs.sha256: FORCE $(BUILD)/route/routed.def
+	@$(STAMP) $@ $(BUILD)/route/routed.odb $(BUILD)/floorplan/floorplan_data.tcl $(BUILD)/kit/kit.json $(CTS_INPUTS) \
+	  flow/eco.tcl flow/layout_checks.tcl --value "FLOW_THREADS=$(FLOW_THREADS)" --value "$(PNR_VERSION)"
+
+$(BUILD)/final/final.def: $(BUILD)/final/inputs.sha256
+	rm -f $(BUILD)/final/final.odb $(BUILD)/final/final.def $(BUILD)/final/final.v $(BUILD)/final/final_pg.v
+	FLOW_OUT=$(BUILD)/final FLOW_ROUTE=$(BUILD)/route FLOW_FLOORPLAN=$(BUILD)/floorplan FLOW_THREADS=$(FLOW_THREADS) \
+	  $(RUN) $(PNR_TOOL) -exit flow/eco.tcl > $(BUILD)/final/log.txt 2>&1 \
+	  || (tail -40 $(BUILD)/final/log.txt; exit 1)
+	@grep -h "^eco:\|^slack \|^layout check\|^Design area\|PSM-00[0-9][0-9]" $(BUILD)/final/log.txt | tail -24
+	@$(PYTHON) flow/stage_times.py $(BUILD)/final
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py $< $@ --kit $(BUILD)/kit > $(BUILD)/final/merge_gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/final/merge_gds.log; exit 1)
+	@grep -h "^merge_gds" $(BUILD)/final/merge_gds.log
+
+$(BUILD)/final/final.png: $(BUILD)/final/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  $(PICTURE_TOOL) -no_init -threads 1 -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/final/picture.log; exit 1)
+
+# OWN CHECKS OF THE FINAL LAYOUT
+# The clock check extracts and times the layout in openroad, apart from the tool that built it.
+CLOCK_TIMER := openroad
+
+clock-report: $(BUILD)/final/final.def $(BUILD)/timing_views/views.tcl
+	$(PYTHON) flow/clock_report.py $< --out $(BUILD)/final/clock --tool $(CLOCK_TIMER) --jobs $(FLOW_THREADS)
+
+check-pins: $(BUILD)/final/final.def
+	$(PYTHON) flow/check_pins.py $< --pins floorplan/pin_order.csv
+
+check-utilization: $(BUILD)/final/final.def
+	$(PYTHON) flow/check_utilization.py $< --kit $(BUILD)/kit --floorplan $(BUILD)/floorplan/floorplan.json
+
+vt-mix: $(BUILD)/final/final.gds
+	$(PYTHON) flow/check_no_slvt.py $(BUILD)/final/final.v $< --table $(BUILD)/final/vt_mix.rst
+
+# HAND-OFF VIEWS
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(BUILD)/final/final.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	grep -v "^set_driving_cell" constraints/func.sdc > $(HANDOFF)/views.sdc
+	for corner in SS TT FF; do \
+	  FLOW_OUT=$(HANDOFF) FLOW_FINAL=$(BUILD)/final FLOW_THREADS=$(FLOW_THREADS) HANDOFF_CORNER=$$corner \
+	    HANDOFF_SDC=$(HANDOFF)/views.sdc $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	rm $(HANDOFF)/views.sdc
+	cp $(BUILD)/final/final.gds $(HANDOFF)/tephra_ebuf.gds
+	cp $(BUILD)/final/final.v $(HANDOFF)/tephra_ebuf.v
+	cp constraints/func.sdc $(HANDOFF)/tephra_ebuf_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/tephra_ebuf_shift.sdc
+	ls $(HANDOFF)
