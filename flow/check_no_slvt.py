@@ -93,7 +93,10 @@ def check_gds(path):
     counts = collections.Counter()
     for top in layout.top_cells():
         for instance in top.each_inst():
-            counts[flavour(layout.cell(instance.cell_index).name)] += instance.size()
+            name = layout.cell(instance.cell_index).name
+            # Vias of the routing are cells in the stream too; they are no instances of the netlist.
+            if not name.startswith("VIA_"):
+                counts[flavour(name)] += instance.size()
     if not counts:
         counts.update(flavour(name) for name in names)
     return found, counts
@@ -111,6 +114,7 @@ def reader(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("paths", nargs="+", type=Path, help="views, netlists, DEFs, or folders of them")
+    parser.add_argument("--table", type=Path, help="also write the counts by Vt of each file as a reStructuredText table")
     args = parser.parse_args()
 
     files, broken = [], []
@@ -128,7 +132,7 @@ def main():
             files.append(path)
 
     # VT MIX
-    offenders, total = [], collections.Counter()
+    offenders, total, rows = [], collections.Counter(), []
     print(f"{'file':60} {'LVT':>7} {'RVT':>7} {'SLVT':>7} {'SRAM':>7} {'other':>7}")
     for path in files:
         try:
@@ -140,6 +144,7 @@ def main():
             broken.append(f"{path}: {type(error).__name__}: {error}")
             continue
         total += counts
+        rows.append((path, counts))
         label = str(path) if len(str(path)) <= 60 else "..." + str(path)[-57:]
         print(f"{label:60} " + " ".join(f"{counts[kind]:7d}" for kind in ("LVT", "RVT", "SLVT", "SRAM", "other")))
         offenders += [f"{path}: {item}" for item in found]
@@ -151,6 +156,17 @@ def main():
         print(f"SLVT: ... {len(offenders) - 40} more")
     for line in broken:
         print(f"NOT CHECKED: {line}")
+    if args.table and not broken:
+        kinds = ("LVT", "RVT", "SLVT", "other")
+        names = [f"``{path}``" for path, _ in rows]
+        width = max(len(name) for name in names + ["view"])
+        rule = "=" * width + "  =======" * len(kinds)
+        lines = [rule, "view".ljust(width) + "".join(f"  {kind:>7}" for kind in kinds), rule]
+        for name, (path, counts) in zip(names, rows):
+            counts = counts + collections.Counter(other=counts["SRAM"])
+            lines.append(name.ljust(width) + "".join(f"  {counts[kind]:7d}" for kind in kinds))
+        lines.append(rule)
+        args.table.write_text("\n".join(lines) + "\n")
     if broken:
         print("check_no_slvt: FAIL (some inputs could not be checked)")
         return 2

@@ -4,3 +4,6 @@ synth-2,synthesis,,,,,,34798.9,64998,revised RTL; SKID_LINES 8
 place-1,placement,25.7,0.0,11.6,,,38705,86257,first RTL; scan-enable tree fanout 24 (2184 buffers)
 place-2,placement,-65.9,-110.6,13.0,,,38742,86149,first RTL update; tree fanout 48; crossing path to RTL
 place-3,placement,15.45,0.0,12.92,0,,37976,74925,revised RTL; second repair; overflow from a global route probe
+cts-1,clock tree,49.96,0.0,5.07,,,38700,79562,trunk and one H to four taps; builder in LVT; clk_core 342 ps insertion and 30 ps skew estimated
+route-1,routing,49.59,0.0,1.28,0,17,38708,79657,17 router markers at macro abutments; 3 unconstrained reset synchronizer inputs
+final-1,ECO and final,49.59,0.0,1.28,0,17,38708,79657,no timing repair needed; clk_core 310.5 ps insertion and 33.1 ps skew at SS
