@@ -34,7 +34,13 @@ early: place
 check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/place/placed.def
 
-ci: model-test signoff-function place early check-floorplan
+ci: model-test signoff-function place early check-floorplan check-route eqcheck scan-shift
 
-signoff:
-	signoff run $(CONFIG)
+# Every own check runs even when an earlier one fails, and the command runs last.
+signoff: final handoff
+	status=0; \
+	for check in clock-report check-pins check-utilization vt-mix scan-shift eqcheck; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	signoff run $(CONFIG) || status=1; \
+	exit $$status

@@ -82,6 +82,8 @@ set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
 # ASYNCHRONOUS RESETS
+# The reset pins carry a nominal input delay only so that paths start at them; the bounds below govern.
+set_input_delay 0 -clock clk_core [get_ports {rst_core_n rst_apb_n}]
 # rst_core_n reaches only the first stage of its reset synchronizer in clk_core, so it is bounded like a crossing.
 set_max_delay -ignore_clock_latency 900.9 -from [get_ports rst_core_n]
 # Asynchronous input: no hold relation to any clock.

@@ -19,13 +19,14 @@ ROW_HEIGHT = 0.27
 BANK = "fakeram_256x128"
 QUEUE = "fakeram7_64x28"
 PIN_CHANNEL = 9.024             # between the two banks of a port; 188 M4 tracks, keeps both pin edges on track
-PAIR_GAP = 0.040                # between back-to-back pairs, for the same reason
+PAIR_GAP = 0.088                # between back-to-back pairs: on track, and wide-M4 spacing between the obstructions
 TRACK_PITCH = 0.048             # M4 and M5
 TRACK_OFFSET = 0.012
 PIN_CENTRE = 0.060              # first M4 pin centre above the macro's lower edge in R0 (both macros)
 NORTH_ORIENT = ("R180", "MX")   # west bank, east bank: pin edges face the channel, controls face the band
 SOUTH_ORIENT = ("MY", "R0")
 QUEUE_ORIENT = {"north": "R180", "south": "MY"}
+QUEUE_GAP = 0.192               # bank to descriptor macro: four M4 tracks, clear of the first rd_out pin
 NORTH_PORTS = (0, 1, 2, 3)      # west to east
 SOUTH_PORTS = (4, 5, 6, 7)
 
@@ -149,7 +150,7 @@ def main():
             for name, x, orient in zip(sorted(banks[port]), (west_x, east_x), orients):
                 places.append({"name": name, "master": BANK, "port": port, "row": row, "x": x, "y": y, "orient": orient})
             queue_x = round(west_x + bank_width - queue_width, 6)
-            queue_y = round(y - queue_height, 6) if row == "north" else round(y + bank_height, 6)
+            queue_y = round(y - queue_height - QUEUE_GAP, 6) if row == "north" else round(y + bank_height + QUEUE_GAP, 6)
             places.append({"name": queues[port], "master": QUEUE, "port": port, "row": row,
                            "x": queue_x, "y": queue_y, "orient": QUEUE_ORIENT[row]})
     for place in places:

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/tephra_ebuf.v"
-def = "build/place/placed.def"
+def = "build/final/final.def"
+gds = "build/final/final.gds"
 
 # MODES
 [[mode]]
