@@ -47,9 +47,10 @@ while {[llength $points] > $max_fanout} {
   set index 0
   set master [expr {$level == 0 ? $leaf_buffer : $trunk_buffer}]
   foreach group [split_groups $points $max_fanout] {
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # Nets and buffers get different names, since a netlist writer and the parasitics
+    # reader treat a net named like an instance as that instance.
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
     set xs [lmap point $group {lindex $point 1}]
     set ys [lmap point $group {lindex $point 2}]
     $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
