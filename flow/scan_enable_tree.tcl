@@ -2,10 +2,13 @@
 # either leave it alone or buffer it for a timing it does not have. A tree is built here by location: sinks are
 # split along the longer side into groups of at most max_fanout pins, each group gets a buffer at its centre, and
 # the buffers are grouped the same way. The tree is kept as built; placement moves its buffers.
-# 48 SE pins (about 50 fF) with their short wires are within a BUFx4f's reach at the 10 ns shift clock.
+# The Liberty slew limit of 320 ps binds here, not the shift clock. With 48 pins a leaf, and 48 leaf
+# buffers on a trunk net, 185 pins reached 340 to 396 ps at SS on the extracted layout, so a leaf now
+# drives 24 SE pins and a trunk buffer 16 leaves.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set max_fanout 48
+set leaf_fanout 24
+set trunk_fanout 16
 set leaf_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
 set trunk_buffer [$db findMaster BUFx8_ASAP7_75t_R]
 
@@ -42,10 +45,11 @@ set sinks [llength $points]
 set level 0
 set buffers 0
 set tree {}
-while {[llength $points] > $max_fanout} {
+while {[llength $points] > [expr {$level == 0 ? $leaf_fanout : $trunk_fanout}]} {
   set next {}
   set index 0
   set master [expr {$level == 0 ? $leaf_buffer : $trunk_buffer}]
+  set max_fanout [expr {$level == 0 ? $leaf_fanout : $trunk_fanout}]
   foreach group [split_groups $points $max_fanout] {
     # Nets and buffers get different names, since a netlist writer and the parasitics
     # reader treat a net named like an instance as that instance.

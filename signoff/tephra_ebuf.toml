@@ -92,3 +92,18 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "four-phase APB handshake: the request level into clk_core and the acknowledge level back into clk_apb, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_write_data"]
+reason = "held by the APB side from before the request rises until the acknowledge has fallen; the core half uses them only in the cycle that the synchronized request starts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.result_data", "u_apb_bridge.result_error"]
+reason = "loaded by the core half before it raises the acknowledge and held until the next request; the APB side takes them only when the synchronized acknowledge rises"
