@@ -37,6 +37,14 @@ SEGMENT_SERVICE_CYCLES = 16
 # the same bank faster than the port rate can fill the skid meanwhile.
 REPLAY_SKID_LINES = 8
 
+# Timeline of the order case's later phases, shared with the bench's ready schedule:
+# backlog rounds (start, cycles of traffic with both lanes low), then the close
+# counter hold with lane 0 low.
+ORDER_ROUNDS = ((5600, 1800), (8500, 1700), (11400, 1900), (14500, 1750), (17400, 1800), (20300, 1850))
+HOLD_START = 23300
+HOLD_CLOSES = 76
+HOLD_BACKLOG = 1820
+
 
 # STIMULUS BUILDER
 
@@ -373,6 +381,7 @@ class Case:
         self.streams = [Stream(random.Random(self.rng.getrandbits(32))) for _ in range(model.PORTS)]
         self.drop_kinds = {}            # (port, burst) -> kind
         self.phase_one = None           # bursts before this cycle see ready low
+        self.window_end = None          # no stretch of both lanes low after this cycle
         self.outcomes = {}
         self.report = []
 
@@ -416,7 +425,47 @@ def case_order(case):
     for stream in streams:
         stream.wait_until(2000 + stream.rng.randint(0, 40))
         line_rate_traffic(stream, 5200, size=lambda rng: 600)
+
+    # Backlog rounds. The bench holds both lanes low for each round's traffic and
+    # then drains it with the lanes as the bottleneck. The other ports send 512-byte
+    # bursts at the skid's pace, while ports 5 and 6 close a one-line segment about
+    # every 140 cycles, 80 over the rounds, so every entry of their stamp FIFOs comes
+    # to the head in a drain. The drain reaches each of those segments only well
+    # after its port is ready again, so their heads wait for older ones.
+    for start, length in ORDER_ROUNDS:
+        for port, stream in enumerate(streams):
+            stream.wait_until(start + stream.rng.randint(0, 20))
+            if port in (5, 6):
+                while stream.end() < start + length:
+                    stream.burst(stream.rng.randint(13, 16), pace="peak")
+                    stream.gap(stream.rng.randint(125, 150))
+            else:
+                line_rate_traffic(stream, start + length, size=lambda rng: 512, density=0.66)
+
+    # Close counter hold. Only lane 0 is held low here, and lane 1 keeps every
+    # queue short, so the window check of both lanes low stops at this phase.
+    # Port 2's 512-byte segment starts on lane 0, whose ready
+    # then stays low, and its next segment waits behind it while lane 1 serves
+    # more than 512 closes of the other ports. Just before the release the other
+    # ports build a backlog of younger 256-byte segments, which the waiting head
+    # must still go ahead of.
+    start = HOLD_START
+    streams[2].wait_until(start)
+    streams[2].burst(512)
+    streams[2].gap(12)
+    streams[2].burst(4, pace="peak")
+    others = [port for port in range(model.PORTS) if port != 2]
+    for slot, port in enumerate(others):
+        stream = streams[port]
+        stream.wait_until(start + 260 + 3 * slot)
+        for _ in range(HOLD_CLOSES):
+            stream.burst(4, pace="peak")
+            stream.gap(19)
+        stream.wait_until(start + HOLD_BACKLOG + 3 * slot)
+        for _ in range(5):
+            stream.burst(256, pace="peak")
     case.ready_low_window = 2000
+    case.window_end = HOLD_START
 
 
 def case_latency(case):
@@ -815,7 +864,11 @@ def check(case):
             cycles = word_cycles(words)
             words = [word for word, cycle in zip(words, cycles) if cycle >= case.phase_one]
         if case.ready_low_window:
-            worst = window_check(words, case.ready_low_window + 200)
+            held = words
+            if case.window_end is not None:
+                cycles = word_cycles(words)
+                held = [word for word, cycle in zip(words, cycles) if cycle < case.window_end]
+            worst = window_check(held, case.ready_low_window + 200)
         else:
             worst = None
         peak = queue_peak(words)
