@@ -7,3 +7,8 @@ place-3,placement,15.45,0.0,12.92,0,,37976,74925,revised RTL; second repair; ove
 cts-1,clock tree,49.96,0.0,5.07,,,38700,79562,trunk and one H to four taps; builder in LVT; clk_core 342 ps insertion and 30 ps skew estimated
 route-1,routing,49.59,0.0,1.28,0,17,38708,79657,17 router markers at macro abutments; 3 unconstrained reset synchronizer inputs
 final-1,ECO and final,49.59,0.0,1.28,0,17,38708,79657,no timing repair needed; clk_core 310.5 ps insertion and 33.1 ps skew at SS
+route-2,routing,38.77,0.0,0.68,0,0,38633,,pair gap 88 nm and descriptor macros 192 nm off their banks; reset pins given an input delay; route check passes
+final-2,ECO and final,32.79,0.0,1.19,0,0,38737,79825,scan-enable tree of 24-pin leaves and 16-leaf trunks (1283 buffers); ECO repaired 2.6 ps of FF hold
+signoff-1,sign-off,39.4,0.0,0.3,,,38708,,FAIL: scan-enable nets named like their buffers stopped the netlist reader (8 checks), record
+signoff-2,sign-off,,,,,,,,void: the layout was rebuilt during the run; showed unlisted APB crossings, SE slew and the bench's scan_out check
+signoff-3,sign-off,38.1,0.0,1.6,0,0,38737,79825,SIGNOFF PASS on commit 24d08a7; own clock check 303.5 ps insertion and 27.9 ps skew at SS; IR drop 0.97%

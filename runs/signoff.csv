@@ -1,0 +1,17 @@
+name,figure,value
+tephra_ebuf,bench_close_to_line_cycles,16
+tephra_ebuf,bench_cycles,10159
+tephra_ebuf,bench_lane_gbps,284.16
+tephra_ebuf,cell_area_um2,15433.7
+tephra_ebuf,core_area_um2,59432.9
+tephra_ebuf,die_area_um2,61805
+tephra_ebuf,excepted_endpoints,450
+tephra_ebuf,exceptions,18
+tephra_ebuf,hold_slack_ns,0.00156
+tephra_ebuf,max_delays_ns,10.9009
+tephra_ebuf,period_ns,0.9009
+tephra_ebuf,power_mw,90.4234
+tephra_ebuf,setup_slack_ns,0.038114
+tephra_ebuf,synth_cells,65526
+tephra_ebuf,timed_endpoints,119646
+tephra_ebuf,wire_length_um,885630
