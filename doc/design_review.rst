@@ -101,14 +101,17 @@ marked pending are not covered until the first full sign-off pass.
        over the north row break the 60 ps skew limit.
      - Trunk and first H-tree levels by script, the tree builder balances
        every gated net, strong gates or buffers below them.
-     - clock insertion and skew script on the routed design (pending)
+     - clock insertion and skew script on the routed design (run final-2:
+       303.5 ps and 27.9 ps at SS over 28,073 register and macro clock pins,
+       gated branches included)
    * - R12
      - medium
      - A descriptor macro clocked every cycle draws 3.1 mW against its
        0.6 mW budget.
      - Every macro clock is gated by its access enable.
      - sign-off power and ir figures with the per-instance macro power table
-       (pending)
+       (run signoff-3: a descriptor macro draws 0.15 mW of its own, the
+       drop is 0.97% with the specification's macro power added)
    * - R13
      - low
      - The flop estimate left out the lane FIFOs and port input registers,

@@ -837,6 +837,20 @@ specification.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The outline and the chain lengths follow the
-netlist. ``SKID_LINES`` stays 8 until the clock tree and hold repair show the
-final instance count, and the outline then joins the locked limits.
+The RTL is frozen at commit 4225b1c. Routed timing met every mode and corner,
+the scan chains shift, coverage reached 100% of lines and 99.2% of branches,
+and the mutant check met its bars, so none of them called for an RTL change.
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
+
+``SKID_LINES`` stays 8. The routed layout has 79,825 placed instances (fill
+and decaps aside) against the specification's 80,000, and one more line would
+add about 2,750. The outline that 63% starting utilization gives at this RTL
+is the one to lock:
+
+================  =======================
+die               202.986 x 304.479 um
+die area          61,805 um2
+core              198.666 x 299.160 um
+core area         59,433 um2
+================  =======================
