@@ -126,7 +126,12 @@ marked pending are not covered until the first full sign-off pass.
        before the skid has written them.
      - A bank requests only when every line of its head segment is in the
        bank and its first line is valid in the read register.
-     - ``shared_lines``, bank pipeline model
+     - ``shared_lines``, bank pipeline model (which finds stale data with the
+       rule off). In the RTL the rule never decides a request at
+       ``SKID_LINES`` = 8: a port's next replay starts only after its previous
+       segment has left the pins, and the skid has drained by then. A mutant
+       of the rule's count therefore survives; the rule stays as the guard
+       against a deeper skid or a shorter grant path.
    * - C2
      - high
      - A lost end word merges two bursts under one Alloc-ID.
