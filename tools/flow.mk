@@ -80,7 +80,7 @@ $(BUILD)/place/placed.png: $(BUILD)/place/placed.def
 	  || (tail -20 $(BUILD)/place/picture.log; exit 1)
 
 # TIMING VIEWS, CLOCK TREE AND REPAIR
-.PHONY: timing-views cts route check-route stage-times
+.PHONY: timing-views cts route check-route check-final stage-times
 
 timing-views: $(BUILD)/timing_views/views.tcl
 cts: $(BUILD)/cts/cts.odb
@@ -119,6 +119,10 @@ $(BUILD)/route/routed.def: $(BUILD)/route/inputs.sha256
 
 check-route: $(BUILD)/route/routed.def
 	$(PYTHON) flow/check_route.py $(BUILD)/route
+
+# The same checks on the database after the scripted ECO round, which is the flow's routed result.
+check-final: $(BUILD)/final/final.def
+	$(PYTHON) flow/check_route.py $(BUILD)/final
 
 stage-times:
 	@$(PYTHON) flow/stage_times.py $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final
