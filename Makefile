@@ -34,7 +34,7 @@ early: place
 check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/place/placed.def
 
-ci: model-test signoff-function place early check-floorplan check-route eqcheck scan-shift
+ci: model-test signoff-function place early check-floorplan check-final eqcheck scan-shift
 
 # Every own check runs even when an earlier one fails, and the command runs last.
 signoff: final handoff
