@@ -12,3 +12,4 @@ final-2,ECO and final,32.79,0.0,1.19,0,0,38737,79825,scan-enable tree of 24-pin 
 signoff-1,sign-off,39.4,0.0,0.3,,,38708,,FAIL: scan-enable nets named like their buffers stopped the netlist reader (8 checks), record
 signoff-2,sign-off,,,,,,,,void: the layout was rebuilt during the run; showed unlisted APB crossings, SE slew and the bench's scan_out check
 signoff-3,sign-off,38.1,0.0,1.6,0,0,38737,79825,SIGNOFF PASS on commit 24d08a7; own clock check 303.5 ps insertion and 27.9 ps skew at SS; IR drop 0.97%
+signoff-4,sign-off,38.1,0.0,1.6,0,0,38737,79825,make signoff from a clean clone of db2eb8d: own checks pass and SIGNOFF PASS (29 checks); figures equal signoff-3
