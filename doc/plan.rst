@@ -677,10 +677,11 @@ under Protocol models.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist, with every flop counted as
-its scan twin, and the macros at 63% utilization. The die is exactly 1 by 1.5,
-and the core keeps a margin of 2.16 um at the west, east and south edges. For
-the netlist of run synth-2 this gives (run place-3):
+The outline was locked at RTL freeze and is a fixed setting of the floorplan,
+because the chip floorplan places the block by its LEF and pins. The die is
+exactly 1 by 1.5, and the core keeps a margin of 2.16 um at the west, east and
+south edges. Its 1108 rows put the pins of the north banks, which are flush
+with the top of the core, on M4 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -689,17 +690,29 @@ the netlist of run synth-2 this gives (run place-3):
    * - Item
      - Value
    * - die
-     - 202.554 x 303.831 um
+     - 202.986 x 304.479 um (61,805 um2)
    * - core
-     - 198.234 x 299.160 um (59,304 um2)
+     - (2.16, 2.16) to (200.826, 301.32), 1108 rows (59,433 um2)
    * - macros
      - 23,174 um2
-   * - standard cells with scan flops
-     - about 14,190 um2
+   * - standard cells with scan flops (RTL freeze)
+     - 14,379 um2
    * - utilization at the start
-     - 63.0%
+     - 63.2% (specification 63%)
 
-The outline follows the netlist until it is locked at RTL freeze.
+The floorplan counts every flop of the synthesized netlist as its scan twin
+and reports the starting utilization, cells and macros over the core, against
+the specification's target. It stops when the start is over 65%, and the
+floorplan check in CI holds the placed design to the same die, core and
+ceiling.
+
+We set the ceiling from what the design adds after the start. The routed
+design reached 65.2% from 63.2% (taps, clock tree and repair, about 8% of the
+cell area), so a netlist at the ceiling would route near 67%, with the
+standard cells filling about 57% of the 29,470 um2 of rows against 53% today.
+The pin channels hold no cells at any start and keep their tracks for the bank
+wiring. A netlist over the ceiling needs a new outline, which changes the LEF
+that the chip floorplan has placed.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -845,8 +858,8 @@ named in its commit message.
 
 ``SKID_LINES`` stays 8. The routed layout has 79,825 placed instances (fill
 and decaps aside) against the specification's 80,000, and one more line would
-add about 2,750. The outline that 63% starting utilization gives at this RTL
-is the one to lock:
+add about 2,750. The outline that 63% starting utilization gave at this RTL
+is the one locked in the floorplan:
 
 ================  =======================
 die               202.986 x 304.479 um

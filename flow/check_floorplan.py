@@ -51,7 +51,8 @@ def read_def(path):
         raise Broken("the DEF has no UNITS or DIEAREA")
     scale = float(units[1])
     design = {"die": [int(value) / scale for value in die.groups()], "components": {}, "pins": {}, "nets": {},
-              "rows": [], "blockages": [], "special_layers": set(), "wire_layers": collections.defaultdict(set)}
+              "rows": [], "row_ends": [], "blockages": [], "special_layers": set(),
+              "wire_layers": collections.defaultdict(set)}
     for item in sections(text, "COMPONENTS") or []:
         match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", item, re.S)
         if not match:
@@ -80,6 +81,7 @@ def read_def(path):
             r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\w+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
         width = (int(count) - 1) * int(step_x) / scale
         design["rows"].append((name, int(x) / scale, int(y) / scale, width, site))
+        design["row_ends"].append((int(x) + int(count) * int(step_x)) / scale)
     for item in sections(text, "BLOCKAGES") or []:
         if "PLACEMENT" in item:
             for box in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
@@ -100,20 +102,36 @@ def box_of(component, masters):
     return [x, y, x + width, y + height]
 
 
-def check_utilization(design, computed, masters, report):
-    core = computed["core"]
+def check_outline(design, computed, masters, report):
+    problems = []
+    for name, box in (("die", plan.DIE), ("core", plan.CORE)):
+        if any(abs(a - b) > TOLERANCE for a, b in zip(computed[name], box)):
+            problems.append(f"the floorplan's {name} {computed[name]} differs from the setting {list(box)}")
+    if any(abs(a - b) > TOLERANCE for a, b in zip(design["die"], plan.DIE)):
+        problems.append(f"DEF die {design['die']} differs from the setting {list(plan.DIE)}")
+    if not design["rows"]:
+        problems.append("the DEF has no rows")
+    else:
+        extent = [min(row[1] for row in design["rows"]), min(row[2] for row in design["rows"]),
+                  max(design["row_ends"]), max(row[2] for row in design["rows"]) + plan.ROW_HEIGHT]
+        if any(abs(a - b) > TOLERANCE for a, b in zip(extent, plan.CORE)):
+            problems.append(f"DEF rows span {[round(value, 3) for value in extent]}, not the core setting {list(plan.CORE)}")
+        heights = len({round(row[2], 3) for row in design["rows"]})
+        if heights != plan.ROWS:
+            problems.append(f"DEF rows stand at {heights} heights, not {plan.ROWS}")
+    core = plan.CORE
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    if any(abs(a - b) > TOLERANCE for a, b in zip(design["die"], computed["die"])):
-        report("utilization", False, f"DEF die {design['die']} differs from the floorplan's {computed['die']}")
-        return
     macro_area = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1]
                      for c in design["components"].values() if masters[c[0]]["class"].startswith("BLOCK"))
     start = (computed["cell_area"] + macro_area) / core_area
     placed = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1] for c in design["components"].values()) / core_area
-    width, height = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
-    good = abs(start - plan.UTILIZATION) <= 0.005 and abs(height / width - plan.ASPECT) <= 0.001
-    report("utilization", good, f"start {start * 100:.1f}% (setting {plan.UTILIZATION * 100:.0f}%), placed {placed * 100:.1f}% "
-           f"with taps and repair, die {width:.3f} x {height:.3f} um (ratio {height / width:.4f})")
+    if start > plan.UTILIZATION_CEILING:
+        problems.append(f"start {start * 100:.1f}% is over the ceiling of {plan.UTILIZATION_CEILING * 100:.0f}%")
+    width, height = plan.DIE[2] - plan.DIE[0], plan.DIE[3] - plan.DIE[1]
+    report("outline", not problems, f"die {width:.3f} x {height:.3f} um and core {list(core)} with {plan.ROWS} rows as set; "
+           f"start {start * 100:.1f}% (target {plan.TARGET_UTILIZATION * 100:.0f}%, ceiling "
+           f"{plan.UTILIZATION_CEILING * 100:.0f}%), placed {placed * 100:.1f}% with taps and repair" if not problems
+           else "; ".join(problems))
 
 
 def check_keepouts(design, computed, masters, report):
@@ -383,7 +401,7 @@ def main():
         if unknown:
             raise Broken(f"no LEF for {', '.join(sorted(unknown)[:5])}")
         chain_file = json.loads(chain_path.read_text())["chains"]
-        check_utilization(design, computed, masters, report)
+        check_outline(design, computed, masters, report)
         check_keepouts(design, computed, masters, report)
         check_pins(design, args.pins, report)
         check_macros(design, computed, masters, report)

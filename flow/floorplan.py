@@ -9,9 +9,14 @@ import sys
 from pathlib import Path
 
 # OUTLINE
-UTILIZATION = 0.63              # cells and macros over the core, at the start
-ASPECT = 1.5                    # die height over width
-CORE_MARGIN = 2.16              # die edge to core; a multiple of the row (0.27) and the M4 pitch (0.048)
+# Fixed at RTL freeze, because the chip floorplan has placed this block's LEF and pins. The die is 1 by 1.5,
+# the core keeps 2.16 um (a multiple of the row and the M4 pitch) at the west, east and south edges, and its
+# 1108 rows put the north banks' pins on M4 tracks.
+DIE = (0.0, 0.0, 202.986, 304.479)
+CORE = (2.16, 2.16, 200.826, 301.32)
+ROWS = 1108
+TARGET_UTILIZATION = 0.63       # cells and macros over the core, at the start
+UTILIZATION_CEILING = 0.65
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
@@ -72,6 +77,10 @@ def on_track(coordinate):
     return abs(((coordinate - TRACK_OFFSET) / TRACK_PITCH) - round((coordinate - TRACK_OFFSET) / TRACK_PITCH)) < 1e-6
 
 
+def on_grid(value, pitch):
+    return abs(value / pitch - round(value / pitch)) < 1e-6
+
+
 def first_pin_y(y, height, orient):
     flipped = orient in ("MX", "R180")
     return y + (height - PIN_CENTRE if flipped else PIN_CENTRE)
@@ -103,18 +112,15 @@ def main():
     macro_area = sum(sizes[master][0] * sizes[master][1] * counts[master] for master in macros)
 
     # CORE AND DIE
-    # The die is exactly 1 by 1.5. The core keeps CORE_MARGIN at the west, east and south edges; rows are
-    # counted so that the north banks, flush with the core's top, have their pins on M4 tracks.
-    core_area = (cell_area + macro_area) / UTILIZATION
-    extra = ASPECT * 2 * CORE_MARGIN - 2 * CORE_MARGIN
-    core_width = (-extra + math.sqrt(extra * extra + 4 * ASPECT * core_area)) / (2 * ASPECT)
-    core_width = snap(core_width, SITE_WIDTH, up=True)
-    die_width = round(core_width + 2 * CORE_MARGIN, 6)
-    die_height = round(ASPECT * die_width, 6)
-    rows = int((die_height - 2 * CORE_MARGIN) / ROW_HEIGHT)
-    while rows % 8 != 4:
-        rows -= 1
-    core = (CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + core_width, 6), round(CORE_MARGIN + rows * ROW_HEIGHT, 6))
+    core = CORE
+    die_width, die_height = DIE[2], DIE[3]
+    core_width = round(core[2] - core[0], 6)
+    if abs(core[3] - core[1] - ROWS * ROW_HEIGHT) > 1e-6 or not on_grid(core_width, SITE_WIDTH):
+        fail(f"the core {core} is not {ROWS} rows tall and a whole number of sites wide")
+    utilization = (cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1]))
+    if utilization > UTILIZATION_CEILING:
+        fail(f"cells {cell_area:.0f} um2 and macros {macro_area:.0f} um2 fill {utilization * 100:.1f}% of the fixed core "
+             f"at the start, over the ceiling of {UTILIZATION_CEILING * 100:.0f}% (target {TARGET_UTILIZATION * 100:.0f}%)")
 
     # BANK PAIRS
     banks = collections.defaultdict(list)
@@ -181,13 +187,14 @@ def main():
 
     # RESULTS
     plan = {
-        "settings": {"utilization": UTILIZATION, "aspect": ASPECT, "pin_channel": PIN_CHANNEL, "row_halo": ROW_HALO,
+        "settings": {"target_utilization": TARGET_UTILIZATION, "utilization_ceiling": UTILIZATION_CEILING,
+                     "pin_channel": PIN_CHANNEL, "row_halo": ROW_HALO,
                      "min_row": MIN_ROW, "signal_layers": SIGNAL_LAYERS, "clock_layers": CLOCK_LAYERS,
                      "supply_layers": SUPPLY_LAYERS, "bank": BANK, "queue": QUEUE},
         "netlist": str(args.netlist), "instances": len(masters), "flops": flops,
         "cell_area": round(cell_area, 3), "macro_area": round(macro_area, 3),
-        "die": [0.0, 0.0, die_width, die_height], "core": list(core), "rows": rows,
-        "utilization": round((cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1])), 4),
+        "die": list(DIE), "core": list(core), "rows": ROWS,
+        "utilization": round(utilization, 4),
         "band": [round(band[0], 3), round(band[1], 3)], "leftover_east": round(leftover, 3),
         "macros": places, "pins": pin_places,
     }
@@ -207,7 +214,9 @@ def main():
     (args.out / "floorplan_data.tcl").write_text("\n".join(tcl) + "\n")
     print(f"floorplan: {len(masters)} instances, {flops} flops, cells {cell_area:.0f} um2 after scan, macros {macro_area:.0f} um2")
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
-          f"{rows} rows, utilization {plan['utilization'] * 100:.1f}%, band {band[1] - band[0]:.1f} um, east leftover {leftover:.2f} um")
+          f"{ROWS} rows, band {band[1] - band[0]:.1f} um, east leftover {leftover:.2f} um")
+    print(f"floorplan: starting utilization {utilization * 100:.1f}% against the target of {TARGET_UTILIZATION * 100:.0f}% "
+          f"(ceiling {UTILIZATION_CEILING * 100:.0f}%)")
 
 
 if __name__ == "__main__":
