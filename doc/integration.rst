@@ -8,6 +8,15 @@ its east edge, and APB, clocks, resets and scan enter from the north. These
 notes cover what the chip level must do to place and connect the block. The
 behaviour at the pins is given in the interface specification.
 
+.. important::
+
+   The lane link is not a plain valid/ready link in one respect. A lane starts
+   a segment only after a cycle in which its ``lane<l>_ready`` was high, so the
+   reassembly engine must raise ready from its own room alone. An engine that
+   waits for ``lane<l>_valid`` before it raises ready deadlocks the link: the
+   lane never offers the segment's first line, and the engine never sees
+   valid. The lane link section below gives the details.
+
 
 Pins
 ----

@@ -74,7 +74,9 @@ from 0 to 1.
    * - ``lane<l>_ready``
      - in
      - 1
-     - engine ready
+     - engine ready, from the engine's own room only. The lane starts a
+       segment only after a cycle with ready high, so an engine that waits
+       for valid before it raises ready deadlocks the link
    * - ``lane<l>_data``
      - out
      - 128
