@@ -5,7 +5,7 @@ BUILD := build
 CONFIG := signoff/tephra_ebuf.toml
 PYTHON ?= python3
 
-.PHONY: all ci model model-test cases signoff-function early check-floorplan signoff
+.PHONY: all ci model model-test cases signoff-function early check-floorplan signoff picture
 
 all: place
 
@@ -33,6 +33,15 @@ early: place
 
 check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/place/placed.def
+
+# LAYOUT PICTURE OF THE FINAL DATABASE
+# The README's picture is this file, copied to doc/images/layout.png after a sign-off run.
+picture: $(BUILD)/final/layout.png
+
+$(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -no_init -threads 1 -exit flow/layout_picture.tcl > $(@D)/layout_picture.log 2>&1 \
+	  || (tail -20 $(@D)/layout_picture.log; exit 1)
 
 ci: model-test signoff-function place early check-floorplan check-final eqcheck scan-shift
 
