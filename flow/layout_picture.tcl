@@ -24,4 +24,4 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -resolution 0.3 {*}$options $::env(PICTURE_PNG)
+save_image -resolution 0.45 {*}$options $::env(PICTURE_PNG)
