@@ -1,6 +1,5 @@
-# The scan shift simulation runs in Poppy, and the proof of the last netlist against the RTL in eqcheck.
+# The scan shift simulation runs in Poppy, and the proof of the checked netlist against the RTL in eqcheck.
 CHECK_THREADS ?= 4
-CHECK_NETLIST_TOOL := laypnr
 CHECK_SIM_TOOL := poppy
 CHECK_REF_TOOL := gatesyn
 CHECK_EQ_TOOL := eqcheck
@@ -8,34 +7,35 @@ CHECK_REF_VERSION := $(shell $(CHECK_REF_TOOL) --version)
 
 .PHONY: scan-shift eqcheck
 
-# LAST NETLIST
-# The newest of the final netlist, the routed netlist and the placed database. It is picked when the recipe
-# runs, so a stage built earlier in the same make call counts.
-PLACED_NETLIST := $(BUILD)/scan_sim/placed.v
-LAST_NETLIST = $$({ ls -t $(BUILD)/final/final.v $(BUILD)/route/routed.v $(BUILD)/place/placed.odb 2>/dev/null || true; } \
-  | head -n 1 | sed 's|^$(BUILD)/place/placed.odb$$|$(PLACED_NETLIST)|')
-EQ_NETLIST ?= $(LAST_NETLIST)
-SCAN_NETLIST ?= $(LAST_NETLIST)
+# CHECKED NETLIST
+# Both checks take the netlist of the stage that they follow, the final one unless CHECK_STAGE names the
+# routing. A missing netlist stops them rather than let another stage's file stand in, which may be older
+# than the layout just built.
+CHECK_STAGE ?= final
+CHECK_STAGE_DEF_final := $(BUILD)/final/final.def
+CHECK_STAGE_DEF_route := $(BUILD)/route/routed.def
+CHECK_NETLIST_final := $(BUILD)/final/final.v
+CHECK_NETLIST_route := $(BUILD)/route/routed.v
+CHECK_NETLIST := $(CHECK_NETLIST_$(CHECK_STAGE))
+ifeq ($(CHECK_NETLIST),)
+$(error CHECK_STAGE=$(CHECK_STAGE) is not a stage with a netlist (final or route))
+endif
 
-$(PLACED_NETLIST): $(BUILD)/place/placed.def
-	@mkdir -p $(@D)
-	FLOW_THREADS=$(CHECK_THREADS) NETLIST_DB=$(BUILD)/place/placed.odb NETLIST_OUT=$@ \
-	  $(CHECK_NETLIST_TOOL) -exit flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
-	  || (tail -20 $(@D)/write_netlist.log; exit 1)
+$(CHECK_NETLIST): $(CHECK_STAGE_DEF_$(CHECK_STAGE))
+	@test -f $@ || { echo "no netlist $@ from the $(CHECK_STAGE) stage"; exit 1; }
 
 # SCAN SHIFT SIMULATION
 # The script fills in {files} and {top}. The cells are its own models, written from the Liberty functions.
 SCAN_SIM_COMMAND = $(CHECK_SIM_TOOL) sim -f {files} --top {top} --seed 1 --threads $(CHECK_THREADS) \
   --build-threads $(CHECK_THREADS)
 
-scan-shift: $(PLACED_NETLIST) $(BUILD)/kit/kit.json
+scan-shift: $(CHECK_NETLIST) $(BUILD)/kit/kit.json
 	@mkdir -p $(BUILD)/scan_sim
-	netlist=$(SCAN_NETLIST); test -n "$$netlist"; \
-	$(PYTHON) flow/scan_shift.py --netlist $$netlist --chains $(BUILD)/place/scan_chains.json \
+	$(PYTHON) flow/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(BUILD)/place/scan_chains.json \
 	  --liberty $(BUILD)/kit/lib/TT/*.lib $(BUILD)/kit/macros/*.lib --out $(BUILD)/scan_sim \
 	  --simulator "$(SCAN_SIM_COMMAND)" | tee $(BUILD)/scan_sim/result.txt
 
-# EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
+# EQUIVALENCE OF THE CHECKED NETLIST WITH THE RTL
 # Scan is compared in functional mode: scan_en and scan_mode are held low, and scan_out, which the RTL ties
 # low, is taken off both designs.
 EQ_DIR := $(BUILD)/eqcheck
@@ -50,9 +50,8 @@ $(EQ_DIR)/ref/ref.v: $(EQ_DIR)/ref/inputs.sha256
 	  --threads $(CHECK_THREADS) --findings $@.found -o $@ $(RTL_FILES) > $(@D)/log.txt 2>&1 \
 	  || (tail -20 $(@D)/log.txt; exit 1)
 
-eqcheck: $(PLACED_NETLIST) $(EQ_DIR)/ref/ref.v $(BUILD)/synth/tephra_ebuf.v
-	netlist=$(EQ_NETLIST); test -n "$$netlist"; \
-	$(PYTHON) tools/eqcheck_job.py --netlist $$netlist --reference $(EQ_DIR)/ref/ref.v \
+eqcheck: $(CHECK_NETLIST) $(EQ_DIR)/ref/ref.v $(BUILD)/synth/tephra_ebuf.v
+	$(PYTHON) tools/eqcheck_job.py --netlist $(CHECK_NETLIST) --reference $(EQ_DIR)/ref/ref.v \
 	  --stages $(BUILD)/synth/stages --top tephra_ebuf --liberty $(BUILD)/kit/lib/SS/*.lib $(BUILD)/kit/macros/*.lib \
 	  --clock clk_core --clock clk_apb --constant scan_en=0 --constant scan_mode=0 --remove-port scan_out \
 	  --budget $(EQ_BUDGET_S) --threads $(CHECK_THREADS) --out $(EQ_DIR); \
@@ -60,4 +59,4 @@ eqcheck: $(PLACED_NETLIST) $(EQ_DIR)/ref/ref.v $(BUILD)/synth/tephra_ebuf.v
 	/usr/bin/time -v -o time.txt $(CHECK_EQ_TOOL) --config job.yaml > run.txt 2>&1 || status=$$?; \
 	grep -h "Verdict\|Found difference\|suspect" run.txt | cut -c 1-400 || true; \
 	grep -h "Elapsed\|Maximum resident" time.txt || true; \
-	echo "eqcheck: exit $$status on $$netlist"; exit $$status
+	echo "eqcheck: exit $$status on $(CHECK_NETLIST)"; exit $$status
