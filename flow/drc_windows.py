@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)  # V1 to V8 in the kit's layer map
+WINDOW = 10.0                   # um, the deck's nominal window
+
+
+class Unplaced(Exception):
+    pass
+
+
+def window_centre(path):
+    # A window's file holds the vias inside the window and a small margin, while wires and cells that reach
+    # into it stay whole; the span of the vias is taken as the window.
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    span = db.DBox()
+    for layer in layout.layer_indexes():
+        if layout.get_info(layer).layer not in VIA_LAYERS:
+            continue
+        shapes = top.begin_shapes_rec(layer)
+        while not shapes.at_end():
+            span += shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
+            shapes.next()
+    if span.empty():
+        raise Unplaced(f"{path}: no via, the window cannot be placed")
+    return span.center().x, span.center().y, top.dbbox()
+
+
+def read_draw(folder):
+    report = folder / "report.json"
+    if not report.is_file():
+        raise Unplaced(f"{report} is missing")
+    drc = json.loads(report.read_text())["checks"].get("drc")
+    if not drc:
+        raise Unplaced(f"{report} has no drc check")
+    files = sorted((folder / "drc").glob("window*.gds"), key=lambda path: int(re.search(r"window(\d+)", path.name)[1]))
+    if not files:
+        raise Unplaced(f"{folder / 'drc'} holds no window files")
+    return drc, files
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("draws", nargs="+", type=Path, help="output folders of sign-off runs that ran drc")
+    parser.add_argument("--table", type=Path, help="reStructuredText table of the windows")
+    args = parser.parse_args()
+
+    tiles = {}
+    lines = []
+    grid = None
+    try:
+        for folder in args.draws:
+            drc, files = read_draw(folder)
+            drawn = set()
+            for path in files:
+                x, y, die = window_centre(path)
+                columns, rows = math.ceil(die.width() / WINDOW), math.ceil(die.height() / WINDOW)
+                if grid and grid != (columns, rows, die.width(), die.height()):
+                    raise Unplaced(f"{path}: die {die} differs from the other draws'")
+                grid = (columns, rows, die.width(), die.height())
+                column = min(columns - 1, int(x / (die.width() / columns)))
+                row = min(rows - 1, int(y / (die.height() / rows)))
+                drawn.add((column, row))
+            if len(drawn) != len(files):
+                raise Unplaced(f"{folder}: {len(files)} window files fall on {len(drawn)} distinct windows")
+            figures = drc.get("figures", {})
+            violations = figures.get("drc_violations", {}).get("value")
+            lines.append(f"{folder.name}: drc {drc['status']}, {violations} violations, {len(drawn)} windows")
+            for tile in drawn:
+                tiles.setdefault(tile, []).append(folder.name)
+    except Unplaced as problem:
+        print(f"drc_windows: {problem}", file=sys.stderr)
+        sys.exit(1)
+
+    columns, rows, width, height = grid
+    lines.append(f"distinct windows: {len(tiles)} of {columns * rows} "
+                 f"({columns} x {rows} windows of {width / columns:.3f} x {height / rows:.3f} um)")
+    # MAP, NORTH AT THE TOP
+    # Each window shows how many draws checked it: '.' none, a digit otherwise.
+    lines.append("map, north at the top, west at the left:")
+    for row in reversed(range(rows)):
+        lines.append("  " + "".join(str(min(9, len(tiles.get((column, row), [])))) if (column, row) in tiles else "."
+                                    for column in range(columns)))
+    print("\n".join(lines))
+    if args.table:
+        args.table.write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
