@@ -53,3 +53,27 @@ signoff: final handoff
 	done; \
 	signoff run $(CONFIG) || status=1; \
 	exit $$status
+
+# PATH REPORT
+# The limiting paths of the final layout, extracted and timed in openroad like the clock check, one corner and
+# mode a session. It reads the layout and the views as they stand and writes only $(BUILD)/paths and its record.
+# With -o on both inputs, make leaves the stages behind them alone.
+.PHONY: path-report
+PATH_TIMER := openroad
+PATHS := $(BUILD)/paths
+PATH_SESSIONS := SS:func:max FF:func:min FF:shift:min
+
+path-report: $(BUILD)/final/final.def $(BUILD)/timing_views/views.tcl
+	rm -rf $(PATHS) && mkdir -p $(PATHS)
+	PATH_VIEWS=$(BUILD)/timing_views/views.tcl PATH_CORNER=SS PATH_DEF=$< PATH_EXTRACT=$(PATHS)/final.spef \
+	  $(PATH_TIMER) -no_init -threads 1 -exit flow/path_report.tcl > $(PATHS)/extract.log 2>&1 \
+	  || { tail -20 $(PATHS)/extract.log; exit 1; }
+	for session in $(PATH_SESSIONS); do \
+	  IFS=: read corner mode check <<< "$$session"; \
+	  out=$(PATHS)/$${corner}_$$mode; mkdir -p $$out; \
+	  PATH_VIEWS=$(BUILD)/timing_views/views.tcl PATH_CORNER=$$corner PATH_DEF=$< PATH_SPEF=$(PATHS)/final.spef \
+	    PATH_SDC=constraints/$$mode.sdc PATH_OUT=$$out PATH_CHECK=$$check \
+	    $(PATH_TIMER) -no_init -threads 1 -exit flow/path_report.tcl > $$out/log.txt 2>&1 \
+	    || { tail -20 $$out/log.txt; echo "path-report: the $$corner $$mode session failed"; exit 1; }; \
+	done
+	$(PYTHON) flow/path_report.py $(PATHS) --out runs/final-paths.rst
