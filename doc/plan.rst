@@ -110,7 +110,8 @@ Units and data flow
      - 64 descriptors in a 64x28 macro, head entry and close stamps in flops
    * - ``ebuf_scheduler``
      - 1
-     - 16 requests, oldest close stamp first, one grant a cycle
+     - 8 requests (one head segment per port), oldest close stamp first, one
+       grant a cycle
    * - ``ebuf_crossbar``
      - 1
      - AND-OR gather of eight slice lines onto two lane buses, with a register
@@ -315,8 +316,10 @@ top advances in every cycle in which some port signals ``segment_close``, one
 cycle after the close, and each descriptor takes the counter's value in the
 cycle that its ``segment_close`` is shown. The counter holds while a queued
 head is 511 closes old (see Close stamps and descriptor storage). The
-scheduler ranks the 16 requests by stamp, oldest first, lower port first on
-equal stamps, and issues one registered grant per cycle. A request's own age
+scheduler ranks the 8 requests by stamp, oldest first, lower port first on
+equal stamps, and issues one registered grant per cycle. There is one request
+per port, not per bank, because a port's segments replay in queue order and
+only its head segment can request, from whichever bank holds it. A request's own age
 would let a port with short bursts be overtaken by younger segments under
 backlog until its queue filled, which the close stamp avoids.
 
