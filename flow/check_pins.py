@@ -6,6 +6,13 @@ import sys
 from pathlib import Path
 
 EDGE_TOLERANCE = 0.5            # um between a pin's centre and its die edge
+FILE_TOLERANCE = 0.0005         # um, half the last digit that a pin file gives
+
+# PIN FILES FOR THE NEIGHBOURS
+PIN_FILES = {"west": ("pins_west_fec_decoders.csv", "FEC decoders"),
+             "east": ("pins_east_reassembly_engine.csv", "reassembly engine"),
+             "north": ("pins_north_chip_top.csv", "chip top")}
+PIN_FILE_COLUMNS = ["order", "pin", "direction", "layer", "position_um", "width_um", "depth_um"]
 
 
 class CannotCheck(Exception):
@@ -37,13 +44,18 @@ def read_pins(path):
         if re.search(r"\+\s+USE\s+(POWER|GROUND)", item):
             continue
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
-        placed = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        placed = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", item)
         if not layer or not placed:
             raise CannotCheck(f"pin {name[1]} has no layer or place")
+        if placed[4] != "N":
+            raise CannotCheck(f"pin {name[1]} is placed {placed[4]}, and only N is read")
         box = [int(value) / scale for value in layer.groups()[1:]]
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", item)
         pins[name[1].replace("\\", "")] = {"net": name[2], "layer": layer[1],
+                                          "direction": direction[1].lower() if direction else "",
                                           "x": int(placed[2]) / scale + (box[0] + box[2]) / 2,
-                                          "y": int(placed[3]) / scale + (box[1] + box[3]) / 2}
+                                          "y": int(placed[3]) / scale + (box[1] + box[3]) / 2,
+                                          "dx": box[2] - box[0], "dy": box[3] - box[1]}
     # A pin counts as routed when its net carries wires.
     routed = set()
     nets = re.search(r"^\s*NETS\s+\d+\s*;(.*?)^\s*END\s+NETS", text, re.M | re.S)
@@ -58,10 +70,53 @@ def read_pins(path):
     return pins, routed, die_box
 
 
+def along_edge(edge, pin):
+    # Position of the centre along the edge from the die's origin, width along the edge, depth into the die.
+    if edge in ("north", "south"):
+        return pin["x"], pin["dx"], pin["dy"]
+    return pin["y"], pin["dy"], pin["dx"]
+
+
+def check_pin_files(folder, wanted, pins):
+    problems = []
+    for edge, (name, neighbour) in PIN_FILES.items():
+        path = folder / name
+        if not path.is_file():
+            raise CannotCheck(f"missing pin file {path}")
+        with path.open() as stream:
+            rows = list(csv.DictReader(line for line in stream if not line.startswith("#")))
+        if not rows or list(rows[0]) != PIN_FILE_COLUMNS:
+            raise CannotCheck(f"{path} has no rows or not the columns {', '.join(PIN_FILE_COLUMNS)}")
+        expected = sorted((row for row in wanted if row["edge"] == edge), key=lambda row: int(row["order"]))
+        if [row["pin"] for row in rows] != [row["pin"] for row in expected]:
+            problems.append(f"{name} does not list the {len(expected)} {edge} pins of the pin order in its order")
+        for row, order in zip(rows, expected):
+            if row["pin"] != order["pin"]:
+                continue
+            pin = pins.get(row["pin"])
+            if pin is None:
+                problems.append(f"{name}: {row['pin']} is not in the layout")
+                continue
+            if row["order"] != order["order"] or row["direction"] != order["direction"]:
+                problems.append(f"{name}: {row['pin']} has order {row['order']} and direction {row['direction']}, "
+                                f"the pin order {order['order']} and {order['direction']}")
+            if row["layer"] != pin["layer"]:
+                problems.append(f"{name}: {row['pin']} is on {row['layer']}, the layout on {pin['layer']}")
+            for column, value in zip(PIN_FILE_COLUMNS[4:], along_edge(edge, pin)):
+                try:
+                    given = float(row[column])
+                except ValueError:
+                    raise CannotCheck(f"{name}: unreadable {column} '{row[column]}' of {row['pin']}")
+                if abs(given - value) > FILE_TOLERANCE:
+                    problems.append(f"{name}: {row['pin']} {column} {given:.3f}, the layout {value:.3f}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--pins", type=Path, default=Path("floorplan/pin_order.csv"))
+    parser.add_argument("--pin-files", type=Path, help="folder of the neighbours' pin files to hold to the layout")
     args = parser.parse_args()
     problems = []
     try:
@@ -72,6 +127,8 @@ def main():
         if not wanted or not {"pin", "edge", "order", "layer"} <= set(wanted[0]):
             raise CannotCheck(f"{args.pins} has no pin, edge, order and layer columns")
         pins, routed, die = read_pins(args.def_file)
+        if args.pin_files:
+            problems += check_pin_files(args.pin_files, wanted, pins)
     except (CannotCheck, OSError, ValueError) as error:
         print(f"check_pins: FAIL (cannot check: {error})")
         return 2
@@ -107,6 +164,8 @@ def main():
                 problems.append(f"{after['pin']} (order {after['order']}) does not follow {before['pin']} on the {edge} edge")
 
     summary = ", ".join(f"{count} on the {edge}" for edge, count in counts.items())
+    if args.pin_files:
+        summary += f", {len(PIN_FILES)} pin files in {args.pin_files}"
     for line in problems[:40]:
         print(f"FAIL: {line}")
     if len(problems) > 40:
