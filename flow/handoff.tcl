@@ -17,9 +17,9 @@ foreach lib [concat $timing_libs($corner) $kit_macro_libs] {
 read_db $::env(FLOW_FINAL)/final.odb
 
 # PARASITICS
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $out/tephra_ebuf_$corner.spef
-read_spef $out/tephra_ebuf_$corner.spef
+# The set's own parasitics, extracted as the sign-off timing extracts them. The layout tool's own extraction
+# read 6 ps less setup slack at SS, so the models would not agree with the SPEF beside them.
+read_spef $::env(HANDOFF_SPEF)
 
 # CONSTRAINTS WITHOUT THE DRIVING CELL
 # A driving cell on the clock port would be counted into every arc of the model.
