@@ -161,8 +161,9 @@ CLOCK_TIMER := openroad
 clock-report: $(BUILD)/final/final.def $(BUILD)/timing_views/views.tcl
 	$(PYTHON) flow/clock_report.py $< --out $(BUILD)/final/clock --tool $(CLOCK_TIMER) --jobs $(FLOW_THREADS)
 
+# The neighbours' pin files are those of the hand-off set, so make handoff comes first.
 check-pins: $(BUILD)/final/final.def
-	$(PYTHON) flow/check_pins.py $< --pins floorplan/pin_order.csv
+	$(PYTHON) flow/check_pins.py $< --pins floorplan/pin_order.csv --pin-files $(HANDOFF)
 
 check-utilization: $(BUILD)/final/final.def
 	$(PYTHON) flow/check_utilization.py $< --kit $(BUILD)/kit --floorplan $(BUILD)/floorplan/floorplan.json
@@ -171,19 +172,51 @@ vt-mix: $(BUILD)/final/final.gds
 	$(PYTHON) flow/check_no_slvt.py $(BUILD)/final/final.v $< --table $(BUILD)/final/vt_mix.rst
 
 # HAND-OFF VIEWS
+# The set goes into one folder, and the sessions' logs and intermediate files beside it. Parasitics and the
+# resolved constraints come from openroad sessions of the kind that sign-off times in, one per mode and corner;
+# the timing models and the abstract come from laypnr, one session per corner.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF).work
+HANDOFF_TIMER := openroad
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 
 handoff: $(BUILD)/final/final.gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	grep -v "^set_driving_cell" constraints/func.sdc > $(HANDOFF)/views.sdc
-	for corner in SS TT FF; do \
-	  FLOW_OUT=$(HANDOFF) FLOW_FINAL=$(BUILD)/final FLOW_THREADS=$(FLOW_THREADS) HANDOFF_CORNER=$$corner \
-	    HANDOFF_SDC=$(HANDOFF)/views.sdc $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
-	rm $(HANDOFF)/views.sdc
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	cp $(BUILD)/final/final.odb $(HANDOFF)/tephra_ebuf.odb
+	cp $(BUILD)/final/final.def $(HANDOFF)/tephra_ebuf.def
 	cp $(BUILD)/final/final.gds $(HANDOFF)/tephra_ebuf.gds
 	cp $(BUILD)/final/final.v $(HANDOFF)/tephra_ebuf.v
-	cp constraints/func.sdc $(HANDOFF)/tephra_ebuf_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/tephra_ebuf_shift.sdc
-	ls $(HANDOFF)
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    FLOW_THREADS=$(FLOW_THREADS) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_WORK=$(HANDOFF_WORK) \
+	      HANDOFF_DEF=$(HANDOFF)/tephra_ebuf.def $(HANDOFF_TIMER) -no_init -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl \
+	      > $(HANDOFF_WORK)/$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$${mode}_$$corner.log; exit 1; }; \
+	    grep -h "^handoff_sdc:" $(HANDOFF_WORK)/$${mode}_$$corner.log; \
+	    $(PYTHON) flow/resolve_sdc.py --written $(HANDOFF_WORK)/$${mode}_$$corner.written.sdc \
+	      --arrivals $(HANDOFF_WORK)/$${mode}_$$corner.arrivals.tsv --source constraints/$$mode.sdc --corner $$corner \
+	      --out $(HANDOFF)/tephra_ebuf_$${mode}_$$corner.sdc; \
+	  done; \
+	  cp $(HANDOFF_WORK)/reference.spef $(HANDOFF)/tephra_ebuf_$$corner.spef; \
+	done
+	grep -v "^set_driving_cell" constraints/func.sdc > $(HANDOFF_WORK)/views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  FLOW_OUT=$(HANDOFF) FLOW_FINAL=$(BUILD)/final FLOW_THREADS=$(FLOW_THREADS) HANDOFF_CORNER=$$corner \
+	    HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF=$(HANDOFF)/tephra_ebuf_$$corner.spef \
+	    $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
+	  test -s $(HANDOFF)/tephra_ebuf_$$corner.lib || { echo "no timing model at $$corner"; exit 1; }; \
+	done
+	test -s $(HANDOFF)/tephra_ebuf.lef
+	$(PYTHON) flow/pin_files.py $(BUILD)/final/final.def --pins floorplan/pin_order.csv --out $(HANDOFF)
+	$(PYTHON) flow/check_pins.py $(BUILD)/final/final.def --pins floorplan/pin_order.csv --pin-files $(HANDOFF)
+	$(PYTHON) flow/kit_manifest.py --kit $(BUILD)/kit --out $(HANDOFF)/kit_manifest.json
+	cd $(HANDOFF) && $(PYTHON) $(CURDIR)/flow/check_no_slvt.py tephra_ebuf.v tephra_ebuf.gds --table vt_mix.rst
+	FLOW_THREADS=$(FLOW_THREADS) HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(BUILD)/final/final.def \
+	  HANDOFF_REFERENCE=$(HANDOFF_WORK)/func_SS.slack.tsv $(HANDOFF_TIMER) -no_init -threads $(FLOW_THREADS) \
+	  -exit flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1 || true
+	grep -h "^readback:" $(HANDOFF_WORK)/readback.log || tail -20 $(HANDOFF_WORK)/readback.log
+	grep -q "^readback: PASS" $(HANDOFF_WORK)/readback.log
+	cd $(HANDOFF) && sha256sum $$(ls) > $(abspath $(HANDOFF_WORK))/files.sha256
+	mv $(HANDOFF_WORK)/files.sha256 $(HANDOFF)/files.sha256
+	ls -l $(HANDOFF)
