@@ -104,28 +104,110 @@ the chip grid must leave room for the block's share.
 Hand-off views
 --------------
 
-``make`` builds the hand-off views from the routed database:
+``make handoff`` builds the hand-off set from the routed database after the
+ECO round, which is the layout that signed off. Every file lies in one folder
+(``build/handoff``), and ``files.sha256`` there lists each file with its
+SHA-256 in the format that ``sha256sum -c`` reads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 30 54
 
    * - View
-     - Content
+     - Files
+     - How it is made
+   * - routed database
+     - ``tephra_ebuf.odb``, ``tephra_ebuf.def``
+     - copies of the final database and its DEF. The database is in the
+       schema of the place-and-route tool (revision 0.139), which OpenROAD
+       26Q2 cannot read, so other tools take the DEF
    * - GDS
-     - the block's layout, with the cells of the reduced kit merged
+     - ``tephra_ebuf.gds``
+     - copy of the final GDS, merged with the cells of the reduced kit only
    * - LEF
-     - abstract with the pins, the M9 supply straps and the obstructions
+     - ``tephra_ebuf.lef``
+     - abstract of the routed database with the pins, the M9 supply straps
+       and the obstructions
    * - Liberty
-     - timing views at SS, TT and FF
+     - ``tephra_ebuf_SS.lib``, ``_TT``, ``_FF``
+     - timing model of the routed block, one session per corner, with the
+       hand-off SPEF and the func constraints without their driving cell
    * - netlist
-     - the routed Verilog netlist, with the scan chains stitched
+     - ``tephra_ebuf.v``
+     - routed netlist with the scan chains stitched, without taps, fill and
+       decaps
    * - SPEF
-     - parasitics extracted from the routed layout
+     - ``tephra_ebuf_SS.spef``, ``_TT``, ``_FF``
+     - extracted by OpenROAD with the kit's rules, as the sign-off timing
+       extracts. The kit has one set of rules, so the three files are equal
    * - SDC
-     - constraints of the func and shift modes
+     - ``tephra_ebuf_func_SS.sdc`` and the other five of func, shift and
+       SS, TT, FF
+     - resolved constraints, described below
+   * - pin files
+     - ``pins_west_fec_decoders.csv``, ``pins_east_reassembly_engine.csv``,
+       ``pins_north_chip_top.csv``
+     - pins of each edge from the routed DEF, in the order of
+       ``floorplan/pin_order.csv``
+   * - kit manifest
+     - ``kit_manifest.json``
+     - the generated technology set-up against the installed ASAP7 kit
+   * - Vt mix
+     - ``vt_mix.rst``
+     - cell count by threshold flavour in the netlist and the GDS of the set
 
-The banks and descriptor macros have only a typical timing view. Every timing
-and power figure of these views that rests on the macros is an estimate, and
-sign-off derates the macros by 10%. The kit has no SLVT view in the block's
-technology set-up, and the netlist and GDS hold no SLVT cell.
+The banks and descriptor macros have only a typical timing view. The Liberty
+models, and every figure that a timing run on the netlist gives for a path
+through a macro, rest on that view and are estimates. The constraints derate
+the macros by 10% instead of 5% for it. The GDS, LEF, netlist, SPEF and pin
+files do not depend on it.
+
+Our own constraints count the port budgets from the mean clock arrival at our
+registers, which a helper of the sign-off installation finds on the built
+tree, so they cannot be read elsewhere. The resolved SDC files state the
+figures instead: clocks, uncertainty, case analysis, derates, drivers and
+loads, and every port delay as a number against the clock edge at the block's
+own clock pin. Each file gives once, in a comment, the clock arrival that its
+port delays include (late for ``-max``, early for ``-min``, at the register
+nearest the mean), and it keeps the written reason of each crossing bound,
+reset bound and case analysis. The insertion differs by corner, so there is
+one file for each mode and corner: setup is judged with the SS files and hold
+with the FF files. They are written by ``write_sdc`` in an OpenROAD session on
+the routed layout and completed by ``flow/resolve_sdc.py``. In shift mode
+OpenSTA passes no rising edge through the kit's clock gate while SE is held at
+1, so registers behind a gate go untimed with the kit's own Liberty. Our flow
+times shift mode with a copy of the sequential Liberty whose gate arc has no
+condition (``flow/timing_views.py``).
+
+Each pin file lists the pins of one edge in order, with direction (seen from
+the block), layer, the position of the pin centre along the edge from the
+die's origin, the width along the edge and the depth into the die, all in um.
+A neighbour places its pins opposite these positions. ``make check-pins``
+holds the files to the routed layout as well as the pins to the committed
+order.
+
+The kit manifest lists every file of the installed ASAP7 platform. The views
+that the reduced kit keeps come with the checksum of the installed file and
+of the generated copy and the way the copy was made (copied, unpacked, the
+SLVT implant layers removed from the technology LEF, or the LEF paths set in
+the KLayout technology). The SLVT views that it removes come with their
+checksums, and every other file with the reason that it is left out.
+``flow/kit_manifest.py`` fails on a file that no rule accounts for and on an
+installed view that changed after the kit was built. The netlist and the GDS
+hold no SLVT cell.
+
+The target ends by reading the set back in a new OpenROAD session
+(``flow/handoff_readback.tcl``), and any miss fails it:
+
+- the LEF and the three Liberty files load without an error,
+- the LEF's SIZE equals the die of the routed DEF, and its pins equal the pin
+  order in name, layer, edge and order,
+- the func SDC at SS and the SS SPEF read on the routed netlist without a
+  warning,
+- the worst setup and hold slack at SS in func are within 2 ps of the flow's
+  own timing of the routed layout under ``constraints/func.sdc``.
+
+On the signed-off layout the read-back gave +38.85 ps of setup and +8.01 ps
+of hold slack, within 0.01 ps of the flow's own figures. Sign-off's setup
+figure is +38.1 ps. The other five SDC files were read back the same way once,
+outside the target, and agreed to 0.01 ps.
