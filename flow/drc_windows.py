@@ -10,6 +10,7 @@ import klayout.db as db
 
 VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)  # V1 to V8 in the kit's layer map
 WINDOW = 10.0                   # um, the deck's nominal window
+BANK_SIZE = (16.72, 84.0)       # um, fakeram_256x128 in R0
 
 
 class Unplaced(Exception):
@@ -48,10 +49,48 @@ def read_draw(folder):
     return drc, files
 
 
+def places(plan, tiles, grid):
+    # Windows that meet the bank rows, the pin channels, the abutments of neighbouring pairs, the east ends
+    # of the rows, and the die's west, east and north edges.
+    columns, rows, width, height = grid
+    step_x, step_y = width / columns, height / rows
+    banks = [macro for macro in plan["macros"] if macro["master"] == plan["settings"]["bank"]]
+    bank_width, bank_height = BANK_SIZE
+    west_edges = sorted({macro["x"] for macro in banks})
+    east_edges = [x + bank_width for x in west_edges]
+    channels = [(east, west) for east, west in zip(east_edges, west_edges[1:]) if west - east > 1.0]
+    abutments = [(east + west) / 2 for east, west in zip(east_edges, west_edges[1:]) if west - east <= 1.0]
+    row_spans = sorted({(macro["y"], macro["y"] + bank_height) for macro in banks})
+    counted, checked = {}, {}
+    for column in range(columns):
+        for row in range(rows):
+            x0, x1, y0, y1 = column * step_x, (column + 1) * step_x, row * step_y, (row + 1) * step_y
+            kinds = []
+            if any(y0 < top and y1 > bottom for bottom, top in row_spans):
+                kinds.append("bank rows")
+                if any(x0 < west and x1 > east for east, west in channels):
+                    kinds.append("pin channels")
+                if any(x0 <= x <= x1 for x in abutments):
+                    kinds.append("pair abutments")
+                if x0 <= east_edges[-1] <= x1:
+                    kinds.append("east ends of the rows")
+            if column == 0:
+                kinds.append("west edge")
+            if column == columns - 1:
+                kinds.append("east edge")
+            if row == rows - 1:
+                kinds.append("north edge")
+            for kind in kinds:
+                counted[kind] = counted.get(kind, 0) + 1
+                checked[kind] = checked.get(kind, 0) + ((column, row) in tiles)
+    return [f"{kind}: {checked[kind]} of {counted[kind]} windows checked" for kind in counted]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("draws", nargs="+", type=Path, help="output folders of sign-off runs that ran drc")
-    parser.add_argument("--table", type=Path, help="reStructuredText table of the windows")
+    parser.add_argument("--floorplan", type=Path, help="floorplan.json, to count the windows at the banks and edges")
+    parser.add_argument("--table", type=Path, help="text file of the listing")
     args = parser.parse_args()
 
     tiles = {}
@@ -75,6 +114,8 @@ def main():
             figures = drc.get("figures", {})
             violations = figures.get("drc_violations", {}).get("value")
             lines.append(f"{folder.name}: drc {drc['status']}, {violations} violations, {len(drawn)} windows")
+            new = len(drawn - set(tiles))
+            lines[-1] += f", {new} not in an earlier draw"
             for tile in drawn:
                 tiles.setdefault(tile, []).append(folder.name)
     except Unplaced as problem:
@@ -90,6 +131,8 @@ def main():
     for row in reversed(range(rows)):
         lines.append("  " + "".join(str(min(9, len(tiles.get((column, row), [])))) if (column, row) in tiles else "."
                                     for column in range(columns)))
+    if args.floorplan:
+        lines += places(json.loads(args.floorplan.read_text()), tiles, grid)
     print("\n".join(lines))
     if args.table:
         args.table.write_text("\n".join(lines) + "\n")
