@@ -126,12 +126,14 @@ marked pending are not covered until the first full sign-off pass.
        before the skid has written them.
      - A bank requests only when every line of its head segment is in the
        bank and its first line is valid in the read register.
-     - ``shared_lines``, bank pipeline model (which finds stale data with the
-       rule off). In the RTL the rule never decides a request at
-       ``SKID_LINES`` = 8: a port's next replay starts only after its previous
-       segment has left the pins, and the skid has drained by then. A mutant
-       of the rule's count therefore survives; the rule stays as the guard
-       against a deeper skid or a shorter grant path.
+     - ``shared_lines`` with its skid drain trials on every bank, and the
+       bank pipeline model (which finds stale data with the rule off). The
+       rule decides requests at ``SKID_LINES`` = 8: counted from the last
+       replay read s of a segment, the bank is free for skid writes in s + 1
+       to s + 10, while the skid can hold 8 lines of the next segment at s
+       and take two more up to s + 4, so ten lines meet nine free cycles.
+       A bench copy with the rule tied true sent one stale line; the mutant
+       of the rule's count is now caught (run mutants-1)
    * - C2
      - high
      - A lost end word merges two bursts under one Alloc-ID.
@@ -165,6 +167,118 @@ marked pending are not covered until the first full sign-off pass.
      - the stamp spread variant of the message model shows the case. The
        hold itself is not covered: the model has no 10-bit comparison, and
        no bench run reaches a head 511 closes old
+
+A review of the signed-off design for hand-off added the cases K1 to K5 and
+H1 to H6. They come from reading the landed design, its runs and its scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - medium
+     - The floorplan derived the die and core from the synthesized cell area
+       on every run, so a few more gates would move the die by a site or a
+       row, and with it every pin and the LEF that the chip has placed.
+       Nothing would fail.
+     - The die (202.986 x 304.479 um) and core (1108 rows) are fixed
+       settings. The floorplan reports the start against 63% and stops above
+       a ceiling of 65%, and the floorplan and scan check holds the die, core
+       and start to the settings.
+     - ``make check-floorplan`` in CI; the sign-off goal ``die_area_um2``;
+       the floorplan stopped on a netlist at 66.3%, and the check on a DEF
+       one site wider
+   * - K2
+     - low
+     - The run records gave WNS and TNS per stage but not which paths limit
+       the design or what margin each named risk kept.
+     - ``make path-report`` times the final layout at SS and FF and writes
+       the worst paths per interface and unit, with depth, wire share and
+       the timer's lines.
+     - record *Limiting paths of the final layout* and run paths-1: the
+       register file's counters fail first, at 862 ps
+   * - K3
+     - medium
+     - DRC ran on 131 of the die's 651 windows, so a marker at a macro
+       abutment, in a pin channel or at a row end could go unseen.
+     - Six more draws of the drc group, each with its own seed and output.
+     - run drc-1: all seven clean, 337 distinct windows. Most windows in the
+       rows of banks (291 of 378) stay unchecked
+   * - K4
+     - medium
+     - Mutants survived in one close-stamp entry and in the complete-segment
+       count (default draw), and ``--seed 2`` and ``--seed 3`` missed the
+       all-modules bar (22 and 24 of 30) with survivors in the skid, the
+       write assembler and the write pointers, which had no directed test.
+     - Bench trials from the specification: stamp order drained on one lane
+       in exact closing order, skid drain across the end of a replay on every
+       bank, and drop trials on every port with exact counter reads. The
+       design and the draws are unchanged.
+     - run mutants-1: default 30 and 20, seed 2 26 and 16, seed 3 26 and 20.
+       The 13 survivors left are listed there with their reasons; four are
+       reachable and still lack a test
+   * - K5
+     - low
+     - The scan shift and equivalence checks took the newest netlist file by
+       date, so a stale final netlist newer than a rebuilt placement would be
+       checked instead of the design just built.
+     - Make names the netlist of the stage that the checks follow
+       (``CHECK_STAGE``, the final stage), and a missing one fails.
+     - ``make scan-shift`` stopped with no final netlist in a scratch build
+   * - H1
+     - medium
+     - The hand-off folder lacked the routed database, the technology set-up
+       and the pin files, and nothing read the views back.
+     - ``make handoff`` builds the whole set with a kit manifest and a file
+       list with checksums, and reads it back in a fresh OpenROAD session:
+       LEF and Liberty load, LEF size and pins match the die and pin order.
+     - ``make handoff`` in ``make signoff``; the read-back failed on a LEF
+       with a wrong size and a missing pin
+   * - H2
+     - high
+     - The delivered SDC sourced a helper of our sign-off installation by
+       absolute path and computed the port delays from it, so a chip-level
+       timing run elsewhere could not read it.
+     - SDC files per mode and corner with every figure resolved, the assumed
+       clock arrival in a comment and the reasons of the crossing bounds,
+       written from a timing session of the routed layout.
+     - read-back at SS: setup +38.85 ps against +38.85 ps under our own
+       constraints (tolerance 2 ps); it failed on a misspelt port
+   * - H3
+     - medium
+     - The neighbours had only the pin order, not the routed positions, so
+       they could not place their pins opposite ours.
+     - One pin file per edge (FEC decoders, reassembly engine, chip top)
+       from the routed DEF, with order, layer, width and position.
+     - ``make check-pins`` holds the files to the routed layout; it failed
+       on a moved pin and a deleted row
+   * - H4
+     - medium
+     - A lane starts a segment only after a cycle with its ready high, so an
+       engine that waits for valid before raising ready deadlocks the link,
+       and the notes said so only in the lane link section.
+     - Stated as a restriction at the top of the integration notes and in
+       the interface specification's port table. The RTL is unchanged.
+     - documents only. The ``ready`` bench run drives ready low for long
+       stretches, in single-cycle pulses and with dips, from an engine that
+       never waits for valid; no run models a waiting engine
+   * - H5
+     - low
+     - The README's picture was the placed design of an early run.
+     - ``make picture`` draws the final database with its clock tree, macros
+       and pin edges.
+     - the README picture of the release run
+   * - H6
+     - low
+     - No release had been made from a signed-off commit.
+     - Release 1.0 from the commit on which the closure sign-off passed,
+       with ``signoff run --release`` and a record of the hand-off set.
+     - release record
 
 The first review also checked, and found sound, the utilization of the
 192 x 288 um core, the pin counts per edge, the pin channel capacity, the
