@@ -35,7 +35,7 @@ check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/place/placed.def
 
 # LAYOUT PICTURE OF THE FINAL DATABASE
-# The README's picture is this file, copied to doc/images/layout.png after a sign-off run.
+# The README's picture is this file, copied to doc/images/layout.png from a sign-off run's build.
 picture: $(BUILD)/final/layout.png
 
 $(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/layout_picture.tcl
@@ -45,8 +45,9 @@ $(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/layout_picture.tcl
 
 ci: model-test signoff-function place early check-floorplan check-final eqcheck scan-shift
 
-# Every own check runs even when an earlier one fails, and the command runs last.
-signoff: final handoff
+# Every own check runs even when an earlier one fails, and the command runs last. The picture and the path
+# record are rewritten from the final layout, so a changed layout shows as a change to runs/final-paths.rst.
+signoff: final handoff picture path-report
 	status=0; \
 	for check in clock-report check-pins check-utilization vt-mix scan-shift eqcheck; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
