@@ -206,9 +206,9 @@ H1 to H6. They come from reading the landed design, its runs and its scripts.
      - medium
      - DRC ran on 131 of the die's 651 windows, so a marker at a macro
        abutment, in a pin channel or at a row end could go unseen.
-     - Six more draws of the drc group, each with its own seed and output.
-     - run drc-1: all seven clean, 337 distinct windows. Most windows in the
-       rows of banks (291 of 378) stay unchecked
+     - Eight more draws of the drc group, each with its own seed and output.
+     - run drc-1: all nine clean, 359 distinct windows. Most windows in the
+       rows of banks (274 of 378) stay unchecked
    * - K4
      - medium
      - Mutants survived in one close-stamp entry and in the complete-segment
