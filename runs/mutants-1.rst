@@ -16,46 +16,63 @@ After it every draw meets both bars::
   seed 2:  PASS  mutants      2 of 2 items passed, 381 s
   seed 3:  PASS  mutants      2 of 2 items passed, 254 s
 
+A second change added three sets of trials to the latency run for four of the
+survivors that were left (see Grant rate, close counter hold and cut closer
+below). The three draws were then run again on the same RTL::
+
+  default: PASS  mutants      2 of 2 items passed, 271 s
+  seed 2:  PASS  mutants      2 of 2 items passed, 319 s
+  seed 3:  PASS  mutants      2 of 2 items passed, 286 s
+
 .. list-table:: Mutants caught
    :header-rows: 1
-   :widths: 16 34 25 25
+   :widths: 14 30 18 18 20
 
    * - Draw
      - Bar
      - Before
      - After
+     - Second change
    * - default
      - all modules, 26 of 30
      - 28
      - 30
+     - 30
    * - default
      - control logic, 14 of 20
+     - 20
      - 20
      - 20
    * - seed 2
      - all modules, 26 of 30
      - 22 (fail)
      - 26
+     - 27
    * - seed 2
      - control logic, 14 of 20
      - 14
      - 16
+     - 17
    * - seed 3
      - all modules, 26 of 30
      - 24 (fail)
      - 26
+     - 28
    * - seed 3
      - control logic, 14 of 20
      - 20
      - 20
+     - 20
 
-The twelve bench runs took 6.1 s together before and take 10.7 s now
-(``rtl_simulation_s``), against the 40 s allowed. The longest run is errors at
-49,281 cycles. Coverage stays at 100% of lines and 99.2% of branches (252 of
-254). All twelve runs also pass in the simulator through ``make bench`` since
-commit 61fb791. Before it the simulator printed a warning summary after the
-verdict, so every run failed the make rule's last-line test. The gate-level
-runs were not repeated here, and the longer runs add to their time.
+The twelve bench runs took 6.1 s together before, 10.7 s after the first
+change and 11.4 s after the second (``rtl_simulation_s``), against the 40 s
+allowed. The second change only lengthens the latency run, from 7,859 to
+10,748 cycles, and the longest run is still errors at 49,281 cycles. Coverage
+stays at 100% of lines and 99.2% of branches (252 of 254). All twelve runs
+also pass in the simulator through ``make bench`` since commit 61fb791. Before
+it the simulator printed a warning summary after the verdict, so every run
+failed the make rule's last-line test. The gate-level runs were not repeated
+here, and the longer runs add to their time.
 
 
 Close stamps
@@ -127,6 +144,59 @@ left behind. Bursts that may drop are accepted whole or not at all, and
   carries the effect of the drops.
 
 
+Grant rate, close counter hold and cut closer
+---------------------------------------------
+
+Four survivors of the first change were reachable but had no test. We added
+three short sets of trials at the end of the latency run, on bench-made
+bursts, and checked each against a bench copy of the RTL with the mutant
+written in before the draws.
+
+- Grant rate trial. Every port queues 30 one-word bursts while both lanes
+  hold ready low, then both lanes drain them. A port's next first line comes
+  11 cycles after its previous one and each lane takes a grant every other
+  cycle, so eight backlogged ports give 8 lines in every 11 cycles. The first
+  200 lines must move within 286 cycles. The RTL moves them in 272. With
+  seed 3's survivor 2 lane 0 loses its slot after every grant to lane 1, and
+  the same lines take 299 cycles.
+- Close counter hold trial. Port 6's head waits behind its own segment, which
+  lane 0 has started and stalled, while lane 1 serves one-word bursts of
+  ports 0, 2, 3, 4, 5 and 7, a close every other cycle. Closes 508 to 513
+  after the head come one a cycle on those ports from 7 down to 0 with both
+  lanes low. The counter holds at 511 steps, so they must start as 7, 5, 4,
+  0, 2, 3. Seed 2's survivor 8 lowers port 6's threshold to 510 and gives
+  7, 5, 0, 2, 3, 4. Port 1 stays empty for more than 511 closes, so seed 3's
+  survivor 5 holds the counter for good on port 1's stale head stamp, and all
+  six come out in port order.
+- Cut closer trials. Port 6's burst loses its end word right after a 512-byte
+  cut, which queues the segment, a marker with err at 1 and the one-word burst
+  that revealed the loss. A one-word burst of port 7 closes with the cut
+  segment's last word (and a cycle earlier in a second trial), so it is older
+  than port 6's one-word burst. Lane 1 holds the last line of a long port 7
+  segment at the pins and lane 0 holds port 6's marker, both lines move in
+  one cycle and the lanes fall low again, so both heads request together.
+  Lane 0 alone must then start port 7 first. Seed 2's survivor 90 gives port
+  6's one-word burst the stamp of the cycle before, equal to port 7's, and
+  port 6 goes first.
+
+The first version of the hold trial held port 0's head, and the seed 2 draw
+with it still left survivor 8::
+
+  seed 2: all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+  seed 2: control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The mutant lowers the threshold of port 6's
+comparator alone, one of eight, so the trial now holds port 6's head. The
+other seven comparators meet their threshold only in the order run's hold
+phase, which accepts shared stamps from the hold on, so the same mutant in
+another port would still survive.
+
+The cut closer trials depend on lane 0 starting the marker before its ready
+falls 8 cycles after the segment ahead of it, which the plan's 4 cycles to
+the grant and 7 to the first line allow. The trial reports an error if the
+two lines are not both held at the pins, so a change of that timing shows
+as a failure and not as a silent pass.
+
 Tests added per survivor
 ------------------------
 
@@ -151,6 +221,10 @@ Tests added per survivor
      - skid ``whole_segment`` inverted in ``segment_less`` (port 1)
      - two-line queue reserve trials (errors)
    * - seed 2
+     - 8
+     - close counter holds at 510 steps of port 6's head instead of 511
+     - close counter hold trial (latency)
+   * - seed 2
      - 22
      - stamp entry 15, bit 0 stuck at 1 (port 4)
      - stamp order trials (order)
@@ -163,6 +237,10 @@ Tests added per survivor
      - skid count bit 3 stuck at 1 after a rollback (port 6)
      - full bank trials (drop)
    * - seed 2
+     - 90
+     - ``stage1_valid`` inverted as the enable of ``stage0_stamp`` (port 6)
+     - cut closer trials (latency)
+   * - seed 2
      - 92
      - ``spill_drop`` stuck at 0 in ``word_take`` (port 3)
      - full bank trials (drop)
@@ -174,6 +252,14 @@ Tests added per survivor
      - 1
      - ``segment_start[1]`` stuck at 0 in the word position (port 5)
      - queue reserve trials (queue_full)
+   * - seed 3
+     - 2
+     - ``~grant_lane`` stuck at 1 in ``lane_granted``
+     - grant rate trial (latency)
+   * - seed 3
+     - 5
+     - ``port_status`` bit 27 stuck at 1 in ``head_too_old`` (port 1)
+     - close counter hold trial (latency)
    * - seed 3
      - 18
      - skid segment count bit 3 stuck at 0 (port 7)
@@ -202,12 +288,6 @@ Survivors left
        unchanged; it only takes a bank cycle, which can move a drop of a burst
        sent at one word a cycle, an outcome the specification leaves open.
    * - seed 2
-     - 8
-     - close counter holds at 510 instead of 511
-     - Closes at the hold share a stamp one step early. Only an exact order
-       check at the hold threshold sees it, and the order run accepts shared
-       stamps from the hold on. No test yet.
-   * - seed 2
      - 13
      - descriptor macro write enable stuck at 1 (port 3)
      - A refill read also writes the staged descriptor into the entry it has
@@ -219,12 +299,6 @@ Survivors left
      - It follows the request, which the APB side holds low from the third
        edge of its reset. Within the minimum reset of 4 ``clk_apb`` cycles
        both stages flush before the core half leaves reset.
-   * - seed 2
-     - 90
-     - ``stage1_valid`` inverted as the enable of ``stage0_stamp`` (port 6)
-     - The second of two descriptors closed together takes a stamp one step
-       early. Only an exact cross-port order check in that cycle sees it. No
-       test yet.
    * - seed 2
      - 95
      - ``start`` inverted as the enable of ``replay_words`` (port 7, bank 0)
@@ -247,23 +321,10 @@ Survivors left
      - The entry has no reset. Forcing its clock in reset only loads a value
        that a push overwrites before the entry is read.
    * - seed 3
-     - 2
-     - ``~grant_lane`` stuck at 1 in ``lane_granted``
-     - Lane 0 loses a slot for a cycle after each grant to lane 1. Order and
-       data stay correct. A check of the grant rate with both lanes taking
-       one-line segments would see it. No test yet.
-   * - seed 3
-     - 5
-     - ``port_status`` bit stuck at 1 in ``head_too_old`` (port 1)
-     - Port 1 counts as queued while empty, so its stale head stamp can hold
-       the close counter once 511 closes pass without port 1. No run leaves a
-       port idle for that long and then checks exact order. No test yet.
-   * - seed 3
      - 14
      - APB-side acknowledge synchronizer never reset
      - As seed 2's survivor 15, for the acknowledge level at the minimum APB
        reset length.
 
-The reasons for 13, 15, 95, 98, 100, 0 and 14 come from reading the RTL
-against the specification. No proof was run for them. Survivors 8, 90, 2 and
-the seed 3 survivor 5 are reachable and have no test yet.
+The reasons come from reading the RTL against the specification. No proof
+was run for them.
