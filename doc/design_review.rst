@@ -217,11 +217,13 @@ H1 to H6. They come from reading the landed design, its runs and its scripts.
        write assembler and the write pointers, which had no directed test.
      - Bench trials from the specification: stamp order drained on one lane
        in exact closing order, skid drain across the end of a replay on every
-       bank, and drop trials on every port with exact counter reads. The
-       design and the draws are unchanged.
-     - run mutants-1: default 30 and 20, seed 2 26 and 16, seed 3 26 and 20.
-       The 13 survivors left are listed there with their reasons; four are
-       reachable and still lack a test
+       bank, drop trials on every port with exact counter reads, a grant-rate
+       trial on both lanes, a close-counter hold trial and cut-closer trials.
+       The design and the draws are unchanged.
+     - run mutants-1: default 30 and 20, seed 2 27 and 17, seed 3 28 and 20.
+       The 8 survivors left are listed there, each with a reason read from
+       the RTL (none proved). The close-counter hold threshold is tested on
+       port 6 only
    * - K5
      - low
      - The scan shift and equivalence checks took the newest netlist file by
