@@ -5,8 +5,7 @@ The plan was reviewed before design work, from the statement of work and the
 plan alone, by working concrete cases through it. A second review of the fixed
 plan added the cases C1 to C4, and the protocol models added P1. Each row
 gives the failing case, the fix now in the specification, and the test or run
-that covers it. Bench runs are named by their ``+test`` argument. The rows
-marked pending are not covered until the first full sign-off pass.
+that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
