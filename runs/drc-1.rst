@@ -1,5 +1,5 @@
 DRC 1: further draws of the sign-off windows
-===========================================
+============================================
 
 The sign-off command runs the kit's DRC deck on a draw of the die's windows,
 131 of 651 on this die, and favours windows that hold more wires. Sign-off 3

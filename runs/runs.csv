@@ -13,3 +13,9 @@ signoff-1,sign-off,39.4,0.0,0.3,,,38708,,FAIL: scan-enable nets named like their
 signoff-2,sign-off,,,,,,,,void: the layout was rebuilt during the run; showed unlisted APB crossings, SE slew and the bench's scan_out check
 signoff-3,sign-off,38.1,0.0,1.6,0,0,38737,79825,SIGNOFF PASS on commit 24d08a7; own clock check 303.5 ps insertion and 27.9 ps skew at SS; IR drop 0.97%
 signoff-4,sign-off,38.1,0.0,1.6,0,0,38737,79825,make signoff from a clean clone of db2eb8d: own checks pass and SIGNOFF PASS (29 checks); figures equal signoff-3
+drc-1,sign-off drc draws,,,,,0,,,seeds 2 to 9 of the drc group on the final-2 layout: all clean; 359 of 651 windows checked over nine draws
+mutants-1,sign-off mutants,,,,,,,,default 30/30 and 20/20; seed 2 27/30 and 17/20; seed 3 28/30 and 20/20 after the new bench trials (seeds 2 and 3 missed the bar before)
+paths-1,timing record,38.8,0.0,0.9,,,,,openroad timing of the final-2 layout by group; register file counters limit setup (zero slack at 862 ps)
+signoff-5,sign-off,38.1,0.0,1.6,0,0,38737,79825,clean clone of f0703f8 updated to 94e296b: same final DEF as final-2; make signoff SIGNOFF PASS (29 checks)
+signoff-6,sign-off,38.1,0.0,1.6,0,0,38737,79825,release 1.0: make signoff from a clean clone of 498e062 after CI passed; same final DEF as final-2; SIGNOFF PASS (29 checks); every own check passes
+release-1,sign-off release,38.1,0.0,1.6,0,0,38737,79825,signoff run --release on the signoff-6 build: SIGNOFF PASS (29 checks)

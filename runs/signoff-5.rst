@@ -1,5 +1,5 @@
 Sign-off 5: the closure changes on a clean clone
-===============================================
+================================================
 
 Before the release we ran ``.ci/run`` and then ``make signoff`` in a fresh
 clone of commit f0703f8 with an empty HOME, updated to commit 94e296b (the
