@@ -228,6 +228,333 @@ def port_counters(bursts, drops=None):
     return Counters(done, dropped, errors)
 
 
+# PORT STORE
+# The write side of one port: the bank pair, the skid and the descriptor queue. Nothing is
+# replayed, so it stands for a port whose replay is held, by a stalled lane or by both lanes
+# low.
+
+class PortStore:
+    """One port's bank pair, skid and descriptor queue with no line replayed.
+
+    Segments open in the bank with more free lines, pack at word granularity, and
+    pass their lines through the skid. A line that meets a full skid drops its
+    burst, as does a normal segment close with one queue entry left. The first
+    `taken` segments to close are granted at once and hold no queue entry. Returns
+    the number of segments queued before the drop for every dropped burst.
+    """
+
+    def __init__(self, bank_lines=256, skid_lines=8, queue_depth=64, taken=0):
+        self.bank_lines = bank_lines
+        self.skid_lines = skid_lines
+        self.queue_depth = queue_depth
+        self.taken = taken
+        self.position = [0, 0]          # next free word of each bank
+        self.serial = 0                 # segment that owns a skid entry
+        self.previous_bank = 1
+        self.skid = []
+        self.queued = 0
+        self.marker_overflow = 0
+
+    def free_lines(self, bank):
+        return self.bank_lines - -(-self.position[bank] // 4)
+
+    def drain(self):
+        while self.skid and self.skid[0][1] < self.bank_lines:
+            self.skid.pop(0)
+
+    def push_line(self, bank, line):
+        self.drain()
+        if len(self.skid) >= self.skid_lines:
+            return False
+        self.skid.append((bank, line, self.serial))
+        self.drain()
+        return True
+
+    def run(self, words):
+        drops = {}
+        burst = -1
+        state = "idle"                  # idle, open, ignore
+        for word in words:
+            if word.sob:
+                if state == "open":
+                    if not self.count:
+                        self.queued += self.queued < self.queue_depth
+                    elif not self.close(last=True):
+                        self.drop(drops, burst)
+                burst += 1
+                state = "open"
+                self.segments = 0
+                self.open_segment()
+            elif state == "ignore":
+                state = "idle" if word.eob else "ignore"
+                continue
+            elif state == "idle":
+                continue
+
+            ok = self.add_word(word)
+            if ok and (word.eob or self.count == SEGMENT_WORDS):
+                ok = self.close(last=word.eob)
+                if ok and not word.eob:
+                    self.open_segment()
+            if not ok:
+                self.drop(drops, burst)
+                state = "idle" if word.eob else "ignore"
+            elif word.eob:
+                state = "idle"
+        return drops
+
+    def drop(self, drops, burst):
+        drops[burst] = self.segments
+        self.skid = [entry for entry in self.skid if entry[2] != self.serial]
+        self.position[self.bank] = self.start
+        self.count = 0
+        if self.segments:
+            if self.queued < self.queue_depth:
+                self.queued += 1
+            else:
+                self.marker_overflow += 1
+
+    def open_segment(self):
+        free = [self.free_lines(0), self.free_lines(1)]
+        if free[0] == free[1]:
+            self.bank = 1 - self.previous_bank
+        else:
+            self.bank = 0 if free[0] > free[1] else 1
+        self.previous_bank = self.bank
+        self.start = self.position[self.bank]
+        self.serial += 1
+        self.count = 0
+
+    def add_word(self, word):
+        self.position[self.bank] += 1
+        self.count += 1
+        if self.position[self.bank] % 4 == 0:
+            return self.push_line(self.bank, self.position[self.bank] // 4 - 1)
+        return True
+
+    def close(self, last):
+        if self.position[self.bank] % 4:
+            if not self.push_line(self.bank, self.position[self.bank] // 4):
+                return False
+        if self.queued >= self.queue_depth - 1:
+            return False
+        self.queued += 1
+        self.segments += 1
+        self.count = 0
+        if self.taken:
+            self.taken -= 1
+            self.queued -= 1
+        return True
+
+
+# LANE START RULES
+# Release 1.0 opens a lane's slot, and starts a granted segment, only in a cycle after its
+# ready was high. ECO 1 also lets a lane with nothing in flight open and start, and of two
+# open lanes prefers the one whose ready was high. Under the ECO rule a lane whose engine
+# stalls while it is empty takes a segment, and that segment's port replays nothing else
+# until the stall ends.
+READY_RULE = "ready"
+EMPTY_RULE = "empty"
+RULES = (READY_RULE, EMPTY_RULE)
+
+
+# LANE REPLAY
+
+@dataclass(frozen=True)
+class Timing:
+    request: int = 8                # closing word sampled to the cycle the scheduler can grant it
+    first_line: int = 7             # grant register to first line valid
+    lead: int = 4                   # unstepped lines of a lane's segment when it opens its slot again
+    credits: int = 9                # lines a lane may have stepped and not yet moved
+    release: int = 6                # last line of a port's segment moved to its next request
+
+
+@dataclass
+class Replayed:
+    port: int
+    ordinal: int                    # segment number within the port
+    close: int                      # cycle of the closing word
+    lines: int
+    burst: int = -1
+    lane: int = -1
+    grant: int = -1                 # cycle of the grant register
+    first_line_index: int = -1      # position of its first line in its lane's stream
+    first_valid: int = -1           # cycle its first line is valid at the pins
+    first_moved: int = -1
+    done: int = -1                  # cycle the last line moved
+
+    def waited(self):
+        return self.first_moved - self.first_valid
+
+
+class Replay:
+    """Grants and lane lines cycle by cycle, for segments that are never dropped.
+
+    ready(lane, cycle) gives each lane's ready. A scheduler grant decided in cycle t
+    is registered in t + 1, the lane steps the segment from t + 2 and its first line
+    is valid in the grant register's cycle plus first_line. Lines move one a cycle on
+    a lane while valid and ready are both high. The handover of a held grant is not
+    modelled, so callers keep every ready change away from grants.
+    """
+
+    def __init__(self, segments, ready, rule=READY_RULE, timing=Timing()):
+        if rule not in RULES:
+            raise ValueError(f"unknown lane rule {rule}")
+        self.segments = sorted(segments, key=lambda s: (s.close, s.port))
+        self.ready = ready
+        self.rule = rule
+        self.timing = timing
+        self.lanes = [[], []]           # granted segments not yet done, in lane order
+        self.stepped = [0, 0]
+        self.moved = [0, 0]
+        self.steps = {}                 # id(segment) -> lines stepped
+        self.line_times = [[], []]      # cycle each stepped line becomes valid
+        self.port_free = {}             # port -> first cycle it may request again
+        self.last_grant = -2
+        self.last_lane = -1
+
+    def run(self, until):
+        waiting = {}
+        for segment in self.segments:
+            waiting.setdefault(segment.port, []).append(segment)
+        for cycle in range(until):
+            self.move_lines(cycle)
+            self.step_lines(cycle)
+            self.schedule(cycle, waiting)
+        return self.segments
+
+    def ready_q(self, lane, cycle):
+        return self.ready(lane, cycle - 1)
+
+    def outstanding(self, lane):
+        return self.stepped[lane] - self.moved[lane]
+
+    def current(self, lane):
+        for segment in self.lanes[lane]:
+            if self.steps[id(segment)] < segment.lines:
+                return segment
+        return None
+
+    def idle(self, lane):
+        return self.current(lane) is None and self.outstanding(lane) == 0
+
+    def may_start(self, lane, cycle):
+        if self.ready_q(lane, cycle):
+            return True
+        return self.rule == EMPTY_RULE and self.outstanding(lane) == 0
+
+    def slot_open(self, lane, cycle):
+        unstepped = [s for s in self.lanes[lane] if self.steps[id(s)] < s.lines]
+        if len(unstepped) > 1 or self.outstanding(lane) >= self.timing.credits:
+            return False
+        if not self.ready_q(lane, cycle) and not (self.rule == EMPTY_RULE and self.idle(lane)):
+            return False
+        current = unstepped[0] if unstepped else None
+        return current is None or current.lines - self.steps[id(current)] < self.timing.lead
+
+    def move_lines(self, cycle):
+        for lane in (0, 1):
+            times = self.line_times[lane]
+            if self.moved[lane] >= len(times) or times[self.moved[lane]] > cycle or not self.ready(lane, cycle):
+                continue
+            segment = self.line_owner(lane, self.moved[lane])
+            if self.moved[lane] == segment.first_line_index:
+                segment.first_moved = cycle
+            self.moved[lane] += 1
+            if self.moved[lane] == segment.first_line_index + segment.lines:
+                segment.done = cycle
+                self.lanes[lane] = [s for s in self.lanes[lane] if s is not segment]
+                self.port_free[segment.port] = cycle + self.timing.release
+            if self.moved[lane] < len(times):
+                times[self.moved[lane]] = max(times[self.moved[lane]], cycle + 1)
+
+    def line_owner(self, lane, index):
+        for segment in self.lanes[lane]:
+            if segment.first_line_index <= index < segment.first_line_index + segment.lines:
+                return segment
+        raise AssertionError("line without a segment")
+
+    def step_lines(self, cycle):
+        for lane in (0, 1):
+            segment = self.current(lane)
+            if segment is None or segment.grant >= cycle or self.outstanding(lane) >= self.timing.credits:
+                continue
+            stepped = self.steps[id(segment)]
+            if stepped == 0 and not self.may_start(lane, cycle):
+                continue
+            if stepped == 0:
+                segment.first_line_index = self.stepped[lane]
+            self.steps[id(segment)] = stepped + 1
+            self.stepped[lane] += 1
+            valid = cycle + self.timing.first_line - 1
+            if self.line_times[lane]:
+                valid = max(valid, self.line_times[lane][-1] + 1)
+            self.line_times[lane].append(valid)
+            if stepped == 0:
+                segment.first_valid = valid
+
+    def schedule(self, cycle, waiting):
+        requests = []
+        for port, queue in waiting.items():
+            if queue and queue[0].close + self.timing.request <= cycle and self.port_free.get(port, 0) <= cycle:
+                requests.append(queue[0])
+        if not requests:
+            return
+        open_lanes = [lane for lane in (0, 1)
+                      if self.slot_open(lane, cycle) and not (self.last_grant == cycle - 1 and self.last_lane == lane)]
+        if not open_lanes:
+            return
+        lane = self.choose(open_lanes, cycle)
+        segment = min(requests, key=lambda s: (s.close, s.port))
+        waiting[segment.port].pop(0)
+        segment.lane = lane
+        segment.grant = cycle + 1
+        self.steps[id(segment)] = 0
+        self.lanes[lane].append(segment)
+        self.port_free[segment.port] = 1 << 62
+        self.last_grant = cycle
+        self.last_lane = lane
+
+    def choose(self, open_lanes, cycle):
+        if len(open_lanes) == 1:
+            return open_lanes[0]
+        if self.rule == EMPTY_RULE:
+            ready = [lane for lane in open_lanes if self.ready_q(lane, cycle)]
+            if len(ready) == 1:
+                return ready[0]
+        idle = [lane for lane in open_lanes if self.idle(lane)]
+        return idle[0] if len(idle) == 1 else 0
+
+
+def replayed_segments(port, words):
+    """Replayed records of one port's segments, closing at the cycle of their last word.
+
+    The replay model takes complete bursts only, so a burst closed by a lost end word
+    is refused.
+    """
+    cycles = word_cycles(words)
+    index_of = {id(word): i for i, word in enumerate(words)}
+    segments = []
+    for burst in parse_bursts(words):
+        if burst.truncated or not burst.complete:
+            raise ValueError(f"port {port} burst {burst.index}: the replay model needs complete bursts")
+        for segment in burst.segments:
+            close = cycles[index_of[id(segment.words[-1])]]
+            lines = -(-segment.length() // LINE_BYTES)
+            segments.append(Replayed(port, len(segments), close, lines, burst=burst.index))
+    return segments
+
+
+def word_cycles(words):
+    cycles = []
+    cycle = 0
+    for word in words:
+        cycle += word.idle
+        cycles.append(cycle)
+        cycle += 1
+    return cycles
+
+
 # CASE FILE RECORDS
 
 def stimulus_record(word):

@@ -45,6 +45,20 @@ HOLD_START = 23300
 HOLD_CLOSES = 76
 HOLD_BACKLOG = 1820
 
+# Timeline of the stalled-engine case, shared with the bench's ready schedule. In each stall
+# one lane's ready is low from its first to its end cycle. Single bursts first meet the other
+# lane idle, then a 512-byte segment keeps the other lane busy while the catch port closes a
+# one-word burst, which the stalled lane takes and holds. The catch port then fills its queue
+# (first stall) or its banks (second stall) while the other ports run on the other lane.
+STALLS = ((0, 400, 4400), (1, 5600, 10600))
+STALL_SINGLES = (600, 5800)                 # first single burst, the other lane idle
+STALL_BUSY = (2000, 7200)                   # 512-byte burst of the busy port
+STALL_BUSY_PORTS = (1, 3)
+STALL_CATCH_PORTS = (5, 2)
+STALL_CATCH_DELAY = 15                      # busy port's closing word to the catch port's word
+STALL_FILL = (2300, 7500)
+STALL_QUIET = 300                           # no closing word this close before a stall ends
+
 
 # STIMULUS BUILDER
 
@@ -136,113 +150,7 @@ def line_rate_traffic(stream, until, size=realistic_size, density=LINE_RATE_DENS
 
 # CAPACITY ESTIMATE WITH READY LOW
 
-class Backlog:
-    """One port with both lanes stopped, so no line is replayed.
-
-    Segments open in the bank with more free lines, pack at word granularity, and
-    pass their lines through the skid. A line that meets a full skid drops its
-    burst, as does a normal segment close with one queue entry left. Returns the
-    number of segments queued before the drop for every dropped burst.
-    """
-
-    def __init__(self, bank_lines=256, skid_lines=8, queue_depth=64):
-        self.bank_lines = bank_lines
-        self.skid_lines = skid_lines
-        self.queue_depth = queue_depth
-        self.position = [0, 0]          # next free word of each bank
-        self.serial = 0                 # segment that owns a skid entry
-        self.previous_bank = 1
-        self.skid = []
-        self.queued = 0
-        self.marker_overflow = 0
-
-    def free_lines(self, bank):
-        return self.bank_lines - -(-self.position[bank] // 4)
-
-    def drain(self):
-        while self.skid and self.skid[0][1] < self.bank_lines:
-            self.skid.pop(0)
-
-    def push_line(self, bank, line):
-        self.drain()
-        if len(self.skid) >= self.skid_lines:
-            return False
-        self.skid.append((bank, line, self.serial))
-        self.drain()
-        return True
-
-    def run(self, words):
-        drops = {}
-        burst = -1
-        state = "idle"                  # idle, open, ignore
-        for word in words:
-            if word.sob:
-                if state == "open":
-                    if not self.count:
-                        self.queued += self.queued < self.queue_depth
-                    elif not self.close(last=True):
-                        self.drop(drops, burst)
-                burst += 1
-                state = "open"
-                self.segments = 0
-                self.open_segment()
-            elif state == "ignore":
-                state = "idle" if word.eob else "ignore"
-                continue
-            elif state == "idle":
-                continue
-
-            ok = self.add_word(word)
-            if ok and (word.eob or self.count == model.SEGMENT_WORDS):
-                ok = self.close(last=word.eob)
-                if ok and not word.eob:
-                    self.open_segment()
-            if not ok:
-                self.drop(drops, burst)
-                state = "idle" if word.eob else "ignore"
-            elif word.eob:
-                state = "idle"
-        return drops
-
-    def drop(self, drops, burst):
-        drops[burst] = self.segments
-        self.skid = [entry for entry in self.skid if entry[2] != self.serial]
-        self.position[self.bank] = self.start
-        self.count = 0
-        if self.segments:
-            if self.queued < self.queue_depth:
-                self.queued += 1
-            else:
-                self.marker_overflow += 1
-
-    def open_segment(self):
-        free = [self.free_lines(0), self.free_lines(1)]
-        if free[0] == free[1]:
-            self.bank = 1 - self.previous_bank
-        else:
-            self.bank = 0 if free[0] > free[1] else 1
-        self.previous_bank = self.bank
-        self.start = self.position[self.bank]
-        self.serial += 1
-        self.count = 0
-
-    def add_word(self, word):
-        self.position[self.bank] += 1
-        self.count += 1
-        if self.position[self.bank] % 4 == 0:
-            return self.push_line(self.bank, self.position[self.bank] // 4 - 1)
-        return True
-
-    def close(self, last):
-        if self.position[self.bank] % 4:
-            if not self.push_line(self.bank, self.position[self.bank] // 4):
-                return False
-        if self.queued >= self.queue_depth - 1:
-            return False
-        self.queued += 1
-        self.segments += 1
-        self.count = 0
-        return True
+Backlog = model.PortStore
 
 
 class Writes(Backlog):
@@ -319,14 +227,7 @@ def sweep(words):
     return {index: (2 if len(found) == settings else 1, found) for index, found in outcomes.items()}
 
 
-def word_cycles(words):
-    cycles = []
-    cycle = 0
-    for word in words:
-        cycle += word.idle
-        cycles.append(cycle)
-        cycle += 1
-    return cycles
+word_cycles = model.word_cycles
 
 
 def window_check(words, window):
@@ -384,6 +285,9 @@ class Case:
         self.window_end = None          # no stretch of both lanes low after this cycle
         self.outcomes = {}
         self.report = []
+        self.rule = model.READY_RULE    # lane start rule the case is built for
+        self.stalls = ()                # (lane, first cycle, end cycle) of ready low on one lane
+        self.holds = {}                 # port -> (first, end) cycles in which a stalled lane holds its replay
 
     def listed(self, port, kind):
         return sorted(index for (p, index), k in self.drop_kinds.items() if p == port and k == kind)
@@ -811,6 +715,78 @@ def case_random(case):
     case.ready_low_window = 500
 
 
+def mixed_size(rng):
+    # The workload's sizes with one-line segments added: short bursts, and bursts whose
+    # last segment is one line after a 512-byte cut.
+    draw = rng.random()
+    if draw < 0.2:
+        return rng.randint(1, 16)
+    if draw < 0.3:
+        return rng.randint(513, 528)
+    return realistic_size(rng)
+
+
+def case_waiting_engine(case):
+    # Engines that raise ready only once they see valid. The workload's mix at a lower rate,
+    # then rounds of one-line bursts from every port, closing within a few cycles of each
+    # other, faster than two waiting engines take them. Each port's whole stream fits its
+    # banks and queue with nothing replayed, so no burst can drop however slowly the
+    # engines take their lines.
+    case.rule = model.EMPTY_RULE
+    for stream in case.streams:
+        stream.gap(stream.rng.randint(0, 60))
+        line_rate_traffic(stream, 5000, size=mixed_size, density=0.2)
+    for round_ in range(24):
+        for stream in case.streams:
+            stream.wait_until(5200 + 60 * round_ + stream.rng.randint(0, 8))
+            stream.burst(stream.rng.randint(1, 16), pace="peak")
+    case.ready_low_window = max(stream.end() for stream in case.streams)
+
+
+def case_stalled_engine(case):
+    # One lane stalls for 4,000 cycles and then the other, under the ECO rule. See STALLS.
+    case.rule = model.EMPTY_RULE
+    case.stalls = STALLS
+    streams = case.streams
+    for part, (lane, first, end) in enumerate(STALLS):
+        # Single bursts 110 cycles apart, so that the other lane is idle at every close
+        start = STALL_SINGLES[part]
+        for slot in range(11):
+            stream = streams[(slot + 3 * part) % model.PORTS]
+            stream.wait_until(start + 110 * slot)
+            size = stream.rng.choice((stream.rng.randint(1, 16), stream.rng.randint(17, 300)))
+            stream.burst(size, pace="peak")
+
+        # The busy port's 512-byte segment, and the catch port's one-word burst in its middle
+        busy = streams[STALL_BUSY_PORTS[part]]
+        busy.wait_until(STALL_BUSY[part])
+        busy.burst(512, pace="peak")
+        catch = streams[STALL_CATCH_PORTS[part]]
+        catch.wait_until(busy.end() - 1 + STALL_CATCH_DELAY)
+        catch.burst(catch.rng.randint(1, 4), pace="peak")
+
+        # The catch port fills its queue or its banks while the other ports run
+        catch.wait_until(STALL_FILL[part])
+        if part == 0:
+            for _ in range(80):
+                catch.burst(catch.rng.randint(1, 4), pace="peak")
+                catch.gap(4)
+            catch.gap(20)
+            catch.burst(1000, pace="peak")
+        else:
+            # About 40 lines are left when the 1,800-byte burst starts, so it drops after its
+            # first segment and ends in a marker. The one-word bursts then pass, their lines
+            # waiting in the skid, and the 1,200-byte burst drops with nothing queued.
+            for size in (1920, 1920, 1920, 1600, 1800, 1, 4, 3, 1200):
+                catch.burst(size, pace="peak")
+                catch.gap(8)
+        for port, stream in enumerate(streams):
+            if port != STALL_CATCH_PORTS[part]:
+                stream.wait_until(max(stream.end(), STALL_FILL[part]) + stream.rng.randint(0, 30))
+                line_rate_traffic(stream, end - STALL_QUIET - 200, density=0.15)
+    case.ready_low_window = 0
+
+
 CASES = {
     "workload": (case_workload, 101),
     "drop": (case_drop, 102),
@@ -824,13 +800,17 @@ CASES = {
     "latency": (case_latency, 110),
     "random": (case_random, 111),
     "apb": (case_apb, 112),
+    "waiting_engine": (case_waiting_engine, 113),
+    "stalled_engine": (case_stalled_engine, 114),
 }
 
 
 # CHECKS AND OUTPUT
 
 def classify(case):
-    """Fill drop_kinds from the capacity sweep over phase one."""
+    """Fill drop_kinds from the capacity sweep over phase one, or from the stalls."""
+    if case.stalls:
+        replay_stalls(case)
     if case.phase_one is None:
         return
     for port, stream in enumerate(case.streams):
@@ -839,6 +819,138 @@ def classify(case):
         for index, (kind, found) in sweep(words).items():
             case.drop_kinds[(port, index)] = kind
             case.outcomes[(port, index)] = found
+
+
+# Timing figures over which the stalls' catches must agree. The specification gives the
+# close-to-line bound and 7 cycles from grant to first line; the others are the model's.
+STALL_TIMINGS = [model.Timing(request=request, first_line=first_line, lead=lead, release=release)
+                 for request in (6, 10) for first_line in (6, 8) for lead in (2, 4, 8) for release in (4, 10)]
+STALL_WAIT = 40                     # cycles at the pins that mark a segment held by a stall
+
+
+def stalled_ready(stalls):
+    def ready(lane, cycle):
+        return not any(lane == stalled and first <= cycle < end for stalled, first, end in stalls)
+    return ready
+
+
+def replay_stalls(case):
+    """Catches and drops of a case whose lanes stall one at a time.
+
+    Every segment goes through the cycle model under the case's rule, over a sweep of
+    its timing figures. A segment whose first line waits at the pins is taken by a
+    stalled lane, and its port replays nothing else until the stall ends. The catches
+    must agree in every setting, come only once the other lane is busy, and find the
+    port with nothing queued. Each held port's drops come from its store with that
+    segment taken and nothing replayed, and must agree over the bank and skid sizes of
+    the sweep. The queue is taken at its 64 entries, the last kept for a marker, because
+    a queue fill is decided by one entry. The first pass, at the nominal timing, finds the drops, and the sweep is then run
+    without the dropped segments until the drops settle.
+    """
+    ready = stalled_ready(case.stalls)
+    until = max(end for _, _, end in case.stalls) + 4000
+    drops = {}
+    for attempt in range(4):
+        found = None
+        for timing in STALL_TIMINGS if attempt else [model.Timing()]:
+            segments = [segment for port, stream in enumerate(case.streams)
+                        for segment in sent_segments(port, stream.words, drops)]
+            model.Replay(segments, ready, case.rule, timing).run(until)
+            unfinished = [s for s in segments if s.done < 0]
+            if unfinished:
+                raise ValueError(f"{case.name}: port {unfinished[0].port} segment {unfinished[0].ordinal} never left")
+            caught = [s for s in segments if s.waited() > STALL_WAIT]
+            key = [(s.port, s.ordinal, s.lane) for s in caught]
+            if found is None:
+                found = (key, caught, segments)
+            elif key != found[0]:
+                raise ValueError(f"{case.name}: stall catches {key} with {timing}, {found[0]} otherwise")
+        _, caught, segments = found
+
+        settled = {}
+        for part, (lane, first, end) in enumerate(case.stalls):
+            taken = [s for s in caught if s.lane == lane and first <= s.first_valid < end]
+            if [(s.port, s.close >= STALL_BUSY[part]) for s in taken] != [(STALL_CATCH_PORTS[part], True)]:
+                raise ValueError(f"{case.name}: lane {lane} stall takes {[(s.port, s.close) for s in taken]}")
+            segment = taken[0]
+            earlier = [s for s in segments if s.port == segment.port and s.ordinal < segment.ordinal]
+            if any(s.done >= segment.close for s in earlier):
+                raise ValueError(f"{case.name}: port {segment.port} still replays when its segment is taken")
+            case.holds[segment.port] = (segment.close, end)
+            for index, queued in held_drops(case, segment, end, segments).items():
+                settled[(segment.port, index)] = queued
+        if attempt and settled == drops:
+            break
+        drops = settled
+    else:
+        raise ValueError(f"{case.name}: the stalls' drops do not settle")
+    for key, queued in drops.items():
+        case.drop_kinds[key] = 2
+        case.outcomes[key] = [queued]
+
+
+def sent_segments(port, words, drops):
+    """Replayed records of what the port sends: a dropped burst's queued segments and its
+    marker, which is taken to close a cycle after the last of them."""
+    sent = []
+    for segment in model.replayed_segments(port, words):
+        queued = drops.get((port, segment.burst))
+        if queued is None:
+            sent.append(segment)
+            continue
+        before = [s for s in sent if s.burst == segment.burst]
+        if len(before) < queued:
+            sent.append(segment)
+            if len(before) + 1 == queued:
+                sent.append(model.Replayed(port, 0, segment.close + 1, 1, burst=segment.burst))
+    for ordinal, segment in enumerate(sent):
+        segment.ordinal = ordinal
+    return sent
+
+
+def held_drops(case, segment, end, segments):
+    port = segment.port
+    stream = case.streams[port]
+    cycles = word_cycles(stream.words)
+    bursts = model.parse_bursts(stream.words)
+    first_word = stream.words.index(bursts[segment.burst].segments[0].words[0])
+    held = [(word, cycle) for word, cycle in list(zip(stream.words, cycles))[first_word:] if cycle < end]
+    if held[-1][1] >= end - STALL_QUIET:
+        raise ValueError(f"{case.name}: port {port} closes within {STALL_QUIET} cycles of the stall's end")
+    later = cycles[first_word + len(held):]
+    drained = max(s.done for s in segments if s.port == port and s.close < end)
+    if later and later[0] <= drained:
+        raise ValueError(f"{case.name}: port {port} sends again before its held queue has drained")
+    outcomes = set()
+    for bank_lines in BANK_LINES:
+        for skid_lines in SKID_LINES:
+            store = model.PortStore(bank_lines, skid_lines, taken=1)
+            drops = store.run([word for word, _ in held])
+            if store.marker_overflow:
+                raise ValueError(f"{case.name}: a drop marker found port {port}'s queue full")
+            outcomes.add(tuple(sorted(drops.items())))
+    if len(outcomes) != 1:
+        raise ValueError(f"{case.name}: port {port}'s drops depend on the bank or skid size: {outcomes}")
+    return {segment.burst + index: queued for index, queued in outcomes.pop()}
+
+
+def held_bursts(case, port, words):
+    """Bursts of the port that start while a stalled lane holds its replay, which replays
+    none of its banks."""
+    if port not in case.holds:
+        return set()
+    first, end = case.holds[port]
+    starts = [cycle for word, cycle in zip(words, word_cycles(words)) if word.sob]
+    return {index for index, cycle in enumerate(starts) if first <= cycle < end}
+
+
+def outside_holds(case, port, words):
+    """The port's words that do not arrive while a stalled lane holds its replay."""
+    if port not in case.holds:
+        return words
+    first, end = case.holds[port]
+    cycles = word_cycles(words)
+    return [word for word, cycle in zip(words, cycles) if not first <= cycle < end]
 
 
 def list_replay_collisions(case):
@@ -853,7 +965,8 @@ def list_replay_collisions(case):
             cycles = word_cycles(words)
             words = [word for word, cycle in zip(words, cycles) if cycle >= case.phase_one]
         skipped = stream.bursts - sum(1 for word in words if word.sob)
-        for index in replay_check(words, window):
+        held = held_bursts(case, port, words)
+        for index in replay_check(words, window) - held:
             case.drop_kinds.setdefault((port, skipped + index), 1)
 
 
@@ -871,7 +984,7 @@ def check(case):
             worst = window_check(held, case.ready_low_window + 200)
         else:
             worst = None
-        peak = queue_peak(words)
+        peak = queue_peak(outside_holds(case, port, words))
         if peak > 48:
             raise ValueError(f"{case.name} port {port}: {peak} segments queued with ready high")
         case.report.append((port, worst, peak))

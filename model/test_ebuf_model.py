@@ -193,5 +193,91 @@ class GeneratorChecks(unittest.TestCase):
         self.assertEqual(kinds[70][0], 2)
 
 
+def one_word_bursts(count, gap=3):
+    return [Word(data=i, sob=True, eob=True, nbytes=3, idle=gap if i else 0) for i in range(count)]
+
+
+def stall(lane, first, end):
+    def ready(which, cycle):
+        return not (which == lane and first <= cycle < end)
+    return ready
+
+
+class HeldPort(unittest.TestCase):
+    def test_taken_segment_frees_its_entry(self):
+        # 63 descriptors wait behind the one a stalled lane took; the 64th close finds one entry free.
+        drops = model.PortStore(taken=1).run(one_word_bursts(81))
+        self.assertEqual(sorted(drops), list(range(64, 81)))
+        self.assertTrue(all(queued == 0 for queued in drops.values()))
+
+    def test_without_taken_segment(self):
+        drops = model.PortStore().run(one_word_bursts(81))
+        self.assertEqual(sorted(drops), list(range(63, 81)))
+
+
+class LaneReplay(unittest.TestCase):
+    def run_replay(self, segments, ready, rule, until=400):
+        return model.Replay(segments, ready, rule).run(until)
+
+    def test_lone_segment_latency(self):
+        segment = model.Replayed(3, 0, 100, 4)
+        self.run_replay([segment], stall(0, 0, 0), model.READY_RULE)
+        self.assertEqual(segment.first_valid - segment.close, 16)
+        self.assertEqual(segment.grant + 7, segment.first_valid)
+        self.assertEqual(segment.done, segment.first_valid + 3)
+
+    def test_ready_lane_wins_over_stalled_empty_lane(self):
+        for rule in model.RULES:
+            segment = model.Replayed(3, 0, 100, 4)
+            self.run_replay([segment], stall(0, 50, 300), rule)
+            self.assertEqual((segment.lane, segment.waited()), (1, 0), rule)
+
+    def test_stalled_empty_lane_takes_segment_beside_busy_lane(self):
+        for rule, lane, waited in ((model.EMPTY_RULE, 0, True), (model.READY_RULE, 1, False)):
+            busy = model.Replayed(1, 0, 100, 32)
+            single = model.Replayed(5, 0, 115, 1)
+            self.run_replay([busy, single], stall(0, 50, 300), rule)
+            self.assertEqual(busy.lane, 1)
+            self.assertEqual((single.lane, single.waited() > 40), (lane, waited), rule)
+            if waited:
+                self.assertEqual(single.first_moved, 300)
+
+    def test_port_replays_one_segment_at_a_time(self):
+        first = model.Replayed(2, 0, 100, 8)
+        second = model.Replayed(2, 1, 101, 1)
+        self.run_replay([first, second], stall(0, 0, 0), model.EMPTY_RULE)
+        self.assertGreater(second.grant, first.done)
+
+    def test_unknown_rule(self):
+        with self.assertRaises(ValueError):
+            model.Replay([], stall(0, 0, 0), "late")
+
+
+class StalledCase(unittest.TestCase):
+    def test_catches_and_drops(self):
+        case = generate_cases.Case("stalled_engine", 114)
+        generate_cases.case_stalled_engine(case)
+        generate_cases.classify(case)
+        self.assertEqual(set(case.holds), set(generate_cases.STALL_CATCH_PORTS))
+        drops = sorted(index for (port, index) in case.drop_kinds if port == 5)
+        self.assertEqual(len(drops), 18)
+        self.assertEqual(case.listed(2, 2), [11, 15])
+        self.assertEqual(case.outcomes[(2, 11)], [1])
+
+    def test_release_rule_takes_nothing(self):
+        # Under the release 1.0 rule the stalled lane takes no segment, which the case refuses.
+        case = generate_cases.Case("stalled_engine", 114)
+        generate_cases.case_stalled_engine(case)
+        case.rule = model.READY_RULE
+        with self.assertRaises(ValueError):
+            generate_cases.classify(case)
+
+    def test_waiting_case_cannot_drop(self):
+        case = generate_cases.Case("waiting_engine", 113)
+        generate_cases.case_waiting_engine(case)
+        for stream in case.streams:
+            self.assertEqual(generate_cases.sweep(stream.words), {})
+
+
 if __name__ == "__main__":
     unittest.main()
