@@ -13,8 +13,9 @@ def fail(message):
 
 
 def strip_ports(text, ports):
-    # The ports stay as wires, so the cells that drove them still connect.
-    header = re.match(r"\s*module\s+\S+\s*\((.*?)\);", text, re.S)
+    # The ports stay as wires, so the cells that drove them still connect. A leading comment, such as
+    # gatesyn's generated-by line, is passed over.
+    header = re.match(r"\s*(?:/\*.*?\*/\s*)*module\s+\S+\s*\((.*?)\);", text, re.S)
     if header is None:
         fail("no module header in the netlist")
     names = [name.strip() for name in header.group(1).split(",")]
@@ -34,7 +35,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--reference", required=True, help="reference written by gatesyn ref")
-    parser.add_argument("--stages", required=True, help="stages folder of the synthesis run")
+    parser.add_argument("--stages", help="stages folder of the synthesis run, whose hints guide an RTL golden")
+    parser.add_argument("--golden-netlist", help="a synthesized netlist as the golden in place of the reference; "
+                        "the reference then gives only the macro boxes")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--clock", action="append", required=True)
@@ -53,15 +56,22 @@ def main():
     if os.path.exists(inputs):
         shutil.rmtree(inputs)
     os.makedirs(inputs)
-    for path in [args.netlist, args.reference, args.reference + ".boxes"] + args.liberty:
+    golden = [args.golden_netlist] if args.golden_netlist else []
+    for path in [args.netlist, args.reference, args.reference + ".boxes"] + golden + args.liberty:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
-    if not os.path.isfile(os.path.join(args.stages, "hints.lec")):
+    if args.golden_netlist is None and (args.stages is None or not os.path.isfile(os.path.join(args.stages, "hints.lec"))):
         fail(f"no hints.lec in {args.stages}")
 
-    shutil.copy(args.reference, os.path.join(inputs, "ref.v"))
     shutil.copy(args.reference + ".boxes", os.path.join(inputs, "ref.v.boxes"))
-    shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
+    if args.golden_netlist:
+        with open(args.golden_netlist) as stream:
+            text = stream.read()
+        with open(os.path.join(inputs, "ref.v"), "w") as stream:
+            stream.write(strip_ports(text, args.remove_port))
+    else:
+        shutil.copy(args.reference, os.path.join(inputs, "ref.v"))
+        shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
     with open(args.netlist) as stream:
         netlist = stream.read()
     with open(os.path.join(inputs, "netlist.v"), "w") as stream:
@@ -86,9 +96,9 @@ def main():
         f"liberty_files: [{libraries}]",
         "mode: replace",
         "golden_x: free",
-        "coarse_cells: true",
+        f"coarse_cells: {'false' if args.golden_netlist else 'true'}",
         f"clock: [{clocks}]",
-        "hints: ['in/stages']",
+        *([] if args.golden_netlist else ["hints: ['in/stages']"]),
         f"budget_wall_s: {args.budget}",
         f"threads: {args.threads}",
         "report_json: report.json",

@@ -154,65 +154,86 @@ $(BUILD)/final/final.png: $(BUILD)/final/final.def
 	  $(PICTURE_TOOL) -no_init -threads 1 -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/final/picture.log; exit 1)
 
-# OWN CHECKS OF THE FINAL LAYOUT
-# The clock check extracts and times the layout in openroad, apart from the tool that built it.
+# LAYOUT UNDER CHECK
+# The own checks, the hand-off set and the path record read the layout that CHECK_STAGE names: final, the
+# release's and the default, eco, the ECO's change to it, or route, which has no GDS. Each stage's netlist
+# and GDS sit beside its DEF under the same name. The ECO moves no cell, so every stage is checked against
+# the release's scan chains and floorplan data. Results of the ECO's layout go under $(BUILD)/eco.
+CHECK_STAGE ?= final
+CHECK_DEF_final := $(BUILD)/final/final.def
+CHECK_DEF_eco := $(BUILD)/eco/final/final.def
+CHECK_DEF_route := $(BUILD)/route/routed.def
+CHECK_DEF := $(CHECK_DEF_$(CHECK_STAGE))
+ifeq ($(CHECK_DEF),)
+$(error CHECK_STAGE=$(CHECK_STAGE) is not a stage with a layout (final, eco or route))
+endif
+CHECK_LAYOUT := $(patsubst %/,%,$(dir $(CHECK_DEF)))
+CHECK_NETLIST := $(basename $(CHECK_DEF)).v
+CHECK_GDS := $(if $(filter route,$(CHECK_STAGE)),,$(basename $(CHECK_DEF)).gds)
+CHECK_OUT := $(if $(filter eco,$(CHECK_STAGE)),$(BUILD)/eco,$(BUILD))
+
+# PARASITICS OF THE LAYOUT UNDER CHECK
+# One extraction in openroad serves the clock check, the path record and the hand-off set at every corner.
+CHECK_SPEF := $(CHECK_LAYOUT)/extracted.spef
 CLOCK_TIMER := openroad
 
-clock-report: $(BUILD)/final/final.def $(BUILD)/timing_views/views.tcl
-	$(PYTHON) flow/clock_report.py $< --out $(BUILD)/final/clock --tool $(CLOCK_TIMER) --jobs $(FLOW_THREADS)
-
-# The neighbours' pin files are those of the hand-off set, so make handoff comes first.
-check-pins: $(BUILD)/final/final.def
-	$(PYTHON) flow/check_pins.py $< --pins floorplan/pin_order.csv --pin-files $(HANDOFF)
-
-check-utilization: $(BUILD)/final/final.def
-	$(PYTHON) flow/check_utilization.py $< --kit $(BUILD)/kit --floorplan $(BUILD)/floorplan/floorplan.json
-
-vt-mix: $(BUILD)/final/final.gds
-	$(PYTHON) flow/check_no_slvt.py $(BUILD)/final/final.v $< --table $(BUILD)/final/vt_mix.rst
+$(CHECK_SPEF): $(CHECK_DEF) $(BUILD)/timing_views/views.tcl flow/clock_report.tcl
+	rm -f $@ $@.partial
+	CLOCK_DEF=$< CLOCK_EXTRACT=$@.partial CLOCK_CORNER=SS \
+	  $(CLOCK_TIMER) -no_init -threads 1 -exit flow/clock_report.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+	mv $@.partial $@
 
 # HAND-OFF VIEWS
-# The set goes into one folder, and the sessions' logs and intermediate files beside it. Parasitics and the
-# resolved constraints come from openroad sessions of the kind that sign-off times in, one per mode and corner;
-# the timing models and the abstract come from laypnr, one session per corner.
-HANDOFF := $(BUILD)/handoff
+# The set goes into one folder, and the sessions' logs and intermediate files beside it. The resolved
+# constraints come from openroad sessions of the kind that sign-off times in, one per mode and corner, on the
+# layout's extraction; the timing models and the abstract come from laypnr, one session per corner. The set
+# is built again when the layout or one of the scripts and inputs below changes.
+HANDOFF := $(CHECK_OUT)/handoff
 HANDOFF_WORK = $(HANDOFF).work
 HANDOFF_TIMER := openroad
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+HANDOFF_INPUTS := flow/handoff_sdc.tcl flow/resolve_sdc.py flow/handoff.tcl flow/pin_files.py flow/check_pins.py \
+  flow/kit_manifest.py flow/check_no_slvt.py flow/handoff_readback.tcl constraints/func.sdc constraints/shift.sdc \
+  floorplan/pin_order.csv $(BUILD)/timing_views/views.tcl $(BUILD)/kit/kit.json
 
-handoff: $(BUILD)/final/final.gds
+handoff: $(HANDOFF)/files.sha256
+
+$(HANDOFF)/files.sha256: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF) $(HANDOFF_INPUTS)
+	$(if $(CHECK_GDS),,$(error the $(CHECK_STAGE) stage has no GDS to hand off))
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	cp $(BUILD)/final/final.odb $(HANDOFF)/tephra_ebuf.odb
-	cp $(BUILD)/final/final.def $(HANDOFF)/tephra_ebuf.def
-	cp $(BUILD)/final/final.gds $(HANDOFF)/tephra_ebuf.gds
-	cp $(BUILD)/final/final.v $(HANDOFF)/tephra_ebuf.v
+	cp $(CHECK_LAYOUT)/final.odb $(HANDOFF)/tephra_ebuf.odb
+	cp $(CHECK_DEF) $(HANDOFF)/tephra_ebuf.def
+	cp $(CHECK_GDS) $(HANDOFF)/tephra_ebuf.gds
+	cp $(CHECK_NETLIST) $(HANDOFF)/tephra_ebuf.v
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
 	    FLOW_THREADS=$(FLOW_THREADS) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_WORK=$(HANDOFF_WORK) \
-	      HANDOFF_DEF=$(HANDOFF)/tephra_ebuf.def $(HANDOFF_TIMER) -no_init -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl \
+	      HANDOFF_DEF=$(HANDOFF)/tephra_ebuf.def HANDOFF_SPEF=$(CHECK_SPEF) \
+	      $(HANDOFF_TIMER) -no_init -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl \
 	      > $(HANDOFF_WORK)/$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$${mode}_$$corner.log; exit 1; }; \
 	    grep -h "^handoff_sdc:" $(HANDOFF_WORK)/$${mode}_$$corner.log; \
 	    $(PYTHON) flow/resolve_sdc.py --written $(HANDOFF_WORK)/$${mode}_$$corner.written.sdc \
 	      --arrivals $(HANDOFF_WORK)/$${mode}_$$corner.arrivals.tsv --source constraints/$$mode.sdc --corner $$corner \
 	      --out $(HANDOFF)/tephra_ebuf_$${mode}_$$corner.sdc; \
 	  done; \
-	  cp $(HANDOFF_WORK)/reference.spef $(HANDOFF)/tephra_ebuf_$$corner.spef; \
+	  cp $(CHECK_SPEF) $(HANDOFF)/tephra_ebuf_$$corner.spef; \
 	done
 	grep -v "^set_driving_cell" constraints/func.sdc > $(HANDOFF_WORK)/views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  FLOW_OUT=$(HANDOFF) FLOW_FINAL=$(BUILD)/final FLOW_THREADS=$(FLOW_THREADS) HANDOFF_CORNER=$$corner \
+	  FLOW_OUT=$(HANDOFF) FLOW_FINAL=$(CHECK_LAYOUT) FLOW_THREADS=$(FLOW_THREADS) HANDOFF_CORNER=$$corner \
 	    HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF=$(HANDOFF)/tephra_ebuf_$$corner.spef \
 	    $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	  test -s $(HANDOFF)/tephra_ebuf_$$corner.lib || { echo "no timing model at $$corner"; exit 1; }; \
 	done
 	test -s $(HANDOFF)/tephra_ebuf.lef
-	$(PYTHON) flow/pin_files.py $(BUILD)/final/final.def --pins floorplan/pin_order.csv --out $(HANDOFF)
-	$(PYTHON) flow/check_pins.py $(BUILD)/final/final.def --pins floorplan/pin_order.csv --pin-files $(HANDOFF)
+	$(PYTHON) flow/pin_files.py $(CHECK_DEF) --pins floorplan/pin_order.csv --out $(HANDOFF)
+	$(PYTHON) flow/check_pins.py $(CHECK_DEF) --pins floorplan/pin_order.csv --pin-files $(HANDOFF)
 	$(PYTHON) flow/kit_manifest.py --kit $(BUILD)/kit --out $(HANDOFF)/kit_manifest.json
 	cd $(HANDOFF) && $(PYTHON) $(CURDIR)/flow/check_no_slvt.py tephra_ebuf.v tephra_ebuf.gds --table vt_mix.rst
-	FLOW_THREADS=$(FLOW_THREADS) HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(BUILD)/final/final.def \
+	FLOW_THREADS=$(FLOW_THREADS) HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$(CHECK_DEF) \
 	  HANDOFF_REFERENCE=$(HANDOFF_WORK)/func_SS.slack.tsv $(HANDOFF_TIMER) -no_init -threads $(FLOW_THREADS) \
 	  -exit flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1 || true
 	grep -h "^readback:" $(HANDOFF_WORK)/readback.log || tail -20 $(HANDOFF_WORK)/readback.log
@@ -220,3 +241,20 @@ handoff: $(BUILD)/final/final.gds
 	cd $(HANDOFF) && sha256sum $$(ls) > $(abspath $(HANDOFF_WORK))/files.sha256
 	mv $(HANDOFF_WORK)/files.sha256 $(HANDOFF)/files.sha256
 	ls -l $(HANDOFF)
+
+# OWN CHECKS OF THE LAYOUT
+# The clock check times the extracted layout in openroad, apart from the tool that built it.
+clock-report: $(CHECK_DEF) $(CHECK_SPEF) $(BUILD)/timing_views/views.tcl
+	$(PYTHON) flow/clock_report.py $< --spef $(CHECK_SPEF) --out $(CHECK_LAYOUT)/clock --tool $(CLOCK_TIMER) \
+	  --jobs $(FLOW_THREADS)
+
+# The neighbours' pin files are those of the hand-off set.
+check-pins: $(CHECK_DEF) $(HANDOFF)/files.sha256
+	$(PYTHON) flow/check_pins.py $< --pins floorplan/pin_order.csv --pin-files $(HANDOFF)
+
+check-utilization: $(CHECK_DEF)
+	$(PYTHON) flow/check_utilization.py $< --kit $(BUILD)/kit --floorplan $(BUILD)/floorplan/floorplan.json
+
+vt-mix: $(CHECK_GDS) $(CHECK_NETLIST)
+	$(if $(CHECK_GDS),,$(error the $(CHECK_STAGE) stage has no GDS))
+	$(PYTHON) flow/check_no_slvt.py $(CHECK_NETLIST) $(CHECK_GDS) --table $(CHECK_LAYOUT)/vt_mix.rst
