@@ -62,7 +62,8 @@ def read_pins(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path, help="routed DEF")
-    parser.add_argument("--out", type=Path, required=True, help="folder for the parasitics, pin tables and report")
+    parser.add_argument("--spef", type=Path, required=True, help="parasitics extracted from the DEF")
+    parser.add_argument("--out", type=Path, required=True, help="folder for the pin tables and report")
     parser.add_argument("--tool", default="openroad")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--constraints", type=Path, default=Path("constraints"), help="folder of MODE.sdc")
@@ -76,17 +77,11 @@ def main():
         sdcs = {mode: args.constraints / f"{mode}.sdc" for mode in MODES}
         limits = {mode: clock_path_slew_limit(sdc) for mode, sdc in sdcs.items()}
 
-        # PARASITICS
-        spef = args.out / "clock.spef"
-        if not spef.is_file() or spef.stat().st_mtime < args.def_file.stat().st_mtime:
-            spef.unlink(missing_ok=True)
-            environment = dict(os.environ, CLOCK_DEF=str(args.def_file), CLOCK_EXTRACT=str(spef),
-                               CLOCK_CORNER=LIMIT_CORNER)
-            with open(args.out / "extract.log", "w") as stream:
-                result = subprocess.run([args.tool, "-no_init", "-threads", "1", "-exit", "flow/clock_report.tcl"],
-                                        env=environment, stdout=stream, stderr=subprocess.STDOUT)
-            if result.returncode != 0 or not spef.is_file():
-                raise CannotCheck(f"extraction failed (exit {result.returncode}, see {args.out / 'extract.log'})")
+        spef = args.spef
+        if not spef.is_file():
+            raise CannotCheck(f"missing {spef}")
+        if spef.stat().st_mtime < args.def_file.stat().st_mtime:
+            raise CannotCheck(f"{spef} is older than {args.def_file}")
 
         # ONE SESSION PER CORNER AND MODE
         jobs = {}

@@ -13,7 +13,8 @@ foreach lib [concat $timing_libs($corner) $kit_macro_libs] {
 read_def $::env(CLOCK_DEF)
 
 # PARASITICS
-# One extraction serves every corner: the kit has a single set of extraction rules.
+# One extraction serves every corner and mode: the kit has a single set of extraction rules. Make runs this
+# part once for each layout, and the clock check, the path record and the hand-off set all read its SPEF.
 if {[info exists ::env(CLOCK_EXTRACT)]} {
   extract_parasitics -ext_model_file $kit_rcx_rules
   write_spef $::env(CLOCK_EXTRACT)

@@ -8,9 +8,10 @@ from pathlib import Path
 
 import klayout.db as db
 
+from floorplan import lef_sizes
+
 VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)  # V1 to V8 in the kit's layer map
 WINDOW = 10.0                   # um, the deck's nominal window
-BANK_SIZE = (16.72, 84.0)       # um, fakeram_256x128 in R0
 
 
 class Unplaced(Exception):
@@ -49,13 +50,14 @@ def read_draw(folder):
     return drc, files
 
 
-def places(plan, tiles, grid):
+def places(plan, bank_size, tiles, grid):
     # Windows that meet the bank rows, the pin channels, the abutments of neighbouring pairs, the east ends
-    # of the rows, and the die's west, east and north edges.
+    # of the rows, and the die's west, east and north edges. Banks are placed without rotation, so their
+    # LEF size holds in every orientation.
     columns, rows, width, height = grid
     step_x, step_y = width / columns, height / rows
     banks = [macro for macro in plan["macros"] if macro["master"] == plan["settings"]["bank"]]
-    bank_width, bank_height = BANK_SIZE
+    bank_width, bank_height = bank_size
     west_edges = sorted({macro["x"] for macro in banks})
     east_edges = [x + bank_width for x in west_edges]
     channels = [(east, west) for east, west in zip(east_edges, west_edges[1:]) if west - east > 1.0]
@@ -90,6 +92,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("draws", nargs="+", type=Path, help="output folders of sign-off runs that ran drc")
     parser.add_argument("--floorplan", type=Path, help="floorplan.json, to count the windows at the banks and edges")
+    parser.add_argument("--kit", type=Path, default=Path("build/kit"), help="generated kit, for the bank's LEF size")
     parser.add_argument("--table", type=Path, help="text file of the listing")
     args = parser.parse_args()
 
@@ -97,6 +100,13 @@ def main():
     lines = []
     grid = None
     try:
+        if args.floorplan:
+            plan = json.loads(args.floorplan.read_text())
+            kit = json.loads((args.kit / "kit.json").read_text())
+            bank = plan["settings"]["bank"]
+            bank_size = lef_sizes(kit["macro_lef"]).get(bank)
+            if bank_size is None:
+                raise Unplaced(f"no LEF size for the bank {bank} in {args.kit}")
         for folder in args.draws:
             drc, files = read_draw(folder)
             drawn = set()
@@ -132,7 +142,7 @@ def main():
         lines.append("  " + "".join(str(min(9, len(tiles.get((column, row), [])))) if (column, row) in tiles else "."
                                     for column in range(columns)))
     if args.floorplan:
-        lines += places(json.loads(args.floorplan.read_text()), tiles, grid)
+        lines += places(plan, bank_size, tiles, grid)
     print("\n".join(lines))
     if args.table:
         args.table.write_text("\n".join(lines) + "\n")

@@ -14,21 +14,13 @@ foreach lib [concat $timing_libs($corner) $kit_macro_libs] {
 }
 read_def $::env(HANDOFF_DEF)
 
-# PARASITICS
-# One extraction serves every corner and mode: the kit has a single set of extraction rules.
-set spef $work/reference.spef
-if {![file exists $spef]} {
-  extract_parasitics -ext_model_file $kit_rcx_rules
-  write_spef $spef.partial
-  file rename $spef.partial $spef
-}
-
 # CONSTRAINTS AS THE FLOW READS THEM
+# The layout's one extraction serves every corner and mode: the kit has a single set of extraction rules.
 set mode $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
+read_spef $::env(HANDOFF_SPEF)
 
 # REFERENCE SLACK
 set setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]

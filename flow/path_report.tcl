@@ -12,13 +12,8 @@ foreach lib [concat $timing_libs($corner) $kit_macro_libs] {
 }
 read_def $::env(PATH_DEF)
 
-# PARASITICS
-# One extraction serves every corner, as in the clock check: the kit has a single set of extraction rules.
-if {[info exists ::env(PATH_EXTRACT)]} {
-  extract_parasitics -ext_model_file $kit_rcx_rules
-  write_spef $::env(PATH_EXTRACT)
-  exit
-}
+# CONSTRAINTS AND PARASITICS
+# The layout's one extraction serves every corner: the kit has a single set of extraction rules.
 set ::clock_tree_built 1
 read_sdc $::env(PATH_SDC)
 set_propagated_clock [all_clocks]
