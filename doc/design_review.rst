@@ -285,3 +285,102 @@ The first review also checked, and found sound, the utilization of the
 192 x 288 um core, the pin counts per edge, the pin channel capacity, the
 port budgets, the scheduler's grant loop and the throughput comparison. The
 static drop was not computed then, because the plan gave no strap pitch.
+
+
+Lane start change after release 1.0
+------------------------------------
+
+Release 1.1 changes the lane start rule, so that a lane with no line in flight
+starts a granted segment without waiting for ready. The change was reviewed
+in the same way, from the statement of work, the plan of the change and the
+released specification, lane and scheduler. The new rule cannot lose, repeat,
+reorder or miscount a line, because every cycle of the changed lane is one
+that release 1.0 reaches with some ready waveform. The cases E1 to E5 lie in
+what the rule costs and in its verification. Together they supersede H4 from
+release 1.1 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Both lanes are empty, lane 0's engine holds ready low for 5,000 cycles
+       for lack of room and lane 1's is ready. Port 3 closes a segment. Both
+       lanes offer a slot and both are idle, so lane 0 takes the grant,
+       starts at once and holds the first line through the stall. Port 3
+       replays nothing else, its queue fills in about 1.5 us of short bursts
+       and its bursts drop while lane 1 idles. Release 1.0 sent the segment
+       to lane 1.
+     - Of two open lanes the scheduler takes the one whose registered ready
+       is high, then the idle one, then lane 0. This adds one term to the
+       grant loop. A stalled empty lane still takes a segment when the other
+       lane has no slot, at most one per lane, and the interface
+       specification and the integration notes state that cost.
+     - ``ready`` with its stalled-engine trials
+       (``run_stalled_engine_trials``), the other lane idle and busy. The
+       grant loop's path in run eco-1 (+115.0 ps at SS in release 1.0, run
+       paths-1)
+   * - E2
+     - high
+     - The held grant and queued handover trials (``ready``), the cut closer
+       trials (``latency``) and the stamp order trials (``order``) expect a
+       lane with ready low to take no grant, and fail every time on the
+       changed RTL. The interface specification states the release 1.0 rule
+       at the ``lane<l>_ready`` port, the lane link, the order rules and the
+       contention table.
+     - Each trial is rewritten to the new rule, by raising a lane's ready
+       before the heads request or by expecting the segment on the lane whose
+       ready is low. None is dropped. The interface specification and the
+       plan give the slot, start and choice rules of release 1.1 with their
+       cost, and keep those of release 1.0.
+     - ``run_held_grant_trials`` and ``run_queued_handover_trials``
+       (``ready``), ``run_cut_closer_trials`` (``latency``) and
+       ``run_stamp_order_trials`` (``order``). The whole bench on the
+       changed RTL and on its final netlist in the ECO's sign-off. The
+       release 1.0 bench is unchanged
+   * - E3
+     - medium
+     - In the message model a lane's next grant becomes current only after
+       every line of the previous segment is accepted, so a current segment
+       never has lines in flight. Under the new rule its start is always
+       allowed, ``held`` never holds for it, and the cover of a handover of a
+       current segment is never hit, which fails the model run.
+     - Each lane gets a lines-in-flight state. The next grant becomes current
+       at the previous segment's last step, and its lines stay outstanding
+       until they are accepted. An engine that waits for valid is an option
+       of the model.
+     - ``make model`` with the waiting engine: a deadlock under the release
+       1.0 rule, and a pass with every cover hit under the new rule, within
+       five minutes
+   * - E4
+     - low
+     - An empty lane granted a one-line segment steps it in the cycle after
+       the grant, with ``outstanding`` still 0. It offers a slot again and
+       takes a second segment, which then waits for ready. With an engine
+       that waits for valid, the second segment's first line comes out 13
+       cycles after its grant.
+     - The slot offer takes the empty term only from a lane that holds no
+       segment (``idle``). The start rule and ``held`` keep
+       ``outstanding`` = 0.
+     - ``workload`` with its waiting-engine trials
+       (``run_waiting_engine_trials``) on one-line segments, which check
+       that no grant goes to a lane that holds a segment while its ready is
+       low
+   * - E5
+     - medium
+     - The release's repair round removes all fill, repairs setup and hold,
+       and legalizes the whole block with no cell locked. A resized or
+       inserted cell moves cells of the release layout, and repair can
+       remove their buffers, so the frozen placement check fails.
+     - The ECO script locks the cells of the release layout before any
+       legalization and takes out only the fill where a new cell goes. The
+       frozen check counts no fill, so it needs no exception. Where the touched paths need more than new cells in free
+       sites, the script stops and reports instead of repairing.
+     - the frozen check of the ECO's sign-off (placement kept), and run
+       eco-1 with what the script placed

@@ -10,12 +10,13 @@ behaviour at the pins is given in the interface specification.
 
 .. important::
 
-   The lane link is not a plain valid/ready link in one respect. A lane starts
-   a segment only after a cycle in which its ``lane<l>_ready`` was high, so the
-   reassembly engine must raise ready from its own room alone. An engine that
-   waits for ``lane<l>_valid`` before it raises ready deadlocks the link: the
-   lane never offers the segment's first line, and the engine never sees
-   valid. The lane link section below gives the details.
+   In release 1.0 the lane link is not a plain valid/ready link in one
+   respect. A lane starts a segment only after a cycle in which its
+   ``lane<l>_ready`` was high, so the reassembly engine must raise ready from
+   its own room alone. An engine that waits for ``lane<l>_valid`` before it
+   raises ready deadlocks the link, because the lane never offers the
+   segment's first line and the engine never sees valid. Release 1.1 removes
+   this restriction (see Lane link).
 
 
 Pins
@@ -66,12 +67,25 @@ both clocks come from the tester at 100 MHz.
 Lane link
 ---------
 
-The engine must drive ``lane<l>_ready`` from its own room for a line alone,
-and never wait for ``lane<l>_valid`` before it raises ready. A lane starts a
-segment only after a cycle with its ready high, so an engine that holds ready
-low until it sees valid deadlocks the link. Ready is used by the block in the
-same cycle, within the 450 ps input budget, so the engine may drop it in any
-cycle without losing a line.
+From release 1.1 the lane link follows the ordinary valid/ready rule. A lane
+raises ``lane<l>_valid`` without waiting for ready, and the engine may wait
+for valid before it raises ``lane<l>_ready``. Ready is used by the block in
+the same cycle, within the 450 ps input budget, so the engine may drop it in
+any cycle without losing a line.
+
+One cost remains. A lane whose engine stalls for lack of room holds the
+segment that it has started until the stall ends. Only a lane with no line in
+flight takes a segment while its engine is stalled, and only when the other
+lane offers no slot with its engine ready, so at most one segment per lane is
+caught. Its port sends nothing else meanwhile, and a long stall fills that port's queue or
+banks until its later bursts are dropped. An engine that waits for valid can
+also see gaps between back-to-back segments on a lane. With ready held high
+on both lanes the block behaves exactly as release 1.0.
+
+A chip that takes release 1.0 must drive ready from the engine's own room
+alone and never wait for valid. A lane of release 1.0 starts a segment only
+after a cycle with its ready high, so an engine that holds ready low until it
+sees valid deadlocks the link.
 
 
 Reset

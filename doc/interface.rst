@@ -74,9 +74,8 @@ from 0 to 1.
    * - ``lane<l>_ready``
      - in
      - 1
-     - engine ready, from the engine's own room only. The lane starts a
-       segment only after a cycle with ready high, so an engine that waits
-       for valid before it raises ready deadlocks the link
+     - engine ready. From release 1.1 the engine may wait for valid before
+       it raises ready, which release 1.0 does not allow (see Lane link)
    * - ``lane<l>_data``
      - out
      - 128
@@ -238,10 +237,15 @@ both 1 at the rising edge of ``clk_core``.
 - Once valid is 1, the line and its sideband hold until the line moves. No
   line is withdrawn or changed before it moves, except by a core reset.
 - The lane uses ready in the same cycle, so ready may change in any cycle.
-- A lane starts a segment only in a cycle after one in which its ready was
-  high, and it offers no slot for a new segment while ready is low. Ready
-  must therefore reflect only the engine's own room. An engine that waits for
-  ``lane<l>_valid`` before it raises ready can deadlock the link.
+- A lane raises valid without waiting for ready. A lane with no line in
+  flight starts a granted segment whatever its ready does, and the engine may
+  wait for ``lane<l>_valid`` before it raises ready.
+- A lane with lines in flight starts a new segment only in a cycle after one
+  in which its ready was high. While its ready was low in the previous cycle,
+  a lane offers a slot for a new segment only if it holds no segment and has
+  no line in flight.
+- A line is in flight from the cycle after the lane steps it until the cycle
+  after it moves.
 - The lines of one segment are sent on one lane, in order, and no other line
   is sent on that lane between its ``sop`` and ``eop`` lines.
 - While ready stays high, a lane moves a line in every cycle from a segment's
@@ -249,6 +253,19 @@ both 1 at the rising edge of ``clk_core``.
   granted.
 - When ``lane<l>_valid`` is 0, the other outputs of the lane carry no line and
   must be ignored. After reset, and while the lane has no segment, they are 0.
+
+A lane whose engine stalls for lack of room while the lane is empty can still
+take a segment, which then waits on that lane until the stall ends (see
+Contention and ordering). With an engine that waits for valid, back-to-back
+segments on a lane can have gaps. With both lanes' ready held high the block
+behaves exactly as release 1.0.
+
+Release 1.1 brings this start rule. In release 1.0 a lane starts a segment
+only in a cycle after one in which its ready was high, and offers no slot
+while its ready was low, whether or not it has lines in flight. A chip that
+takes release 1.0 must therefore drive ready from the engine's own room only,
+because an engine that waits for ``lane<l>_valid`` before it raises ready
+deadlocks the link.
 
 Order
 ~~~~~
@@ -260,17 +277,21 @@ Order
   closed first (see Contention and ordering). When a segment becomes ready
   depends on the write side's timing, so a checker compares each port's line
   stream on its own. The lane that a segment takes is free.
-- A segment granted to a lane whose ready is low, and not yet started there,
-  can move to the other lane. It is still sent exactly once.
+- A segment granted to a lane that may not start it (ready low in the
+  previous cycle, with lines in flight), and not yet started there, can move
+  to the other lane. It is still sent exactly once. A started segment stays
+  on its lane to its last line.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Without contention, the first line of a granted segment is valid at the lane
 pins at most 10 ``clk_core`` cycles after its grant (7 by design). The grant is
-internal. At the pins, in a block with no other traffic and with both lanes'
-ready high from the closing word on, the first line of a segment is valid at
-most 20 cycles after the port pins sample the word that closes it.
+internal. At the pins, in a block with no other traffic, the first line of a
+segment is valid at most 20 cycles after the port pins sample the word that
+closes it. From release 1.1 both bounds hold whatever ready does on a lane
+with no line in flight. Release 1.0 needs both lanes' ready high from the
+closing word on.
 
 With backlog on every port and ready high, each lane moves one line per cycle,
 284.16 Gb/s for the two. A lane takes at most one new segment every two
@@ -537,11 +558,20 @@ Contention and ordering
      - the bank does not request until every line of the segment is in the
        bank
    * - both lanes offer a slot to one grant
-     - the grant goes to an idle lane, else to lane 0
-   * - an unstarted segment on a lane with ready low, and a slot on the other
-       lane
+     - the grant goes to the lane whose ready was high in the previous cycle,
+       on equal ready to an idle lane, else to lane 0. In release 1.0 it goes
+       to an idle lane, else to lane 0
+   * - an unstarted segment on a lane with ready low and lines in flight, and
+       a slot on the other lane
      - the segment is granted again to the other lane, ahead of every waiting
        request, and is sent there once
+   * - a segment to grant and a slot only on a lane with no line in flight
+       whose ready is low
+     - the lane takes the segment and starts it. Up to 9 lines wait in the
+       lane and the rest wait for ready. The port sends nothing else until
+       the segment ends, so a long stall fills that port's queue or banks and
+       its later bursts are dropped. At most one segment per lane waits this
+       way. Release 1.0 grants nothing to that lane
    * - two segments of one port
      - never in flight together. The second is granted after the last line of
        the first has moved

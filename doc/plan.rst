@@ -323,31 +323,86 @@ only its head segment can request, from whichever bank holds it. A request's own
 would let a port with short bursts be overtaken by younger segments under
 backlog until its queue filled, which the close stamp avoids.
 
-A lane offers the scheduler a slot only when all of these hold:
+A lane is empty while it has no line in flight, that is while every line it
+stepped has been counted as accepted (``outstanding`` is 0). It is idle when
+it is empty and holds no segment. A lane offers the scheduler a slot only when all of these hold:
 
 - it holds no queued grant,
 - it has a free credit (see Lane FIFO depth),
-- its registered copy of ``lane<l>_ready`` was high,
+- its registered copy of ``lane<l>_ready`` was high, or it is idle,
 - its current segment has at most 4 steps left, or it has none.
 
 With 4 steps left the grant reaches the lane before its current segment ends,
 so a queued segment starts right behind it and is never parked behind a long
-replay. A segment
-starts its reads only in a cycle after the lane's registered ready was high,
-and a lane holds at most one unstarted segment. A lane is idle only when every
-line that it stepped has left its pins. If both lanes offer a slot, the idle
-one takes the grant, else lane 0. A lane's slot counts as closed while its own
-grant is in the grant register, so a lane takes at most one grant every two
-cycles and one-line segments run at half rate on a lane.
+replay. A lane may start a segment in a cycle after its registered ready was
+high, or while it is empty. The slot takes the idle term rather than the
+empty one because a one-line segment is stepped in the cycle after its grant,
+before its line counts as outstanding. An empty lane would then offer a slot
+again and take a second segment that waits for ready. A lane holds at most
+one unstarted segment.
 
-While a lane's ready is low, its latest grant, if unstarted, is offered to the
-other lane. When that lane opens a slot, the scheduler grants the same port
-again, to it, ahead of every waiting request, because that segment was granted
+Of two open lanes the scheduler grants to the one whose registered ready is
+high, on equal ready to the idle one, and else to lane 0. An idle lane opens
+a slot with its engine stalled, and this order keeps it from taking a
+segment that a lane with a ready engine could replay at once. A lane's slot
+counts as closed while its own grant is in the grant register, so a lane
+takes at most one grant every two cycles and one-line segments run at half
+rate on a lane.
+
+While a lane may not start, because its registered ready was low and it has
+lines in flight, its latest grant, if unstarted, is offered to the other
+lane. When that lane opens a slot, the scheduler grants the same port again,
+to it, ahead of every waiting request, because that segment was granted
 before all of them. The port then only moves its output lane. Its queue does
 not pop a second time and its bank does not start a second time. An unstarted
 segment therefore leaves a stalled lane as soon as the other lane has a slot.
-The engine must not hold ready low until it sees valid, because a lane whose
-ready stays low offers no slot and starts no segment.
+A started segment stays on its lane to its last line.
+
+Start rule and stalled engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane with no line in flight treats its engine as ready. A segment granted to
+an empty lane starts in the cycle after its grant whatever ready does, and its
+first line reaches the output register 7 cycles after the grant, because the
+register loads whenever it is empty. Valid then stays high until the line
+moves, so the engine may wait for valid before it raises ready. While lines
+are in flight, no segment starts on a lane whose registered ready was low.
+
+Every cycle of a lane under this rule is one that release 1.0 reaches with
+some ready waveform (registered ready high while the pin is low), so the
+handover, credit and FIFO logic see no new combination of their inputs. Only
+the length of such a stretch is new.
+
+The rule costs something when an engine stalls for lack of room rather than
+waiting for valid:
+
+- An idle lane with a stalled engine takes a grant when the other lane offers
+  no slot with its registered ready high. Up to 9 lines of the segment wait in the FIFO and the output
+  register, and the rest wait for ready. Release 1.0 would have left the
+  segment for the other lane.
+- The segment's port replays nothing else until the stall ends, because a
+  port has one segment in flight. A long stall fills that port's queue or
+  banks, and its later bursts are dropped.
+- At most one segment per lane is caught this way, because a lane that holds
+  a segment opens a slot only with its registered ready high.
+- With an engine that waits for valid, a lane starts its next segment only
+  after the engine has taken a line, so back-to-back segments on that lane
+  can have gaps.
+
+With both engines holding ready high, the block behaves exactly as release
+1.0. The first line still comes 7 cycles after the grant against the
+specification's 10, and the two lanes still move 284.16 Gb/s. The choice of
+lane adds one term to the grant loop, whose worst path kept +115.0 ps at SS
+in release 1.0 (run paths-1). Its figure after the change is in run eco-1.
+
+Release 1.1 brings this rule, as an ECO on the routed layout of release 1.0
+with the RTL change kept as a patch on the frozen sources (``eco/rtl.patch``).
+In release 1.0 a lane offered a slot and started a segment only after a cycle
+in which its registered ready was high, whether or not it had lines in
+flight, and of two open lanes the idle one took the grant, else lane 0. An
+engine that waits for valid deadlocks release 1.0. Neither lane opens a slot,
+nothing is granted, valid never rises, and the ports' queues and banks fill
+until every burst is dropped.
 
 Realignment and lanes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -363,8 +418,9 @@ the crossbar gathers the eight slices as an AND-OR into a register at the
 lane end. The lane's output register advances on the pin's
 ``lane<l>_ready`` in the same cycle. Within a segment the lane steps whenever
 it has a credit, so every stepped line finds room in the FIFO and output
-register. The registered copy of ready only gates segment starts and slot
-offers. A lane starts a queued segment with no idle cycle in between. The
+register. The registered copy of ready gates only segment starts, slot
+offers and the choice of lane. While ready stays high a lane starts a queued
+segment with no idle cycle in between. The
 lane's done pulse to the port and its counts for ``LANE_SEGMENTS`` and
 ``LANE_LINES`` are registered pulses one cycle after the accept.
 
@@ -418,8 +474,8 @@ Lane latency
 
 A slice line appears 3 cycles after the lane's step reaches the slice, and the
 crossbar and the lane output register add one cycle each. Counting from the
-cycle in which the grant register is valid, with an idle lane and its ready
-high:
+cycle in which the grant register is valid, with an idle lane (whose ready
+must also be high in release 1.0):
 
 .. list-table::
    :header-rows: 1
