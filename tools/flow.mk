@@ -188,15 +188,16 @@ $(CHECK_SPEF): $(CHECK_DEF) $(BUILD)/timing_views/views.tcl flow/clock_report.tc
 # The set goes into one folder, and the sessions' logs and intermediate files beside it. The resolved
 # constraints come from openroad sessions of the kind that sign-off times in, one per mode and corner, on the
 # layout's extraction; the timing models and the abstract come from laypnr, one session per corner. The set
-# is built again when the layout or one of the scripts and inputs below changes.
+# is built again when the layout or one of the scripts and inputs below changes. The ECO's set must keep the
+# release's pins and outline, so it is compared with the release's set, which must be built first.
 HANDOFF := $(CHECK_OUT)/handoff
 HANDOFF_WORK = $(HANDOFF).work
 HANDOFF_TIMER := openroad
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_INPUTS := flow/handoff_sdc.tcl flow/resolve_sdc.py flow/handoff.tcl flow/pin_files.py flow/check_pins.py \
-  flow/kit_manifest.py flow/check_no_slvt.py flow/handoff_readback.tcl constraints/func.sdc constraints/shift.sdc \
-  floorplan/pin_order.csv $(BUILD)/timing_views/views.tcl $(BUILD)/kit/kit.json
+  flow/kit_manifest.py flow/check_no_slvt.py flow/handoff_readback.tcl flow/compare_handoff.py \
+  constraints/func.sdc constraints/shift.sdc floorplan/pin_order.csv $(BUILD)/timing_views/views.tcl $(BUILD)/kit/kit.json
 
 handoff: $(HANDOFF)/files.sha256
 
@@ -238,6 +239,7 @@ $(HANDOFF)/files.sha256: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF
 	  -exit flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1 || true
 	grep -h "^readback:" $(HANDOFF_WORK)/readback.log || tail -20 $(HANDOFF_WORK)/readback.log
 	grep -q "^readback: PASS" $(HANDOFF_WORK)/readback.log
+	$(if $(filter eco,$(CHECK_STAGE)),$(PYTHON) flow/compare_handoff.py $(BUILD)/handoff $(HANDOFF))
 	cd $(HANDOFF) && sha256sum $$(ls) > $(abspath $(HANDOFF_WORK))/files.sha256
 	mv $(HANDOFF_WORK)/files.sha256 $(HANDOFF)/files.sha256
 	ls -l $(HANDOFF)
