@@ -3,9 +3,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 BUILD := build
 CONFIG := signoff/tephra_ebuf.toml
+ECO_CONFIG := signoff/tephra_ebuf_eco1.toml
 PYTHON ?= python3
 
-.PHONY: all ci model model-test cases signoff-function early check-floorplan signoff picture
+.PHONY: all ci ci-eco model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
 
 all: place
 
@@ -35,25 +36,45 @@ early: place
 check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/place/placed.def
 
-# LAYOUT PICTURE OF THE FINAL DATABASE
+# LAYOUT PICTURE OF THE CHECKED LAYOUT
 # The README's picture is this file, copied to doc/images/layout.png from a sign-off run's build.
-picture: $(BUILD)/final/layout.png
+picture: $(CHECK_LAYOUT)/layout.png
 
-$(BUILD)/final/layout.png: $(BUILD)/final/final.def flow/layout_picture.tcl
+$(CHECK_LAYOUT)/layout.png: $(CHECK_DEF) flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  openroad -no_init -threads 1 -exit flow/layout_picture.tcl > $(@D)/layout_picture.log 2>&1 \
 	  || (tail -20 $(@D)/layout_picture.log; exit 1)
 
-ci: model-test signoff-function place early check-floorplan check-final equivalence scan-shift
+ci: model-test signoff-function place early check-floorplan check-final equivalence scan-shift ci-eco
 
-# Every own check runs even when an earlier one fails, and the command runs last. The picture and the path
-# record are rewritten from the final layout, so a changed layout shows as a change to runs/final-paths.rst.
-signoff: final handoff picture path-report
+# The ECO on the routed database of the flow above, held to the patched RTL, and its bench and early checks.
+ci-eco: eco check-eco-route $(ECO)/design.json $(ECO)/synth/tephra_ebuf.v
+	$(MAKE) --no-print-directory CHECK_STAGE=eco equivalence
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco-function
+	signoff run $(ECO_CONFIG) --early $(ECO)/final/final.def --out $(BUILD)/signoff/eco-early
+
+# SIGN-OFF
+# Release 1.0 first, then the ECO on its layout. Each stage runs every own check even when an earlier one
+# fails, and the command last. The picture and the path record are rewritten from each layout, so a changed
+# layout shows as a change to its record under runs/.
+SIGNOFF_CONFIG_final := $(CONFIG)
+SIGNOFF_CONFIG_eco := $(ECO_CONFIG)
+SIGNOFF_INPUTS_eco := $(ECO)/design.json $(ECO)/synth/tephra_ebuf.v
+
+signoff:
+	status=0; \
+	for stage in final eco; do \
+	  $(MAKE) --no-print-directory CHECK_STAGE=$$stage signoff-stage || status=1; \
+	done; \
+	exit $$status
+
+signoff-stage: $(CHECK_GDS) $(SIGNOFF_INPUTS_$(CHECK_STAGE)) handoff picture path-report
 	status=0; \
 	for check in clock-report check-pins check-utilization vt-mix scan-shift equivalence; do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory CHECK_STAGE=$(CHECK_STAGE) $$check \
+	    || { echo "own check $$check FAILED on the $(CHECK_STAGE) layout"; status=1; }; \
 	done; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_$(CHECK_STAGE)) || status=1; \
 	exit $$status
 
 # PATH REPORT
