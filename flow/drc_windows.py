@@ -88,12 +88,38 @@ def places(plan, bank_size, tiles, grid):
     return [f"{kind}: {checked[kind]} of {counted[kind]} windows checked" for kind in counted]
 
 
+def touched_windows(path, tiles, grid):
+    # An object counts as checked when every window that its box meets was drawn at least once.
+    columns, rows, width, height = grid
+    step_x, step_y = width / columns, height / rows
+    rows_read = [line.split("\t") for line in path.read_text().splitlines()[1:] if line.strip()]
+    if not rows_read:
+        raise Unplaced("no touched object listed")
+    lines = ["touched objects and their windows (column, row from the south-west):"]
+    checked = {}
+    for kind, name, *box in rows_read:
+        x0, y0, x1, y1 = (float(value) for value in box)
+        windows = [(column, row)
+                   for column in range(int(x0 / step_x), min(columns - 1, int(x1 / step_x)) + 1)
+                   for row in range(int(y0 / step_y), min(rows - 1, int(y1 / step_y)) + 1)]
+        missing = [window for window in windows if window not in tiles]
+        total, done = checked.get(kind, (0, 0))
+        checked[kind] = (total + 1, done + (not missing))
+        state = "checked" if not missing else f"{len(missing)} unchecked: {' '.join(f'{c},{r}' for c, r in missing)}"
+        lines.append(f"  {kind} {name}: {len(windows)} windows, {state}")
+    lines.append("touched: " + ", ".join(f"{done} of {total} {kind}s wholly in checked windows"
+                                         for kind, (total, done) in checked.items()))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("draws", nargs="+", type=Path, help="output folders of sign-off runs that ran drc")
     parser.add_argument("--floorplan", type=Path, help="floorplan.json, to count the windows at the banks and edges")
     parser.add_argument("--kit", type=Path, default=Path("build/kit"), help="generated kit, for the bank's LEF size")
     parser.add_argument("--table", type=Path, help="text file of the listing")
+    parser.add_argument("--touched", type=Path, help="cells and wires that a change touched (kind, name and box "
+                        "in um, tab-separated with a header), to list the windows that hold them")
     args = parser.parse_args()
 
     tiles = {}
@@ -143,6 +169,12 @@ def main():
                                     for column in range(columns)))
     if args.floorplan:
         lines += places(plan, bank_size, tiles, grid)
+    if args.touched:
+        try:
+            lines += touched_windows(args.touched, tiles, grid)
+        except (Unplaced, OSError, ValueError, IndexError) as problem:
+            print(f"drc_windows: {args.touched}: {problem}", file=sys.stderr)
+            sys.exit(1)
     print("\n".join(lines))
     if args.table:
         args.table.write_text("\n".join(lines) + "\n")

@@ -456,6 +456,24 @@ global_connect
 check_placement -verbose
 detailed_route -output_drc $out/eco_drc.rpt -verbose 1
 
+# TOUCHED OBJECTS
+# Boxes of the new cells and of the rerouted wires, for the record of which DRC windows hold them.
+set stream [open $out/touched.tsv w]
+puts $stream "kind\tname\txmin\tymin\txmax\tymax"
+proc box_um {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $::dbu}]}]
+}
+foreach inst $added {
+  puts $stream [join [concat cell [$inst getName] [box_um [$inst getBBox]]] \t]
+}
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL"} {
+    stop "net $name has no wire after routing"
+  }
+  puts $stream [join [concat net $name [box_um [[$net getWire] getBBox]]] \t]
+}
+close $stream
+
 # LAYOUT CHECKS
 source flow/layout_checks.tcl
 
