@@ -10,9 +10,14 @@ const
 -- run.sh sets STAMP_SPREAD_CHECK to 1 and expects the invariant at the end to
 -- fail. It sets START_GUARD to 0, which lets a lane start a segment in the
 -- cycle in which it is handed over, and expects the handover to find it gone.
+-- With WAITING_ENGINE at 1 the engine raises ready only while it sees valid,
+-- which deadlocks the release 1.0 start rule (START_RULE 0) and must pass with
+-- the ECO 1 rule (START_RULE 1).
 const
   STAMP_SPREAD_CHECK: 0;
   START_GUARD: 1;
+  START_RULE: 0;
+  WAITING_ENGINE: 0;
 
 -- TYPES
 type
@@ -40,7 +45,6 @@ type
   slot_t: record
     valid: boolean;
     port: port_t;
-    descriptor: descriptor_t;
   end;
 
 -- STATE
@@ -67,8 +71,6 @@ var
   -- messages in transit
   request_held: array [port_t] of boolean;      -- at the scheduler
   request_stamp: array [port_t] of stamp_t;
-  done_message: array [port_t] of boolean;      -- lane to port
-  done_lane: array [port_t] of lane_t;
 
   -- grant register, seen by the ports and both lanes in the same cycle
   grant_valid: boolean;
@@ -84,6 +86,8 @@ var
   current: array [lane_t] of slot_t;
   replay: array [lane_t] of replay_t;
   next: array [lane_t] of slot_t;
+  stepped: array [lane_t] of array [0..PORTS - 1] of port_t;   -- segments with every line stepped, oldest first
+  stepped_count: array [lane_t] of 0..PORTS;
 
   -- engine side checker
   outstanding: array [port_t] of 0..QUEUE_DEPTH + 1;   -- pushed, not yet delivered
@@ -100,13 +104,45 @@ begin
        | (request_stamp[a] = request_stamp[b] & a < b);
 end;
 
--- A lane offers a slot only after its registered ready was high, and never to
--- a second grant while one for it is in the grant register.
+-- LANE STATE
+-- A started segment has lines in flight until its last line is accepted.
+function lines_in_flight(l: lane_t): boolean;
+begin
+  return stepped_count[l] > 0 | (current[l].valid & replay[l] != WAITING);
+end;
+
+function idle(l: lane_t): boolean;
+begin
+  return !current[l].valid & stepped_count[l] = 0;
+end;
+
+function may_start(l: lane_t): boolean;
+begin
+  return ready[l] | (START_RULE = 1 & !lines_in_flight(l));
+end;
+
+-- A lane offers a slot after its registered ready was high, under the ECO
+-- rule also when it is idle, and never to a second grant while one for it is
+-- in the grant register.
 function slot_open(l: lane_t): boolean;
 begin
-  return ready[l] & !next[l].valid
+  return !next[l].valid
        & (!current[l].valid | replay[l] = TAIL)
+       & (ready[l] | (START_RULE = 1 & idle(l)))
        & !(grant_valid & grant_lane = l);
+end;
+
+-- Lane choice between two open lanes. The ECO rule puts a lane whose ready
+-- was high ahead of an idle one.
+function preferred(l: lane_t; k: lane_t): boolean;
+begin
+  if START_RULE = 1 & ready[l] != ready[k] then
+    return ready[l];
+  end;
+  if idle(l) != idle(k) then
+    return idle(l);
+  end;
+  return l < k;
 end;
 
 function latest_unstarted(l: lane_t): boolean;
@@ -122,10 +158,10 @@ begin
   return current[l].port;
 end;
 
--- The lane reports its latest grant while it is unstarted and ready is low.
+-- The lane reports its latest grant while it is unstarted and may not start.
 function held(l: lane_t): boolean;
 begin
-  return latest_unstarted(l) & !ready[l];
+  return latest_unstarted(l) & !may_start(l);
 end;
 
 function handover_possible(): boolean;
@@ -155,8 +191,8 @@ begin
   return total;
 end;
 
-function lane_slots(p: port_t): 0..2 * LANES;
-var count: 0..2 * LANES;
+function lane_slots(p: port_t): 0..(PORTS + 2) * LANES;
+var count: 0..(PORTS + 2) * LANES;
 begin
   count := 0;
   for l: lane_t do
@@ -166,8 +202,20 @@ begin
     if next[l].valid then
       if next[l].port = p then count := count + 1; end;
     end;
+    for i: 0..PORTS - 1 do
+      if i < stepped_count[l] then
+        if stepped[l][i] = p then count := count + 1; end;
+      end;
+    end;
   end;
   return count;
+end;
+
+function on_lane(p: port_t; l: lane_t): boolean;
+begin
+  return (current[l].valid & current[l].port = p)
+       | (next[l].valid & next[l].port = p)
+       | exists i: 0..PORTS - 1 do i < stepped_count[l] & stepped[l][i] = p end;
 end;
 
 function drained(): boolean;
@@ -176,8 +224,7 @@ begin
     return false;
   end;
   for p: port_t do
-    if bursts_left[p] > 0 | phase[p] = OPEN | queue_count[p] > 0 | in_flight[p]
-       | done_message[p] then
+    if bursts_left[p] > 0 | phase[p] = OPEN | queue_count[p] > 0 | in_flight[p] then
       return false;
     end;
   end;
@@ -370,12 +417,10 @@ begin
       cover true "handover of a lane's next grant";
       next[l].valid := false;
       undefine next[l].port;
-      undefine next[l].descriptor;
     else
       cover true "handover of a lane's current segment";
       current[l].valid := false;
       undefine current[l].port;
-      undefine current[l].descriptor;
       undefine replay[l];
     end;
   else
@@ -395,7 +440,6 @@ begin
   if !current[k].valid then
     current[k].valid := true;
     current[k].port := p;
-    current[k].descriptor := flight[p];
     replay[k] := WAITING;
   elsif next[k].valid then
     error "grant to a lane that holds a next grant";
@@ -404,7 +448,6 @@ begin
     cover !grant_move "grant into the next slot of a busy lane";
     next[k].valid := true;
     next[k].port := p;
-    next[k].descriptor := flight[p];
   end;
 
   grant_valid := false;
@@ -437,8 +480,6 @@ begin
     undefine line_lane[p];
     request_held[p] := false;
     undefine request_stamp[p];
-    done_message[p] := false;
-    undefine done_lane[p];
     outstanding[p] := 0;
     undefine engine_last_burst[p];
     engine_open[p] := false;
@@ -455,14 +496,14 @@ begin
   undefine grant_move;
   for l: lane_t do
     undefine latest_port[l];
-    ready[l] := true;
+    ready[l] := WAITING_ENGINE = 0;
     current[l].valid := false;
     undefine current[l].port;
-    undefine current[l].descriptor;
     undefine replay[l];
     next[l].valid := false;
     undefine next[l].port;
-    undefine next[l].descriptor;
+    undefine stepped[l];
+    stepped_count[l] := 0;
   end;
 end;
 
@@ -555,27 +596,11 @@ ruleset p: port_t do
     request_stamp[p] := queue[p][0].stamp;
   end;
 
-  rule "replay done reaches the port"
-    done_message[p]
-  ==>
-  begin
-    if !in_flight[p] then
-      error "replay done for a port with nothing in flight";
-    end;
-    if done_lane[p] != line_lane[p] then
-      error "replay done from a lane that the port does not send to";
-    end;
-    done_message[p] := false;
-    undefine done_lane[p];
-    in_flight[p] := false;
-    undefine flight[p];
-    undefine line_lane[p];
-  end;
-
   -- SCHEDULER
   -- The oldest held request wins, the lower port on equal stamps. An idle lane
-  -- takes the grant before a lane in its tail, and lane 0 before lane 1. A
-  -- handover goes before every request.
+  -- takes the grant before a busy one, and lane 0 before lane 1. Under the ECO
+  -- rule a lane whose ready was high goes first. A handover goes before every
+  -- request.
   ruleset l: lane_t do
     rule "grant"
       !grant_valid
@@ -583,9 +608,7 @@ ruleset p: port_t do
       & (forall q: port_t do q = p | !request_held[q] | older(p, q) end)
       & slot_open(l)
       & !handover_possible()
-      & (forall k: lane_t do k = l | !slot_open(k)
-           | (!current[l].valid & (current[k].valid | l < k))
-           | (current[k].valid & current[l].valid & l < k) end)
+      & (forall k: lane_t do k = l | !slot_open(k) | preferred(l, k) end)
     ==>
     begin
       if in_flight[p] | queue_count[p] = 0 then
@@ -641,32 +664,37 @@ end;
 
 -- LANES
 ruleset l: lane_t do
+  -- An engine that waits for valid raises ready only while the lane has a
+  -- line in flight.
   rule "engine raises ready"
-    !ready[l]
+    !ready[l] & (WAITING_ENGINE = 0 | lines_in_flight(l))
   ==>
   begin
     ready[l] := true;
   end;
 
-  -- Ready low matters only while the lane holds a segment that waits to start
-  -- or to end. Its middle lines do not depend on ready.
+  -- Ready low in the middle of a segment only delays the acceptance of earlier
+  -- lines, so it falls only outside that phase. The other engine holds it low
+  -- only while the lane holds a segment or lines in flight.
   rule "engine holds ready low"
-    ready[l] & current[l].valid & replay[l] != RUNNING
+    ready[l] & !(current[l].valid & replay[l] = RUNNING)
+    & (WAITING_ENGINE = 1 | current[l].valid | stepped_count[l] > 0)
   ==>
   begin
     ready[l] := false;
   end;
 
-  -- A segment starts only after ready was high, and not in the cycle in which
-  -- it is granted to the other lane.
+  -- A segment does not start in the cycle in which it is granted to the other
+  -- lane.
   rule "lane starts its segment"
-    current[l].valid & replay[l] = WAITING & ready[l]
+    current[l].valid & replay[l] = WAITING & may_start(l)
     & (START_GUARD = 0 | !handover_seen(l))
   ==>
   begin
     if line_lane[current[l].port] != l then
       error "a lane reads a segment whose port sends to the other lane";
     end;
+    cover stepped_count[l] > 0 "segment starts behind lines in flight";
     replay[l] := RUNNING;
     forget_latest();
   end;
@@ -678,32 +706,64 @@ ruleset l: lane_t do
     replay[l] := TAIL;
   end;
 
-  -- The next segment follows in the cycle after the last line, with no idle cycle.
-  rule "last line accepted"
-    current[l].valid & replay[l] = TAIL & ready[l]
+  -- The next grant becomes current at the last step, with no idle cycle, while
+  -- the lines just stepped are still in flight. Steps wait only for credit,
+  -- which is not modelled.
+  rule "last line stepped"
+    current[l].valid & replay[l] = TAIL
   ==>
-  var p: port_t;
   begin
-    p := current[l].port;
-    deliver(p, current[l].descriptor);
-    if done_message[p] then
-      error "second replay done in transit";
+    if stepped_count[l] = PORTS then
+      error "more segments in flight on a lane than ports";
     end;
-    done_message[p] := true;
-    done_lane[p] := l;
+    stepped[l][stepped_count[l]] := current[l].port;
+    stepped_count[l] := stepped_count[l] + 1;
 
+    cover next[l].valid "next grant becomes current with lines in flight";
     current[l] := next[l];
     next[l].valid := false;
     undefine next[l].port;
-    undefine next[l].descriptor;
     if current[l].valid then
       replay[l] := WAITING;
     else
       undefine current[l].port;
-      undefine current[l].descriptor;
       undefine replay[l];
     end;
   end;
+
+  rule "last line accepted"
+    stepped_count[l] > 0 & ready[l]
+  ==>
+  var p: port_t;
+  begin
+    p := stepped[l][0];
+    deliver(p, flight[p]);
+    if !in_flight[p] then
+      error "replay done for a port with nothing in flight";
+    end;
+    if line_lane[p] != l then
+      error "replay done from a lane that the port does not send to";
+    end;
+    in_flight[p] := false;
+    undefine flight[p];
+    undefine line_lane[p];
+
+    for i: 0..PORTS - 2 do
+      if i + 1 < stepped_count[l] then
+        stepped[l][i] := stepped[l][i + 1];
+      end;
+    end;
+    undefine stepped[l][stepped_count[l] - 1];
+    stepped_count[l] := stepped_count[l] - 1;
+  end;
+end;
+
+-- A drained model has nothing left to do. This rule keeps that state from
+-- counting as a deadlock, so that the deadlock check reports only real ones.
+rule "drained"
+  drained() & forall l: lane_t do !current[l].valid end
+==>
+begin
 end;
 
 -- PROPERTIES
@@ -725,8 +785,7 @@ invariant "a port has at most one segment on the lanes, and only while in flight
 invariant "a segment on a lane is on the lane that its port sends to"
   forall p: port_t do
     forall l: lane_t do
-      ((current[l].valid & current[l].port = p) | (next[l].valid & next[l].port = p))
-      -> line_lane[p] = l
+      on_lane(p, l) -> line_lane[p] = l
     end
   end;
 

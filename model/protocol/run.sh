@@ -3,7 +3,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 work=${MODEL_BUILD_DIR:-$here/../../build/model}
-threads=${MODEL_THREADS:-2}
+threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
 
 for tool in rumur gcc timeout; do
@@ -16,29 +16,36 @@ done
 mkdir -p "$work"
 failures=0
 
-# check MODEL EXPECT [CONSTANT=VALUE MESSAGE]
-# EXPECT is pass, or fail when the constant's change must give the message.
+# check MODEL EXPECT [SETTINGS [MESSAGE]]
+# EXPECT is pass, or fail when SETTINGS (CONSTANT=VALUE, space separated) must
+# give a counterexample whose error line contains MESSAGE.
 check() {
-  local model=$1 expect=$2 setting=${3:-} message=${4:-}
+  local model=$1 expect=$2 settings=${3:-} message=${4:-}
   local name=$model label=$model
   local source=$here/$model.m
 
-  if [[ -n $setting ]]; then
-    local constant=${setting%%=*} value=${setting#*=}
-    name=${model}_${constant}_${value}
-    label="$model $setting"
+  if [[ -n $settings ]]; then
+    label="$model $settings"
+  fi
+  for setting in $settings; do
+    local constant=${setting%%=*}
+    name=${name}_${constant}_${setting#*=}
     if [[ $(grep -cE "^  $constant: [0-9]+;" "$source") -ne 1 ]]; then
       echo "model $label: constant $constant not found once in $model.m, FAIL"
       failures=$((failures + 1))
       return
     fi
-    sed -E "s/^  $constant: [0-9]+;/  $constant: $value;/" "$source" > "$work/$name.m"
-  else
-    cp "$source" "$work/$name.m"
-  fi
+  done
+  cp "$source" "$work/$name.m"
+  for setting in $settings; do
+    local constant=${setting%%=*} value=${setting#*=}
+    sed -i -E "s/^  $constant: [0-9]+;/  $constant: $value;/" "$work/$name.m"
+  done
 
   # Generate, compile and run
-  if ! rumur --threads "$threads" --deadlock-detection off \
+  # A state in which no rule can fire is reported as a deadlock, so a model
+  # whose traffic ends keeps a rule enabled once it has drained.
+  if ! rumur --threads "$threads" --deadlock-detection stuck \
          -o "$work/$name.c" "$work/$name.m" > "$work/$name.rumur.log" 2>&1; then
     echo "model $label: rumur failed (see $work/$name.rumur.log), FAIL"
     failures=$((failures + 1))
@@ -69,32 +76,43 @@ check() {
   fi
   summary=$(sed -E 's/([0-9]+) states, ([0-9]+) rules fired in ([0-9]+)s/\1 states, \2 rules fired, \3 s/' <<< "$summary")
 
+  # The first error, cover point left unhit or liveness failure
+  local found
+  found=$(grep -A 2 'error trace for the error' "$work/$name.log" | sed -n 3p | sed -E 's/^[[:space:]]+//' || true)
+  if [[ -z $found ]]; then
+    found=$(grep -m 1 -oE '(cover|liveness property) "[^"]*" (not hit|violated)' "$work/$name.log" || true)
+  fi
+
   if [[ $expect == pass ]]; then
     if [[ $status -eq 0 ]] && grep -q 'No error found' "$work/$name.log"; then
       echo "model $label: $summary, pass"
     else
-      local found
-      found=$(grep -A 2 'error trace for the error' "$work/$name.log" | sed -n 3p | sed -E 's/^[[:space:]]+//' || true)
       echo "model $label: $summary, FAIL (${found:-exit $status}; see $work/$name.log)"
       failures=$((failures + 1))
     fi
   else
-    if [[ $status -eq 1 ]] && grep -q 'error(s) found' "$work/$name.log" \
-       && grep -qF "$message" "$work/$name.log"; then
+    if [[ $status -eq 1 ]] && grep -q '1 error(s) found' "$work/$name.log" \
+       && [[ $found == *"$message"* ]]; then
       echo "model $label: $summary, counterexample found as expected ($message)"
     else
-      echo "model $label: $summary, FAIL (expected a counterexample: $message)"
+      echo "model $label: $summary, FAIL (expected a counterexample: $message; got ${found:-exit $status})"
       failures=$((failures + 1))
     fi
   fi
 }
 
+# RELEASE 1.0
 check ebuf_messages pass
 check ebuf_messages fail STAMP_SPREAD_CHECK=1 'head stamps lie within the queued count'
 check ebuf_messages fail START_GUARD=0 'handover of a segment that the other lane does not hold unstarted'
 check ebuf_bank_pipeline pass
 check ebuf_bank_pipeline fail C1_RULE=0 'replayed word was never written'
 check ebuf_bank_pipeline fail R1_RULE=0 'replayed word was never written'
+
+# ECO 1
+check ebuf_messages fail WAITING_ENGINE=1 'deadlock'
+check ebuf_messages pass 'START_RULE=1 WAITING_ENGINE=1'
+check ebuf_messages pass START_RULE=1
 
 if [[ $failures -gt 0 ]]; then
   echo "model: $failures check(s) failed"
