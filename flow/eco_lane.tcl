@@ -215,6 +215,9 @@ foreach lane {0 1} {
 # only open lane. The choice net is the gate behind it that reads both slot gates.
 set grant_lane [find_register {^u_scheduler\.grant_lane\$}]
 foreach lane {0 1} {
+  if {[llength $role_loads($lane,slot)] != 1} {
+    stop "lane $lane ready has [llength $role_loads($lane,slot)] slot gates, and the lane choice needs one"
+  }
   set entry [lindex $role_loads($lane,slot) 0]
   set slot_net($lane) [output_net [[lindex $entry 0] getInst]]
   set slot_polarity($lane) [lindex $entry 1]
