@@ -324,8 +324,8 @@ release 1.1 on.
        specification and the integration notes state that cost.
      - ``ready`` with its stalled-engine trials
        (``run_stalled_engine_trials``), the other lane idle and busy. The
-       grant loop's path in run eco-1 (+115.0 ps at SS in release 1.0, run
-       paths-1)
+       grant loop through the new choice gate keeps +220.5 ps at SS (run
+       eco-1), and the loop's worst path its +115.0 ps (record eco-paths)
    * - E2
      - high
      - The held grant and queued handover trials (``ready``), the cut closer

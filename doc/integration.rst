@@ -118,10 +118,14 @@ the chip grid must leave room for the block's share.
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off set from the routed database after the
-ECO round, which is the layout that signed off. Every file lies in one folder
-(``build/handoff``), and ``files.sha256`` there lists each file with its
-SHA-256 in the format that ``sha256sum -c`` reads.
+``make handoff CHECK_STAGE=eco`` builds the hand-off set of release 1.1 from
+the ECO's routed database into ``build/eco/handoff``, and ``make handoff``
+builds release 1.0's from its final routed database into ``build/handoff``.
+Every file of a set lies in one folder, and ``files.sha256`` there lists each
+file with its SHA-256 in the format that ``sha256sum -c`` reads. The ECO moved
+no pin, so release 1.1's pin files and the pins and size of its LEF equal
+release 1.0's, which the set's build checks against release 1.0's set. The
+LEF's obstructions differ over the wires that the ECO rerouted.
 
 .. list-table::
    :header-rows: 1
