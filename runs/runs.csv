@@ -19,3 +19,7 @@ paths-1,timing record,38.8,0.0,0.9,,,,,openroad timing of the final-2 layout by 
 signoff-5,sign-off,38.1,0.0,1.6,0,0,38737,79825,clean clone of f0703f8 updated to 94e296b: same final DEF as final-2; make signoff SIGNOFF PASS (29 checks)
 signoff-6,sign-off,38.1,0.0,1.6,0,0,38737,79825,release 1.0: make signoff from a clean clone of 498e062 after CI passed; same final DEF as final-2; SIGNOFF PASS (29 checks); every own check passes
 release-1,sign-off release,38.1,0.0,1.6,0,0,38737,79825,signoff run --release on the signoff-6 build: SIGNOFF PASS (29 checks)
+eco-bench-1,ECO bench,,,,,,,,patched bench: all twelve runs pass on the ECO RTL; waiting-engine trial times out on release 1.0 RTL; mutants default 30/30 and 20/20; seed 2 28/30 and 17/20; seed 3 28/30 and 20/20
+eco-1,ECO on release 1.0 layout,32.8,0.0,1.2,0,0,38738,79833,8 gates added in freed fill sites; 0 start cells moved; 24 nets rerouted by the script (25 in sign-off); flow timer figures; equivalence in two steps passes
+eco-drc-1,ECO DRC draws,,,,,0,,,six clean draws (default and seeds 2 4 5 8 10) hold every new cell and rerouted wire; 323 of 651 windows
+eco-signoff-1,ECO sign-off,38.1,0.0,1.6,0,0,38738,79833,signoff run --record on tephra_ebuf_eco1.toml: SIGNOFF PASS (29 checks); power 86.5 mW with the ECO bench's workload

@@ -15,3 +15,19 @@ tephra_ebuf,setup_slack_ns,0.038114
 tephra_ebuf,synth_cells,65526
 tephra_ebuf,timed_endpoints,119646
 tephra_ebuf,wire_length_um,885630
+tephra_ebuf-eco1,bench_close_to_line_cycles,16
+tephra_ebuf-eco1,bench_cycles,19926
+tephra_ebuf-eco1,bench_lane_gbps,284.16
+tephra_ebuf-eco1,cell_area_um2,15434.7
+tephra_ebuf-eco1,core_area_um2,59432.9
+tephra_ebuf-eco1,die_area_um2,61805
+tephra_ebuf-eco1,excepted_endpoints,450
+tephra_ebuf-eco1,exceptions,18
+tephra_ebuf-eco1,hold_slack_ns,0.00156
+tephra_ebuf-eco1,max_delays_ns,10.9009
+tephra_ebuf-eco1,period_ns,0.9009
+tephra_ebuf-eco1,power_mw,86.5333
+tephra_ebuf-eco1,setup_slack_ns,0.038114
+tephra_ebuf-eco1,synth_cells,66127
+tephra_ebuf-eco1,timed_endpoints,119646
+tephra_ebuf-eco1,wire_length_um,885681
