@@ -23,3 +23,5 @@ eco-bench-1,ECO bench,,,,,,,,patched bench: all twelve runs pass on the ECO RTL;
 eco-1,ECO on release 1.0 layout,32.8,0.0,1.2,0,0,38738,79833,8 gates added in freed fill sites; 0 start cells moved; 24 nets rerouted by the script (25 in sign-off); flow timer figures; equivalence in two steps passes
 eco-drc-1,ECO DRC draws,,,,,0,,,six clean draws (default and seeds 2 4 5 8 10) hold every new cell and rerouted wire; 323 of 651 windows
 eco-signoff-1,ECO sign-off,38.1,0.0,1.6,0,0,38738,79833,signoff run --record on tephra_ebuf_eco1.toml: SIGNOFF PASS (29 checks); power 86.5 mW with the ECO bench's workload
+signoff-7,sign-off,38.1,0.0,1.6,0,0,38738,79833,release 1.1: .ci/run (19 min) then make signoff from a clean clone of 1dff82a; release 1.0 DEF equal to final-2's and ECO DEF equal to eco-signoff-1's; SIGNOFF PASS for both configurations (29 and 30 checks); every own check passes on both layouts
+release-2,sign-off release,38.1,0.0,1.6,0,0,38738,79833,signoff run --release on tephra_ebuf_eco1.toml on the signoff-7 build: SIGNOFF PASS (30 checks)
