@@ -64,14 +64,13 @@ EQ_RUN = cd $$(realpath $(1)); status=0; \
 	grep -h "Elapsed\|Maximum resident" time.txt || true; \
 	echo "equivalence: exit $$status on $(2)"; exit $$status
 
-ifeq ($(CHECK_STAGE),eco)
 equivalence: $(CHECK_NETLIST) $(EQ_DIR)/ref/ref.v $(EQ_SYNTH)/tephra_ebuf.v
+ifeq ($(CHECK_STAGE),eco)
 	$(EQ_JOB) --netlist $(EQ_SYNTH)/tephra_ebuf.v --stages $(EQ_SYNTH)/stages --out $(EQ_DIR)/rtl
 	$(call EQ_RUN,$(EQ_DIR)/rtl,$(EQ_SYNTH)/tephra_ebuf.v against the patched RTL)
 	$(EQ_JOB) --netlist $(CHECK_NETLIST) --golden-netlist $(EQ_SYNTH)/tephra_ebuf.v --out $(EQ_DIR)/netlist
 	$(call EQ_RUN,$(EQ_DIR)/netlist,$(CHECK_NETLIST) against $(EQ_SYNTH)/tephra_ebuf.v)
 else
-equivalence: $(CHECK_NETLIST) $(EQ_DIR)/ref/ref.v $(EQ_SYNTH)/tephra_ebuf.v
 	$(EQ_JOB) --netlist $(CHECK_NETLIST) --stages $(EQ_SYNTH)/stages --out $(EQ_DIR)
 	$(call EQ_RUN,$(EQ_DIR),$(CHECK_NETLIST))
 endif

@@ -4,7 +4,8 @@ ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_TB_FILES := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(sort $(wildcard tb/*.sv)))
+TB_FILES := $(sort $(wildcard tb/*.sv))
+ECO_TB_FILES := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(TB_FILES))
 
 .PHONY: eco-src eco-synth eco-bench
 
@@ -12,7 +13,7 @@ eco-src: $(ECO_SRC)/applied.txt $(ECO)/design.json
 
 # PATCHED COPY
 $(ECO)/src.sha256: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) $(RTL_FILES) $(sort $(wildcard tb/*.sv))
+	@$(STAMP) $@ $(ECO_PATCHES) $(RTL_FILES) $(TB_FILES)
 
 $(ECO_SRC)/applied.txt: $(ECO)/src.sha256
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)

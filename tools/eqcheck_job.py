@@ -63,19 +63,19 @@ def main():
     if args.golden_netlist is None and (args.stages is None or not os.path.isfile(os.path.join(args.stages, "hints.lec"))):
         fail(f"no hints.lec in {args.stages}")
 
+    def copy_stripped(source, name):
+        with open(source) as stream:
+            text = stream.read()
+        with open(os.path.join(inputs, name), "w") as stream:
+            stream.write(strip_ports(text, args.remove_port))
+
     shutil.copy(args.reference + ".boxes", os.path.join(inputs, "ref.v.boxes"))
     if args.golden_netlist:
-        with open(args.golden_netlist) as stream:
-            text = stream.read()
-        with open(os.path.join(inputs, "ref.v"), "w") as stream:
-            stream.write(strip_ports(text, args.remove_port))
+        copy_stripped(args.golden_netlist, "ref.v")
     else:
         shutil.copy(args.reference, os.path.join(inputs, "ref.v"))
         shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
-    with open(args.netlist) as stream:
-        netlist = stream.read()
-    with open(os.path.join(inputs, "netlist.v"), "w") as stream:
-        stream.write(strip_ports(netlist, args.remove_port))
+    copy_stripped(args.netlist, "netlist.v")
 
     # JOB
     constants = {}
