@@ -14,6 +14,29 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# SPARE CLUSTERS
+# Each cluster of spare cells is marked by a shape on M8, which carries no signal, drawn 2 um tall so that
+# it shows at this scale. The shapes live in this session only.
+set block [ord::get_db_block]
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(x\d+_y\d+)_} [$inst getName] - cluster]} {
+    set box [$inst getBBox]
+    dict lappend clusters $cluster [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+if {[dict size $clusters]} {
+  set marks [odb::dbSWire_create [odb::dbNet_create $block spare_cluster_marks] ROUTED]
+  set layer [[ord::get_db_tech] findLayer M8]
+  set half_height [$block getDbUnitsPerMicron]
+  dict for {cluster corners} $clusters {
+    set xs [concat {*}[lmap {x1 y1 x2 y2} $corners {list $x1 $x2}]]
+    set y [expr {[lindex $corners 1] + [$block getDbUnitsPerMicron] / 8}]
+    odb::dbSBox_create $marks $layer [tcl::mathfunc::min {*}$xs] [expr {$y - $half_height}] \
+      [tcl::mathfunc::max {*}$xs] [expr {$y + $half_height}] STRIPE
+  }
+}
+
 set options {}
 foreach {control visible} {
   "Nets/Power" false
