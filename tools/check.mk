@@ -38,9 +38,10 @@ scan-shift: $(CHECK_NETLIST) $(BUILD)/kit/kit.json
 # expanded in the recipes only.
 EQ_DIR := $(CHECK_OUT)/eqcheck
 EQ_BUDGET_S ?= 600
-EQ_SYNTH := $(if $(filter eco,$(CHECK_STAGE)),$(BUILD)/eco/synth,$(BUILD)/synth)
-EQ_PATCHED := $(if $(filter eco,$(CHECK_STAGE)),$(BUILD)/eco/src/applied.txt)
-EQ_RTL_FILES = $(if $(filter eco,$(CHECK_STAGE)),$(ECO_RTL_FILES),$(RTL_FILES))
+EQ_PATCHED_STAGES := eco eco2
+EQ_SYNTH := $(if $(filter $(EQ_PATCHED_STAGES),$(CHECK_STAGE)),$(BUILD)/eco/synth,$(BUILD)/synth)
+EQ_PATCHED := $(if $(filter $(EQ_PATCHED_STAGES),$(CHECK_STAGE)),$(BUILD)/eco/src/applied.txt)
+EQ_RTL_FILES = $(if $(filter $(EQ_PATCHED_STAGES),$(CHECK_STAGE)),$(ECO_RTL_FILES),$(RTL_FILES))
 
 $(EQ_DIR)/ref/inputs.sha256: FORCE $(BUILD)/kit/kit.json $(EQ_PATCHED)
 	@$(STAMP) $@ $(EQ_RTL_FILES) $(BUILD)/kit/kit.json --value "SKID_LINES=$(SKID_LINES)" --value "$(CHECK_REF_VERSION)"
@@ -65,7 +66,7 @@ EQ_RUN = cd $$(realpath $(1)); status=0; \
 	echo "equivalence: exit $$status on $(2)"; exit $$status
 
 equivalence: $(CHECK_NETLIST) $(EQ_DIR)/ref/ref.v $(EQ_SYNTH)/tephra_ebuf.v
-ifeq ($(CHECK_STAGE),eco)
+ifneq ($(filter $(EQ_PATCHED_STAGES),$(CHECK_STAGE)),)
 	$(EQ_JOB) --netlist $(EQ_SYNTH)/tephra_ebuf.v --stages $(EQ_SYNTH)/stages --out $(EQ_DIR)/rtl
 	$(call EQ_RUN,$(EQ_DIR)/rtl,$(EQ_SYNTH)/tephra_ebuf.v against the patched RTL)
 	$(EQ_JOB) --netlist $(CHECK_NETLIST) --golden-netlist $(EQ_SYNTH)/tephra_ebuf.v --out $(EQ_DIR)/netlist
