@@ -4,9 +4,10 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/tephra_ebuf.toml
 ECO_CONFIG := signoff/tephra_ebuf_eco1.toml
+ECO2_CONFIG := signoff/tephra_ebuf_eco2.toml
 PYTHON ?= python3
 
-.PHONY: all ci ci-eco model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
+.PHONY: all ci ci-eco ci-eco2 check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
 
 all: place
 
@@ -15,6 +16,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/check.mk
 include tools/eco.mk
+include tools/eco2.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS
 model-test:
@@ -45,7 +47,7 @@ $(CHECK_LAYOUT)/layout.png: $(CHECK_DEF) flow/layout_picture.tcl
 	  openroad -no_init -threads 1 -exit flow/layout_picture.tcl > $(@D)/layout_picture.log 2>&1 \
 	  || (tail -20 $(@D)/layout_picture.log; exit 1)
 
-ci: model-test signoff-function place early check-floorplan check-final equivalence scan-shift ci-eco
+ci: model-test signoff-function place early check-floorplan check-final equivalence scan-shift ci-eco ci-eco2
 
 # The ECO on the routed database of the flow above, held to the patched RTL, and its bench and early checks.
 ci-eco: eco check-eco-route $(ECO)/design.json $(ECO)/synth/tephra_ebuf.v
@@ -53,24 +55,39 @@ ci-eco: eco check-eco-route $(ECO)/design.json $(ECO)/synth/tephra_ebuf.v
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco-function
 	signoff run $(ECO_CONFIG) --early $(ECO)/final/final.def --out $(BUILD)/signoff/eco-early
 
+# The spare cells on the ECO's routed database, held to the same patched RTL, the spare plan and the early
+# checks of their configuration.
+ci-eco2: eco2 check-eco2-route $(ECO2)/design.json
+	$(MAKE) --no-print-directory CHECK_STAGE=eco2 equivalence
+	$(MAKE) --no-print-directory CHECK_STAGE=eco2 check-spares
+	signoff run $(ECO2_CONFIG) --early $(ECO2)/final/final.def --out $(BUILD)/signoff/eco2-early
+
+# SPARE CELLS AGAINST THE PLAN
+check-spares: $(ECO2)/final/final.def
+	$(PYTHON) flow/check_spares.py $< --map $(ECO2)/final/spare_map.tsv --chains $(BUILD)/place/scan_chains.json \
+	  --kit $(BUILD)/kit
+
 # SIGN-OFF
-# Release 1.0 first, then the ECO on its layout. Each stage runs every own check even when an earlier one
+# Release 1.0 first, then ECO 1 on its layout and ECO 2 on ECO 1's. Each stage runs every own check even when an earlier one
 # fails, and the command last. The picture and the path record are rewritten from each layout, so a changed
 # layout shows as a change to its record under runs/.
 SIGNOFF_CONFIG_final := $(CONFIG)
 SIGNOFF_CONFIG_eco := $(ECO_CONFIG)
 SIGNOFF_INPUTS_eco := $(ECO)/design.json $(ECO)/synth/tephra_ebuf.v
+SIGNOFF_CONFIG_eco2 := $(ECO2_CONFIG)
+SIGNOFF_INPUTS_eco2 := $(ECO2)/design.json $(ECO)/synth/tephra_ebuf.v
+SIGNOFF_CHECKS_eco2 := check-spares
 
 signoff:
 	status=0; \
-	for stage in final eco; do \
+	for stage in final eco eco2; do \
 	  $(MAKE) --no-print-directory CHECK_STAGE=$$stage signoff-stage || status=1; \
 	done; \
 	exit $$status
 
 signoff-stage: $(CHECK_GDS) $(SIGNOFF_INPUTS_$(CHECK_STAGE)) handoff picture path-report
 	status=0; \
-	for check in clock-report check-pins check-utilization vt-mix scan-shift equivalence; do \
+	for check in clock-report check-pins check-utilization vt-mix scan-shift equivalence $(SIGNOFF_CHECKS_$(CHECK_STAGE)); do \
 	  $(MAKE) --no-print-directory CHECK_STAGE=$(CHECK_STAGE) $$check \
 	    || { echo "own check $$check FAILED on the $(CHECK_STAGE) layout"; status=1; }; \
 	done; \
@@ -86,6 +103,7 @@ PATH_TIMER := openroad
 PATHS := $(CHECK_OUT)/paths
 PATH_RECORD_final := runs/final-paths.rst
 PATH_RECORD_eco := runs/eco-paths.rst
+PATH_RECORD_eco2 := runs/eco2-paths.rst
 PATH_RECORD := $(PATH_RECORD_$(CHECK_STAGE))
 PATH_SESSIONS := SS:func:max FF:func:min FF:shift:min
 

@@ -118,7 +118,8 @@ foreach path $limiting {
     dict set dense_squares "$k $l" 1
     lappend names [$inst getName]
   }
-  dict set limiting_paths [get_full_name [get_property $path endpoint]] [list [get_property $path slack] [lsort -unique $names]]
+  dict set limiting_paths [get_full_name [get_property $path endpoint]] \
+    [list [get_full_name [get_property $path startpoint]] [get_property $path slack] [lsort -unique $names] [lindex $names end]]
 }
 puts "spares: [llength $limiting] endpoints under 80 ps at SS, cells in [dict size $dense_squares] squares of 10 um"
 
@@ -312,10 +313,14 @@ proc clock_pin {inst} {
 proc pin_xy {iterm} {
   lassign [$iterm getAvgXY] ok x y
   if {!$ok} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    return [center [$iterm getInst]]
   }
   return [list $x $y]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
 set leaf_source [dict create]
@@ -339,7 +344,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {![$master isBlock]} {
-    lappend functional_flops [concat [pin_xy $iterm] [lindex [dict get $leaf_source $name] 0]]
+    lappend functional_flops [concat [center $inst] [lindex [dict get $leaf_source $name] 0]]
   }
 }
 set ungated [llength [lsearch -all -index 1 [dict values $leaf_source] 0]]
@@ -406,12 +411,13 @@ foreach spare $spares {
   set iterm [clock_pin $inst]
   lassign [pin_xy $iterm] x y
 
-  # Clock of the nearest functional flops
+  # Clock of the eight nearest functional flops, centre to centre
+  lassign [center $inst] center_x center_y
   set distances [lmap flop $functional_flops {
-    list [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}] [lindex $flop 2]
+    list [expr {hypot([lindex $flop 0] - $center_x, [lindex $flop 1] - $center_y)}] [lindex $flop 2]
   }]
   set votes [dict create]
-  foreach near [lrange [lsort -integer -index 0 $distances] 0 7] {
+  foreach near [lrange [lsort -real -index 0 $distances] 0 7] {
     dict incr votes [lindex $near 1]
   }
   set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
@@ -617,26 +623,30 @@ dict for {leaf load} $added_load {
 close $stream
 
 # LIMITING PATHS AND THE NEAREST CLUSTER
+# For each path under 80 ps: the nearest cluster to any of its cells, to its end point, and the farthest
+# that any of its cells lies from a cluster.
 set stream [open $out/limiting.tsv w]
-puts $stream [join {endpoint slack_before cells farthest_um} \t]
+puts $stream [join {startpoint endpoint slack_before cells nearest_um endpoint_um farthest_um} \t]
 set centers [lmap place $places {
   lassign $place cluster kind place_x row_y
   list [expr {$place_x + $cluster_width / 2}] [expr {$row_y + $row_height / 2}]
 }]
-dict for {endpoint figures} $limiting_paths {
-  lassign $figures slack names
-  set farthest 0
-  foreach name $names {
-    set box [[$block findInst $name] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest 1e12
-    foreach center $centers {
-      set nearest [expr {min($nearest, hypot([lindex $center 0] - $x, [lindex $center 1] - $y))}]
-    }
-    set farthest [expr {max($farthest, $nearest)}]
+proc nearest_cluster {name} {
+  set box [[$::block findInst $name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest 1e12
+  foreach center $::centers {
+    set nearest [expr {min($nearest, hypot([lindex $center 0] - $x, [lindex $center 1] - $y))}]
   }
-  puts $stream [join [list $endpoint [format %.1f $slack] [llength $names] [format %.2f [expr {$farthest / $dbu}]]] \t]
+  return [expr {$nearest / $::dbu}]
+}
+dict for {endpoint figures} $limiting_paths {
+  lassign $figures startpoint slack names last_cell
+  set distances [lmap name $names {nearest_cluster $name}]
+  set last [nearest_cluster $last_cell]
+  puts $stream [join [list $startpoint $endpoint [format %.1f $slack] [llength $names] \
+    [format %.2f [tcl::mathfunc::min {*}$distances]] [format %.2f $last] [format %.2f [tcl::mathfunc::max {*}$distances]]] \t]
 }
 close $stream
 

@@ -628,6 +628,19 @@ def main():
         print(f"scan_shift: chain {index} {listed.get(index, {}).get('clock', '?')} length {length} "
               f"traced {len(flops)} inverting {parity}")
 
+    # FLOPS ON NO CHAIN
+    # Spare flops stand off the chains with SI and SE tied low, and are the one exception, accepted by
+    # name. Any other flop that no chain reaches fails.
+    on_chain = {name for flops, parity in traced.values() for name in flops}
+    off_chain = sorted(name for name, (cell_name, pins) in netlist.instances.items()
+                       if cells[cell_name].flop and name not in on_chain)
+    spares = [name for name in off_chain if name.startswith("spare_")]
+    for name in off_chain:
+        if name.startswith("spare_"):
+            print(f"scan_shift: spare flop {name} is on no chain")
+        else:
+            problems.append(f"{name} ({netlist.instances[name][0]}) is on no chain")
+
     # SIMULATION
     models = os.path.join(args.out, "cells.v")
     write_models(cells, models)
@@ -682,7 +695,8 @@ def main():
     if problems:
         print(f"SCAN SHIFT FAIL: {len(problems)} problems")
         return 1
-    print(f"SCAN SHIFT PASS: {chain_count} chains, {total} flops, {cycles} shift cycles")
+    exception = f", {len(spares)} spare flops on no chain" if spares else ""
+    print(f"SCAN SHIFT PASS: {chain_count} chains, {total} flops, {cycles} shift cycles{exception}")
     return 0
 
 
