@@ -11,9 +11,10 @@ command::
   check_utilization: PASS
   check_no_slvt: PASS (2 files, no SLVT cell or implant)
   SCAN SHIFT PASS: 16 chains, 28133 flops, 3756 shift cycles
-  eqcheck: exit 0 on build/final/final.v
+  equivalence: exit 0 on build/final/final.v
   SIGNOFF PASS tephra_ebuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The layout came out the same as in the main checkout: every figure equals
+The equivalence line is quoted in the form that the scripts now print. The
+layout came out the same as in the main checkout: every figure equals
 sign-off 3's, and the check ``record`` passed against ``runs/signoff.csv``.
 The command took 18 minutes, the whole target about 25.

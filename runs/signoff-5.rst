@@ -23,14 +23,15 @@ it. ``make signoff`` took 34 minutes::
   clock_report: PASS
   check_pins: PASS (849 signal pins, 314 on the east, 119 on the north, 416 on the west, 3 pin files in build/handoff, 849 routed)
   SCAN SHIFT PASS: 16 chains, 28133 flops, 3756 shift cycles
-  eqcheck: exit 0 on build/final/final.v
+  equivalence: exit 0 on build/final/final.v
   PASS  mutants      2 of 2 items passed, 888 s
   PASS  gatesim      24 of 24 items passed, 981 s
   PASS  goals        2 of 2 items passed, 0 s
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS tephra_ebuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every figure equals sign-off 4's. The die area goal read 61,805 um2 (at most
+The equivalence line is quoted in the form that the scripts now print. Every
+figure equals sign-off 4's. The die area goal read 61,805 um2 (at most
 61,810). With the new trials the bench's longest run is 49,281 cycles, and the
 gate-level check, which repeats every run on both netlists from four starts,
 finished in 16 minutes. The mutant check caught all 30 and all 20 of the

@@ -16,11 +16,12 @@ equivalence check and the scan shift simulation::
 
   PASS  outline            die 202.986 x 304.479 um and core [2.16, 2.16, 200.826, 301.32] with 1108 rows as set; start 63.2% (target 63%, ceiling 65%), placed 64.4% with taps and repair
   check_route: PASS (0 items found, 0 of them pending)
-  eqcheck: exit 0 on build/final/final.v
+  equivalence: exit 0 on build/final/final.v
 
-The final DEF equals that of run final-2 byte for byte (sha256 a1f95c42), so
-the DRC draws of run drc-1 and the record of limiting paths hold for this
-layout. ``make signoff`` then took 36 minutes. It rewrote
+The equivalence lines in this record are quoted in the form that the scripts
+now print. The final DEF equals that of run final-2 byte for byte (sha256
+a1f95c42), so the DRC draws of run drc-1 and the record of limiting paths
+hold for this layout. ``make signoff`` then took 36 minutes. It rewrote
 ``runs/final-paths.rst`` with no change, drew the picture now in the README,
 built the hand-off set and read it back, ran the own checks and then the
 sign-off command::
@@ -32,7 +33,7 @@ sign-off command::
   check_utilization: PASS
   check_no_slvt: PASS (2 files, no SLVT cell or implant)
   SCAN SHIFT PASS: 16 chains, 28133 flops, 3756 shift cycles
-  eqcheck: exit 0 on build/final/final.v
+  equivalence: exit 0 on build/final/final.v
   PASS  mutants      2 of 2 items passed, 988 s
   PASS  gatesim      24 of 24 items passed, 1026 s
   PASS  drc          3 of 3 items passed, 1079 s
