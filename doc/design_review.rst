@@ -384,3 +384,86 @@ release 1.1 on.
        sites, the script stops and reports instead of repairing.
      - the frozen check of the ECO's sign-off (placement kept), and run
        eco-1 with what the script placed
+
+
+Spare cells for release 1.2
+---------------------------
+
+Release 1.2 adds clusters of spare cells to the routed layout of release 1.1,
+so that fixes after the base-layer tape-out can change metal only. The review
+of its plan found the cases S1 to S5. Each was worked through against the
+project's own figures and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A fix adds a gate on the counter path from ``error_count[1]`` to
+       ``error_count[31]`` of port 0 (+38.8 ps at SS) through a spare 14 um
+       away on a 20 um grid. Each 20 um leg is about 3.6 fF, and an x1 cell
+       at SS adds 5 to 8 ps per fF, so the two legs cost 35 to 50 ps before
+       the spare's own delay.
+     - The plan states the cost of a leg at SS, and every spare is x1 or
+       stronger, with an LVT inverter and NAND2. A dense grid of 10 um
+       covers the cells of every endpoint that keeps less than 80 ps at SS
+       in the path record (the register file's counters and the skid
+       pointers), so a cluster is within about 7 um of each.
+     - the spare map, and run eco-2 with the distance from each limiting
+       path group to the nearest cluster
+   * - S2
+     - high
+     - A register-file fix that uses a spare flop on ``clk_apb`` makes an
+       unsynchronized crossing into ``clk_core``, which the crossings check
+       fails. The plan gave ``clk_apb`` to the spare flops near the register
+       file, but the register file and the core half of the bridge are on
+       ``clk_core``.
+     - Every spare flop takes an ungated ``clk_core`` leaf, except in
+       clusters whose nearest functional flops are on ``clk_apb`` (chain
+       15), which take a ``clk_apb`` leaf.
+     - the clock column of the spare map, and the spare check of the
+       floorplan and scan check (``make check-spares``), which fails a spare
+       flop whose clock differs from its nearest functional flops'
+   * - S3
+     - high
+     - A spare flop's 0.52 fF clock pin and a 10 um stub on an x4 leaf
+       driver add about 1.4 ps at FF to every sink of the leaf. Port 3's
+       input register keeps +2.3 ps of hold at FF and the block +1.6 ps. The
+       router reroutes the leaf in full and may move neighbours, and the
+       goals allowed no cell beyond the spares.
+     - The script estimates each candidate leaf's shift and takes only a
+       leaf whose sinks keep at least 5 ps of hold at FF and whose launched
+       paths keep at least 10 ps of setup at SS after it. The stub is capped
+       at 10 um, and a flop with no such leaf is left out. A hold miss that
+       remains is mended with delay cells in free sites, at most 10 by the
+       goals set before the run.
+     - run eco-2 with hold at FF before and after on every changed leaf,
+       and sign-off's slack check (run eco2-signoff-1)
+   * - S4
+     - low
+     - DRC draws favour windows with many wires. Nine draws on release 1.0
+       (run drc-1) never reached 11 windows at the west end of the band or
+       several at the east ends of the bank rows, where the grid puts
+       clusters, so drawing until every touched window is checked may never
+       end.
+     - The number of draws is set before the first (about ten), and the
+       record lists the touched windows left unchecked. Every cluster has
+       the same cells in the same order, so one clean cluster covers the
+       inside of the others, though not their neighbours.
+     - run eco2-drc-1, with the number of draws set before the first and
+       the touched windows left unchecked
+   * - S5
+     - low
+     - Fill put back after detailed routing places decaps whose first-metal
+       shapes can break spacing to the new wires, and the route check allows
+       no marker.
+     - Fill goes back around each cluster before detailed routing, as in
+       ECO 1's script.
+     - the route check, and sign-off's routing and DRC checks on ECO 2's
+       layout (run eco2-signoff-1)

@@ -115,17 +115,137 @@ the block is held to 2% of the supply per rail, with 3.5 mW in each bank and
 the chip grid must leave room for the block's share.
 
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.2 is the layout for the chip's base-layer tape-out. It is release
+1.1 with clusters of spare cells added, and its function, pins, pin order
+and outline are those of release 1.1. Every later change to the block is
+metal-only. It changes only wires and vias, and takes any gate or flop that
+it needs from the spare cells.
+
+A cluster is 13 cells that abut in one row, always in the same order. The
+clusters stand on a grid of about 20 um over the standard-cell rows and of
+about 10 um over the paths that keep least setup slack (the register file's
+counters and the skid pointers of the ports). The pin channels between the
+banks have none.
+
+.. list-table:: Cells of a cluster, west to east
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Name ending
+     - Cell
+     - Function
+   * - ``inv_0``
+     - ``INVx1_ASAP7_75t_R``
+     - inverter
+   * - ``inv_1``
+     - ``INVx2_ASAP7_75t_L``
+     - inverter, LVT
+   * - ``buf_0``
+     - ``BUFx4f_ASAP7_75t_R``
+     - buffer
+   * - ``nand2_0``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2-input NAND
+   * - ``nand2_1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2-input NAND, LVT
+   * - ``tiehi_0``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - tie-high
+   * - ``nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2-input NOR
+   * - ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2-input NOR
+   * - ``aoi22_0``
+     - ``AOI22x1_ASAP7_75t_R``
+     - AND-OR-invert 2-2
+   * - ``tielo_0``
+     - ``TIELOx1_ASAP7_75t_R``
+     - tie-low
+   * - ``oai22_0``
+     - ``OAI22x1_ASAP7_75t_R``
+     - OR-AND-invert 2-2
+   * - ``xor2_0``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 2-input XOR
+   * - ``flop_0``
+     - ``SDFHx1_ASAP7_75t_R``
+     - scan flop
+
+Every spare instance is named ``spare_<cluster>_`` and the name ending of the
+table, for example ``spare_x07_y03_nand2_1``. The cluster name
+``x<KK>_y<LL>`` gives the indices of its grid point, which lies at
+(12.16 + 10 KK, 12.16 + 10 LL) um from the die's origin, and the cluster
+stands within 10 um of it (5 um where KK or LL is odd). A query by the name pattern ``spare_*`` finds
+every spare in the netlist or the database, and ``spare_x07_y03_*`` one
+cluster. The spare map, ``spare_map.tsv`` in the
+hand-off set of release 1.2, lists every spare cell. Its first line is a
+comment that says that it is generated, and the second is the header:
+
+.. list-table:: Columns of the spare map (tab-separated)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Column
+     - Content
+   * - ``cluster``
+     - cluster name, ``x<KK>_y<LL>``
+   * - ``instance``
+     - instance name
+   * - ``cell``
+     - library cell
+   * - ``function``
+     - the cell's function
+   * - ``x``, ``y``
+     - lower-left corner in um, three decimals
+   * - ``orient``
+     - ``R0`` or ``MX``, the orientation of the row
+   * - ``net``
+     - output net, or ``-``. Only the tie cells have one
+   * - ``ties``
+     - the tied input pins as ``PIN=NET`` pairs separated by commas, or ``-``
+   * - ``clock``
+     - the flop's clock net, or ``-``
+
+A metal-only change uses a spare as follows:
+
+- Every spare input is tied to its cluster's ``spare_<cluster>_tie_high`` or
+  ``spare_<cluster>_tie_low`` net, which keeps every output static. The
+  change disconnects the tie pins that it needs from their tie net and
+  routes new metal to them and from the output. Unused inputs stay tied.
+- A spare flop's clock pin is already on an ungated leaf of the clock of the
+  functional flops nearest to it (``clk_core``, or ``clk_apb`` among the APB
+  side's flops), so the change routes no clock. Its D, SI and SE are tied
+  low, and it is on no scan chain.
+- The LVT inverter and NAND2 are the fast cells for a fix on a path near its
+  limit. The kit has no SLVT cell.
+- Wire to a spare costs time at SS. Routed wire is about 0.18 fF/um and an
+  x1 cell adds 5 to 8 ps per fF, so a 20 um leg costs about 20 to 25 ps. A
+  fix through a cluster of the 20 um grid needs a leg each way, 35 to 50 ps,
+  more than the register file's counters keep (+38.8 ps). Every path that
+  keeps less than 80 ps has a cell within 14 um of a cluster, and half of
+  them within 7 um, one short leg each way (run eco-2).
+
+
 Hand-off views
 --------------
 
-``make handoff CHECK_STAGE=eco`` builds the hand-off set of release 1.1 from
-the ECO's routed database into ``build/eco/handoff``, and ``make handoff``
-builds release 1.0's from its final routed database into ``build/handoff``.
-Every file of a set lies in one folder, and ``files.sha256`` there lists each
-file with its SHA-256 in the format that ``sha256sum -c`` reads. The ECO moved
-no pin, so release 1.1's pin files and the pins and size of its LEF equal
-release 1.0's, which the set's build checks against release 1.0's set. The
-LEF's obstructions differ over the wires that the ECO rerouted.
+``make handoff CHECK_STAGE=eco2`` builds the hand-off set of release 1.2 from
+ECO 2's routed database into ``build/eco2/handoff``. ``make handoff
+CHECK_STAGE=eco`` builds release 1.1's from ECO 1's routed database into
+``build/eco/handoff``, and ``make handoff`` builds release 1.0's from its
+final routed database into ``build/handoff``. Every file of a set lies in one
+folder, and ``files.sha256`` there lists each file with its SHA-256 in the
+format that ``sha256sum -c`` reads. Neither ECO moves a pin, so the pin files
+and the pins and size of the LEF of releases 1.1 and 1.2 must equal release
+1.0's, which the set's build checks against release 1.0's set. The LEF's
+obstructions differ over the cells and wires that the ECOs added or rerouted.
+Only the set of release 1.2 carries the spare map.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +293,10 @@ LEF's obstructions differ over the wires that the ECO rerouted.
    * - Vt mix
      - ``vt_mix.rst``
      - cell count by threshold flavour in the netlist and the GDS of the set
+   * - spare map
+     - ``spare_map.tsv``
+     - copy of the spare map that ECO 2's script writes beside its database
+       (release 1.2 only)
 
 The banks and descriptor macros have only a typical timing view. The Liberty
 models, and every figure that a timing run on the netlist gives for a path

@@ -906,6 +906,227 @@ tree of 609 buffers in 2 levels. A core chain of 1,855 flops shifts in
 specification.
 
 
+Spare cells
+-----------
+
+Release 1.2 is the layout for the chip's base-layer tape-out. After that
+tape-out a fix can change only metal and vias, so it needs gates and flops
+that already stand in the layout. Release 1.2 is therefore release 1.1 with
+spare cells added by a second ECO, ``flow/eco_spares.tcl``, which ``make
+eco2`` runs on ECO 1's routed database. No cell of release 1.1 moves, is
+resized or is removed, and the pins, pin order, outline and clock tree cells
+stay as they are. Fill is taken out only where a spare goes, and it is put
+back around the cluster before detailed routing, because the kit's decaps
+carry first-metal shapes. The spares are in no functional cone, so the RTL and
+the function are those of release 1.1, and the ECO's netlist is proved equal
+to the patched RTL as for ECO 1.
+
+Cluster
+~~~~~~~
+
+Spares stand in clusters of 13 cells that abut in one row. A cluster holds
+the functions that small fixes need most, in the drive strengths that
+synthesis used most, and every cell is x1 or stronger. The order from west
+to east is the same in every cluster, and each cell takes the orientation of
+its row (``R0`` or ``MX``).
+
+.. list-table:: Cells of a cluster, west to east
+   :header-rows: 1
+   :widths: 24 28 8 40
+
+   * - Function
+     - Cell
+     - Count
+     - Note
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 1
+     - 
+   * - inverter, LVT
+     - ``INVx2_ASAP7_75t_L``
+     - 1
+     - fast cell for a path near its limit
+   * - buffer
+     - ``BUFx4f_ASAP7_75t_R``
+     - 1
+     - drives a fix across a cluster pitch
+   * - 2-input NAND
+     - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - 
+   * - 2-input NAND, LVT
+     - ``NAND2x1_ASAP7_75t_L``
+     - 1
+     - fast cell for a path near its limit
+   * - tie-high
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - holds 10 inputs of the cluster
+   * - 2-input NOR
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 
+   * - AND-OR-invert 2-2
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - also a 2:1 mux with an inverter
+   * - tie-low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds 14 inputs of the cluster
+   * - OR-AND-invert 2-2
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 
+   * - 2-input XOR
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - counters and compares. Smaller and stronger than XOR2x1, and the XOR
+       that synthesis used
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - the block's most common flop (27,458 of the routed netlist's flops)
+
+A cluster is 101 sites of 0.054 um, 5.454 um wide, and covers 1.47 um2. The
+kit has no SLVT, so the two LVT cells are the fastest that a fix can use.
+
+Every spare input is tied within its cluster. The tie-high cell drives the A
+pins of both inverters, the A and B pins of both NAND2 cells and the four
+inputs of the OAI22. The tie-low cell drives the buffer's A, the A and B pins
+of both NOR2 cells, the four inputs of the AOI22, the XOR2's A and B, and the
+flop's D, SI and SE. Every spare output is then static, and no output has a
+net. The tie nets are ``spare_<cluster>_tie_high`` and
+``spare_<cluster>_tie_low``.
+
+Grid
+~~~~
+
+Clusters are planned on a lattice of 10 um over the core. Its points lie at
+(12.16 + 10k, 12.16 + 10l) um for whole k and l, starting 10 um in from the
+core's lower-left corner at (2.16, 2.16).
+
+The main grid takes the points with even k and l, a pitch of 20 um. Every
+cell is then within about 14 um of a main point (half the diagonal of a
+20 um square), which is 20 um of routing. A main point counts if a
+standard-cell row lies within 10 um of it. That keeps 86 of the 150 main
+points over the core: the band between the bank rows and the rows beside the
+macros at the east ends of the bank rows. The pin channels have no rows and
+get no cluster.
+
+Reaching a spare is not free. Routed wire is about 0.18 fF/um and an x1
+cell at SS adds 5 to 8 ps per fF, so a 20 um leg is about 3.6 fF and 20 to
+25 ps. A fix through a spare 14 um away needs a leg each way, 35 to 50 ps
+before the spare's own delay. The register file's counters keep +38.8 ps at
+SS (record eco-paths), so a fix there could not use the main grid.
+
+The dense grid covers the paths that limit the block, the worst setup paths
+at SS in func of every endpoint that keeps less than 80 ps. A path with 80 ps
+or more absorbs the two legs of a main-grid fix and keeps about 30 ps for the
+spare itself. On ECO 1's layout there are 73 such endpoints, mostly in two
+groups:
+
+- the register file's counters, worst +38.8 ps
+  (``u_register_file.g_port[0].error_count[1]`` to ``error_count[31]``),
+- the skid pointers of the ports, worst +58.1 ps
+  (``g_port[2].u_port.u_skid.read_pointer[1]`` to ``write_pointer[2]``),
+
+and five enables of the banks' clock gates.
+
+Their cells lie in 58 squares of 10 um around lattice points. 18 of those
+points are main points, and the other 40 form the dense grid. A cell of a
+limiting path is then within about 7 um of a cluster, one leg of about 10 um
+(1.8 fF, 9 to 14 ps) each way.
+
+Each grid point takes the nearest row position within half its pitch (10 um
+on the main grid, 5 um on the dense grid) where 101 sites of one row hold no
+logic cell. Fill does not count, because it is taken out. A point with no
+such place is dropped, and the script prints it. On ECO 1's layout 67 of the
+86 main points have room within 10 um, with a median move of 4.3 um.
+
+Clock of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flop with a tied clock would be a register with no clock for the timer, and
+a fix that uses it would have to route and balance a clock in metal alone.
+Each spare flop's clock pin is therefore on an ungated leaf net of
+``clk_core``, one driven by a clock buffer with no clock gate between it and
+the clock port. Clusters whose nearest functional flops are on ``clk_apb``
+(chain 15, the APB side's fewer than 200 flops) take a ``clk_apb`` leaf
+instead. The register file and the core half of the APB bridge are on
+``clk_core``, so a spare flop among them is on ``clk_core`` too, and a fix
+there adds no crossing.
+
+A clock pin and its stub slow every sink of the leaf. A spare flop's clock
+pin (0.52 fF) and a 10 um stub (1.8 fF) on an x4 leaf driver add about 1.4 ps
+at FF, while release 1.1 keeps +1.6 ps of hold at FF. The script chooses
+each flop's leaf as follows:
+
+- The candidates are the ungated leaf nets of the cluster's clock with a sink
+  within 10 um (Manhattan) of the flop's clock pin, so the stub is at most
+  10 um.
+- For each candidate it estimates the added load, the clock pin plus
+  0.18 fF/um of stub, and the shift that it gives at FF and at SS from the
+  driver's delay per fF.
+- It takes the nearest leaf whose sinks keep at least 5 ps of hold at FF and
+  whose paths launched from its sinks keep at least 10 ps of setup at SS
+  after the shift.
+- A flop with no such leaf is left out, and the script prints it. The other
+  12 cells of its cluster stay.
+
+The router reroutes every changed leaf in full and may move neighbours, so
+the routed shift can differ from the estimate, which the two margins allow
+for. A hold miss that remains is mended with delay cells in free sites, at
+most 10, and none is expected.
+
+Spare flops are on no scan chain. Their SI and SE are tied low, their outputs
+have no net, and they hold no state that the function reads. Full scan of the
+function is unchanged, and the scan check lists the spare flops by name as its
+one exception.
+
+Names and spare map
+~~~~~~~~~~~~~~~~~~~
+
+A cluster is named ``x<KK>_y<LL>`` after the indices k and l of its grid
+point, two digits each, even when the cluster moved to find room. Its cells
+are ``spare_<cluster>_<function>_<n>`` with the functions ``inv``, ``buf``,
+``nand2``, ``tiehi``, ``nor2``, ``aoi22``, ``tielo``, ``oai22``, ``xor2`` and
+``flop`` (for example ``spare_x07_y03_nand2_1``), so a later script finds
+them by name pattern.
+
+The script writes the spare map, ``build/eco2/final/spare_map.tsv``, beside
+the database, with one line per spare cell: its cluster, instance, cell,
+function, place, orientation, output net, tie connections and clock net. The
+hand-off set carries it, and the integration notes give its columns.
+
+Count and area
+~~~~~~~~~~~~~~
+
+The grid has 86 main and 40 dense points, so at most 126 clusters of 13
+cells can be placed: 1,638 cells and about 185 um2, about 1.2% of the
+15,500 um2 of standard cells. The rows hold 29,470 um2 and the standard cells
+fill about 53% of them, so the count is limited by free runs of 101 sites near
+each point rather than by area. With the room measured on ECO 1's layout we
+expect about 67 main clusters and a few tens of dense ones, some 1,100 to
+1,300 cells. Release 1.2 will then hold about 81,000 placed instances (fill
+and decaps aside), against 79,833 in release 1.1.
+
+The goals of the ECO's sign-off configuration
+(``signoff/tephra_ebuf_eco2.toml``) are set from these counts before the
+first run:
+
+- no cell moved, removed or resized,
+- at most 1,648 cells added, 126 clusters of 13 and 10 hold cells,
+- at most 418 nets rerouted, a tie-high net, a tie-low net and a clock leaf
+  for each of the 126 clusters (378) and 40 for neighbours that the router
+  moves.
+
+The spare check of the floorplan and scan check (``make check-spares``) holds
+the clusters to this plan. It fails a cluster in a pin channel or over a
+keep-out, an untied spare input, and a spare flop whose clock differs from
+that of its nearest functional flops.
+
+
 RTL freeze
 ----------
 
