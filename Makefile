@@ -17,6 +17,7 @@ include tools/sim.mk
 include tools/check.mk
 include tools/eco.mk
 include tools/eco2.mk
+include tools/eco2_bench.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS
 model-test:
