@@ -57,8 +57,8 @@ ci-eco: eco check-eco-route $(ECO)/design.json $(ECO)/synth/tephra_ebuf.v
 	signoff run $(ECO_CONFIG) --early $(ECO)/final/final.def --out $(BUILD)/signoff/eco-early
 
 # The spare cells on the ECO's routed database, held to the same patched RTL, the spare plan and the early
-# checks of their configuration.
-ci-eco2: eco2 check-eco2-route $(ECO2)/design.json
+# checks of their configuration, and the proofs of the surviving mutants.
+ci-eco2: eco2 check-eco2-route $(ECO2)/design.json mutant-proofs
 	$(MAKE) --no-print-directory CHECK_STAGE=eco2 equivalence
 	$(MAKE) --no-print-directory CHECK_STAGE=eco2 check-spares
 	signoff run $(ECO2_CONFIG) --early $(ECO2)/final/final.def --out $(BUILD)/signoff/eco2-early
