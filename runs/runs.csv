@@ -25,3 +25,5 @@ eco-drc-1,ECO DRC draws,,,,,0,,,six clean draws (default and seeds 2 4 5 8 10) h
 eco-signoff-1,ECO sign-off,38.1,0.0,1.6,0,0,38738,79833,signoff run --record on tephra_ebuf_eco1.toml: SIGNOFF PASS (29 checks); power 86.5 mW with the ECO bench's workload
 signoff-7,sign-off,38.1,0.0,1.6,0,0,38738,79833,release 1.1: .ci/run (19 min) then make signoff from a clean clone of 1dff82a; release 1.0 DEF equal to final-2's and ECO DEF equal to eco-signoff-1's; SIGNOFF PASS for both configurations (29 and 30 checks); every own check passes on both layouts
 release-2,sign-off release,38.1,0.0,1.6,0,0,38738,79833,signoff run --release on tephra_ebuf_eco1.toml on the signoff-7 build: SIGNOFF PASS (30 checks)
+eco-2,ECO 2 on release 1.1 layout,32.8,0.0,1.2,0,0,38857,80919,85 spare clusters (67 of 86 main and 18 of 40 dense grid points) and 66 spare flops on ungated leaves; 1086 cells added; 0 start cells moved; 226 nets routed by the script (247 in sign-off); flow timer figures
+eco2-signoff-1,ECO 2 sign-off,38.1,0.0,1.6,0,0,38857,80919,signoff run --record on tephra_ebuf_eco2.toml: SIGNOFF PASS (29 checks); frozen keeps pins pin order outline placement and clock tree but for the 66 spare flops

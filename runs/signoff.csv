@@ -31,3 +31,19 @@ tephra_ebuf-eco1,setup_slack_ns,0.038114
 tephra_ebuf-eco1,synth_cells,66127
 tephra_ebuf-eco1,timed_endpoints,119646
 tephra_ebuf-eco1,wire_length_um,885681
+tephra_ebuf-eco2,bench_close_to_line_cycles,16
+tephra_ebuf-eco2,bench_cycles,19926
+tephra_ebuf-eco2,bench_lane_gbps,284.16
+tephra_ebuf-eco2,cell_area_um2,15553
+tephra_ebuf-eco2,core_area_um2,59432.9
+tephra_ebuf-eco2,die_area_um2,61805
+tephra_ebuf-eco2,excepted_endpoints,450
+tephra_ebuf-eco2,exceptions,18
+tephra_ebuf-eco2,hold_slack_ns,0.00156
+tephra_ebuf-eco2,max_delays_ns,10.9009
+tephra_ebuf-eco2,period_ns,0.9009
+tephra_ebuf-eco2,power_mw,86.6486
+tephra_ebuf-eco2,setup_slack_ns,0.038114
+tephra_ebuf-eco2,synth_cells,66127
+tephra_ebuf-eco2,timed_endpoints,119646
+tephra_ebuf-eco2,wire_length_um,886504
