@@ -10,8 +10,9 @@ default draw of the whole sign-off run and nine more with ``--seed 2`` to
   signoff run signoff/tephra_ebuf_eco2.toml --only drc --seed N -j 3 --out build/signoff/eco2-drc-N
 
 All ten were run on the layout of run eco-2 (final DEF sha256 a7950aba) and
-all passed with 0 violations outside the 13 rules that stock blocks break
-too. The listing below comes from ``flow/drc_windows.py``, which places each
+all passed with 0 violations outside the rules that stock blocks break too,
+which sign-off counts but does not judge (14 rules here, 13 in ECO 1's
+draws; see below). The listing below comes from ``flow/drc_windows.py``, which places each
 draw's windows on the die and the boxes of ``touched.tsv`` (the spare cells
 and the wires of every net that the script routed) on them::
 
@@ -77,6 +78,25 @@ Seventy-one clusters were checked whole, 37 in ``R0`` rows and 34 in ``MX``
 rows, so both orientations of the cluster's fixed cell order were checked
 inside and against their neighbours. The sign-off run's own default draw
 (eco2-signoff-1) is the same draw as in the layout run eco2-full1.
+
+Markers of rules that sign-off does not judge
+---------------------------------------------
+
+The clusters bring markers of one such rule that release 1.0 and ECO 1 did
+not have, and more of another. In the default draw (``drc/violations.txt``
+of run eco2-signoff-1) against ECO 1's (eco-signoff-1)::
+
+  rule            ECO 1   ECO 2   in spare cells
+  LIG.LISD.S.7        0     224   nand2_1 60, tiehi_0 60, aoi22_0 51, tielo_0 53
+  V0.S.1            276     332   nand2_1 30, aoi22_0 26
+
+Every new marker lies at one of the two tie cells of a cluster and the cell
+west of it: ``NAND2x1_ASAP7_75t_L`` against ``TIEHIx1`` and ``AOI22x1``
+against ``TIELOx1``. Both rules are in the kit's list of rules that stock
+blocks break, so the DRC check passes, but the markers are the fixed cell
+order's doing. A fill site on each side of the tie cells may avoid them;
+that was not tried, since it changes the cluster's layout and the base
+layers, and it is left open in release 1.2.
 
 Touched windows left unchecked
 ------------------------------
