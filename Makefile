@@ -18,6 +18,7 @@ include tools/check.mk
 include tools/eco.mk
 include tools/eco2.mk
 include tools/eco2_bench.mk
+include tools/mutant_formal.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS
 model-test:

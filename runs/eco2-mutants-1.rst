@@ -9,9 +9,11 @@ the patched RTL does or with a written reason why no test can see it. The RTL
 and the draws stay as they are.
 
 None of the seven can be caught by a test that the specification supports.
-Two are proved equal to the patched RTL in the functional mode. Four are
-equal at the pins for reasons that rest on what the design can reach, which
-the equivalence checker did not prove, and one changes only bytes that the
+Two are proved equal to the patched RTL in the functional mode by the
+equivalence checker. Four are equal at the pins for reasons that rest on what
+the design can reach; the checker had no answer on them, and sequential
+proofs of their units in the open formal tools pass under stated
+assumptions on the units' inputs. One changes only bytes that the
 specification leaves undefined. No test was added, so there is no bench patch
 for ECO 2, and ``build/eco2/design.json`` is byte for byte ECO 1's
 description.
@@ -35,7 +37,7 @@ We ran the two draws again on ECO 1's configuration (runs ``seed2`` and
      - 13
      - ``ebuf_descriptor_ram.sv`` line 11: ``write`` stuck at 1 at the
        descriptor macro's ``we_in`` (port 3)
-     - listed survivor, equal at the pins, no proof
+     - sequential proof of its unit, under assumptions
    * - seed 2
      - 15
      - ``ebuf_reset_synchronizer.sv`` line 18: ``~reset_n`` stuck at 0 in
@@ -45,7 +47,7 @@ We ran the two draws again on ECO 1's configuration (runs ``seed2`` and
      - 95
      - ``ebuf_bank_control.sv`` line 133: ``start`` inverted as the load
        enable of ``replay_words`` (port 7, bank 0)
-     - listed survivor, equal at the pins, no proof
+     - sequential proof of its unit, under assumptions
    * - seed 2
      - 98
      - ``ebuf_write_assembler.sv`` line 136: ``word_slot == 3`` stuck at 1
@@ -55,12 +57,12 @@ We ran the two draws again on ECO 1's configuration (runs ``seed2`` and
      - 100
      - ``ebuf_write_skid.sv`` line 125: ``push & push_first`` stuck at 0 in
        the skid's ``segment_count`` (port 5)
-     - listed survivor, equal at the pins, no proof
+     - sequential proof of its unit, under assumptions
    * - seed 3
      - 0
      - ``ebuf_clock_gate.sv`` line 12: the reset term stuck at 0 in the gate
        of stamp entry 4 (port 6)
-     - listed survivor, equal at the pins, no proof
+     - sequential proof of its unit, under assumptions
    * - seed 3
      - 14
      - ``ebuf_reset_synchronizer.sv`` line 18: ``rst_apb_n`` stuck at 1 in
@@ -209,6 +211,107 @@ overwritten, so at the queue alone the mutant is not equal, and a proof would
 have to take the port's assembler in as well.
 
 
+Sequential proofs of four survivors
+-----------------------------------
+
+Where the equivalence checker had no answer, the open formal tools stand in.
+For seed 2's 13, 95 and 100 and seed 3's 0, ``make mutant-formal``
+(``tools/mutant_formal.mk``) builds a miter of the smallest unit that holds
+the change and its mutant copy, with every module of the copy renamed so
+that both elaborate side by side, and proves it in SymbiYosys (``smtbmc
+yices``, mode ``prove``, k-induction at depth 8, that is 4 core cycles). Both
+copies start from one arbitrary state, equal only at the first step, reset
+is held to the first edge and free afterwards, and every output of the unit
+is asserted equal at every step. The relations that make the induction close
+(pointers, counts, entries held in the queue) are written as assertions and
+proved, not assumed. The clock gate is a latch-and-AND model of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 14 14
+
+   * - Mutant
+     - Unit
+     - Yices
+     - Z3
+   * - seed 2, 13
+     - ``ebuf_descriptor_queue`` with the descriptor macro's model and clock
+       gates
+     - pass, 152 s
+     - pass, 206 s
+   * - seed 3, 0
+     - ``ebuf_descriptor_queue``
+     - pass, 174 s
+     - pass, 198 s
+   * - seed 2, 100
+     - ``ebuf_write_skid``
+     - pass, 26.5 s
+     - pass, 128 s
+   * - seed 2, 95
+     - ``ebuf_bank_control``
+     - pass, 1.1 s
+     - pass, under 1 s
+
+The unit's inputs are held to what the specification guarantees, each as an
+assumption with its section of the tephra-ebuf specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Unit
+     - Assumption
+     - Section
+   * - all
+     - ``scan_en`` is 0
+     - Levels, clocks, resets and modes
+   * - queue
+     - no pop without a head descriptor
+     - Read side and scheduler
+   * - queue
+     - no write while the queue holds 64 entries
+     - Drops (the queue reserve), Units and data flow
+   * - skid
+     - no push when full, no pop when empty
+     - Drops, Skid and bank port
+   * - skid
+     - the first-line flag is set exactly when no segment is open
+     - Write side, Skid and bank port, Drops
+   * - bank
+     - the length of the segment in flight stays stable while the bank
+       replays it
+     - Read side and scheduler
+   * - bank
+     - no replay step in the cycle after the start
+     - Lane latency (the grant is captured at g, the step register at g + 3)
+
+The last three are read from the specification's description of segment
+order and timing rather than stated there in those terms: the specification
+names no first-line flag, and the length input is the in-flight descriptor's
+length field only by the port's wiring. The last one is essential: without
+it seed 2's 95 differs at ``ram_address`` at step 5, where a one-line replay
+ending in the cycle after its start would read the previous segment's
+length. So the reason given for 95 above holds only because the port never
+steps a bank in the cycle after its start. None of these assumptions is
+proved against the enclosing port.
+
+Each proof was seen to fail on a mutant that the bench catches, run through
+the same rule with another patch folder::
+
+  make mutant-formal-NAME MUTANT_FORMAL_PATCHES=build/eco2/formal/killed MUTANT_FORMAL=build/eco2/formal/killed/runs
+
+- queue (seed 2's 6, ``stored == '0`` inverted in the bypass): failed
+  assertion at ``head_stamp``, step 1; and with ``refill_return`` stuck at 1,
+  a lemma at step 3;
+- skid (seed 2's 5, ``whole_segment`` inverted): the ``write_pointer`` lemma
+  at step 5;
+- bank (seed 2's 95 with the default draw's 99, ``step_read`` inverted):
+  ``head_offset`` at step 3.
+
+Each of the last three assumptions, taken out, makes its proof fail (runs in
+``build/eco2/formal/checks``). An empty patch is refused. ``make
+mutant-formal`` takes about 6 minutes with ``-j 2`` and is not part of CI.
+
 Draws after the change
 ----------------------
 
@@ -252,17 +355,17 @@ sign-off command, which counts the two proved mutants as survivors still::
      - all modules, 26 of 30
      - 28 (seed2)
      - 28 (eco2-seed2)
-     - 13
+     - none (13 by a sequential proof)
    * - seed 2
      - control logic, 14 of 20
      - 17 (seed2)
      - 17 (eco2-seed2)
-     - 95, 98, 100
+     - 98 (95 and 100 by sequential proofs)
    * - seed 3
      - all modules, 26 of 30
      - 28 (seed3)
      - 28 (eco2-seed3)
-     - 0
+     - none (0 by a sequential proof)
    * - seed 3
      - control logic, 14 of 20
      - 20 (seed3)
@@ -280,8 +383,11 @@ count). The twelve runs took 12.6 s, 11.8 s and 12.2 s together
 Open points
 -----------
 
-- Five survivors stay listed: seed 2's 13, 95, 98 and 100 and seed 3's 0.
-  Both draws still meet their bars with them.
+- Seed 2's 98 stays listed: it changes only bytes that the specification
+  leaves undefined, and no test can see it. Seed 2's 13, 95 and 100 and
+  seed 3's 0 are proved equal at their unit under the assumptions above,
+  which are not themselves proved against the port. Both draws still meet
+  their bars.
 - The two proofs hold in func mode only. The mutants change the reset of the
   bridge's two halves in shift mode, which the RTL does not model.
 - The patches mutate a module, not the one instance that the draw chose.
