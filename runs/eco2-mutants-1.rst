@@ -310,7 +310,8 @@ the same rule with another patch folder::
 
 Each of the last three assumptions, taken out, makes its proof fail (runs in
 ``build/eco2/formal/checks``). An empty patch is refused. ``make
-mutant-formal`` takes about 6 minutes with ``-j 2`` and is not part of CI.
+-j 2 mutant-formal`` passed all four again from the Makefile in 3 min 22 s
+(sby exit 0 after 1.2, 32.2, 165.1 and 168.4 s), and is not part of CI.
 
 Draws after the change
 ----------------------
