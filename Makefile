@@ -70,9 +70,9 @@ check-spares: $(ECO2)/final/final.def
 	  --kit $(BUILD)/kit
 
 # SIGN-OFF
-# Release 1.0 first, then ECO 1 on its layout and ECO 2 on ECO 1's. Each stage runs every own check even when an earlier one
-# fails, and the command last. The picture and the path record are rewritten from each layout, so a changed
-# layout shows as a change to its record under runs/.
+# Release 1.0 first, then ECO 1 on its layout and ECO 2 on ECO 1's. Each stage runs every own check even
+# when an earlier one fails, and the command last. The picture and the path record are rewritten from each
+# layout, so a changed layout shows as a change to its record under runs/.
 SIGNOFF_CONFIG_final := $(CONFIG)
 SIGNOFF_CONFIG_eco := $(ECO_CONFIG)
 SIGNOFF_INPUTS_eco := $(ECO)/design.json $(ECO)/synth/tephra_ebuf.v
