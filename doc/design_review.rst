@@ -440,9 +440,10 @@ project's own figures and fixed in the plan.
      - The script estimates each candidate leaf's shift and takes only a
        leaf whose sinks keep at least 5 ps of hold at FF and whose launched
        paths keep at least 10 ps of setup at SS after it. The stub is capped
-       at 10 um, and a flop with no such leaf is left out. A hold miss that
-       remains is mended with delay cells in free sites, at most 10 by the
-       goals set before the run.
+       at 10 um, and a flop with no such leaf is left out. The goals set
+       before the run allow 10 delay cells to mend a hold miss that
+       remains. The script stops on such a miss instead of mending it, and
+       none occurred.
      - run eco-2 with hold at FF before and after on every changed leaf,
        and sign-off's slack check (run eco2-signoff-1)
    * - S4

@@ -1076,8 +1076,10 @@ each flop's leaf as follows:
 
 The router reroutes every changed leaf in full and may move neighbours, so
 the routed shift can differ from the estimate, which the two margins allow
-for. A hold miss that remains is mended with delay cells in free sites, at
-most 10, and none is expected.
+for. The goals allow up to 10 delay cells in free sites to mend a hold miss
+that remains. None is expected, and the script has no repair step: it times
+every changed leaf after routing and stops the stage on a miss, so that a
+mend is a decision and not a side effect.
 
 Spare flops are on no scan chain. Their SI and SE are tied low, their outputs
 have no net, and they hold no state that the function reads. Full scan of the

@@ -180,6 +180,9 @@ rules, before the edit (ECO 1's extraction) and after it:
      - +1.23
 
 Times are in ps, with no negative slack anywhere. No hold cell was needed.
+The script has no repair step: it stops the stage if a changed leaf misses
+hold after routing, and the 10 delay cells that the goals allow were left for
+a mend decided by hand.
 Sign-off's figures of the same layout are in run eco2-signoff-1.
 
 Changed leaves
