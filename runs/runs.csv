@@ -28,3 +28,5 @@ release-2,sign-off release,38.1,0.0,1.6,0,0,38738,79833,signoff run --release on
 eco-2,ECO 2 on release 1.1 layout,32.8,0.0,1.2,0,0,38857,80919,85 spare clusters (67 of 86 main and 18 of 40 dense grid points) and 66 spare flops on ungated leaves; 1086 cells added; 0 start cells moved; 226 nets routed by the script (247 in sign-off); flow timer figures
 eco2-signoff-1,ECO 2 sign-off,38.1,0.0,1.6,0,0,38857,80919,signoff run --record on tephra_ebuf_eco2.toml: SIGNOFF PASS (29 checks); frozen keeps pins pin order outline placement and clock tree but for the 66 spare flops
 eco2-drc-1,ECO 2 DRC draws,,,,,0,,,ten clean draws set before the first (default and seeds 2 to 10); 367 of 651 windows; 953 of 1086 spare cells and 189 of 226 nets wholly in checked windows; 25 touched windows unchecked
+signoff-8,sign-off,38.1,0.0,1.6,0,0,38857,80919,release 1.2: .ci/run (25 min) then make signoff (116 min) from a clean clone of 8b51803; all three final DEFs equal to the working build's; SIGNOFF PASS for all three configurations (29 30 and 30 checks); every own check passes on each layout
+release-3,sign-off release,38.1,0.0,1.6,0,0,38857,80919,signoff run --release on tephra_ebuf_eco2.toml on the signoff-8 build: SIGNOFF PASS (30 checks)
