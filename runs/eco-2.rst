@@ -296,5 +296,10 @@ Open points
 -----------
 
 - 41 of the 126 planned points have no cluster, and 19 clusters have no flop.
-- The leaf shift is an estimate from the driver's tables. The routed figures
-  above are the check, and they came out below the estimate on every leaf.
+- The leaf shift is an estimate from the driver's tables. Against the routed
+  figures, the rise of each leaf's earliest insertion at FF stayed within
+  the FF estimate on all 56 leaves. The hold loss of the leaf's sinks
+  exceeded it on 14 leaves, by up to 0.66 ps, and the setup loss exceeded
+  the SS estimate on 17 leaves, by up to 1.02 ps. The rerouted leaf and data
+  nets account for the rest. The 5 ps and 10 ps margins absorbed it: the
+  worst changed leaf keeps +6.0 ps of hold and +75.3 ps of setup.
