@@ -37,8 +37,9 @@ MUTANT_UNIT_seed3-14 := $(MUTANT_UNIT_seed2-15)
 MUTANT_RTL_seed3-14 := $(MUTANT_RTL_seed2-15)
 MUTANT_JOB_seed3-14 := $(MUTANT_JOB_FUNC)
 
-# Not proved; the run record gives each verdict. The descriptor macro of seed2-13 is read from its model,
-# because the change is at its pins.
+# No answer from eqcheck within its budget (run record); these four are proved by make mutant-formal, and
+# seed2-98 is not equal. The settings stay so that the attempts can be run again. The descriptor macro of
+# seed2-13 is read from its model, because the change is at its pins.
 MUTANT_QUEUE_RTL := ebuf_descriptor_queue.sv ebuf_descriptor_ram.sv ebuf_clock_gate.sv
 MUTANT_UNIT_seed2-13 := ebuf_descriptor_queue
 MUTANT_RTL_seed2-13 := $(MUTANT_QUEUE_RTL)
