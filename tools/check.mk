@@ -38,10 +38,12 @@ scan-shift: $(CHECK_NETLIST) $(BUILD)/kit/kit.json
 # expanded in the recipes only.
 EQ_DIR := $(CHECK_OUT)/eqcheck
 EQ_BUDGET_S ?= 600
-EQ_PATCHED_STAGES := eco eco2
-EQ_SYNTH := $(if $(filter $(EQ_PATCHED_STAGES),$(CHECK_STAGE)),$(BUILD)/eco/synth,$(BUILD)/synth)
-EQ_PATCHED := $(if $(filter $(EQ_PATCHED_STAGES),$(CHECK_STAGE)),$(BUILD)/eco/src/applied.txt)
-EQ_RTL_FILES = $(if $(filter $(EQ_PATCHED_STAGES),$(CHECK_STAGE)),$(ECO_RTL_FILES),$(RTL_FILES))
+# ECO 3's stage is held to its own patched copy.
+EQ_PATCHED_STAGES := eco eco2 eco3
+EQ_COPY := $(if $(filter eco3,$(CHECK_STAGE)),eco3,eco)
+EQ_SYNTH := $(if $(filter $(EQ_PATCHED_STAGES),$(CHECK_STAGE)),$(BUILD)/$(EQ_COPY)/synth,$(BUILD)/synth)
+EQ_PATCHED := $(if $(filter $(EQ_PATCHED_STAGES),$(CHECK_STAGE)),$(BUILD)/$(EQ_COPY)/src/applied.txt)
+EQ_RTL_FILES = $(if $(filter eco3,$(CHECK_STAGE)),$(ECO3_RTL_FILES),$(if $(filter $(EQ_PATCHED_STAGES),$(CHECK_STAGE)),$(ECO_RTL_FILES),$(RTL_FILES)))
 
 $(EQ_DIR)/ref/inputs.sha256: FORCE $(BUILD)/kit/kit.json $(EQ_PATCHED)
 	@$(STAMP) $@ $(EQ_RTL_FILES) $(BUILD)/kit/kit.json --value "SKID_LINES=$(SKID_LINES)" --value "$(CHECK_REF_VERSION)"

@@ -163,15 +163,16 @@ CHECK_STAGE ?= final
 CHECK_DEF_final := $(BUILD)/final/final.def
 CHECK_DEF_eco := $(BUILD)/eco/final/final.def
 CHECK_DEF_eco2 := $(BUILD)/eco2/final/final.def
+CHECK_DEF_eco3 := $(BUILD)/eco3/final/final.def
 CHECK_DEF_route := $(BUILD)/route/routed.def
 CHECK_DEF := $(CHECK_DEF_$(CHECK_STAGE))
 ifeq ($(CHECK_DEF),)
-$(error CHECK_STAGE=$(CHECK_STAGE) is not a stage with a layout (final, eco, eco2 or route))
+$(error CHECK_STAGE=$(CHECK_STAGE) is not a stage with a layout (final, eco, eco2, eco3 or route))
 endif
 CHECK_LAYOUT := $(patsubst %/,%,$(dir $(CHECK_DEF)))
 CHECK_NETLIST := $(basename $(CHECK_DEF)).v
 CHECK_GDS := $(if $(filter route,$(CHECK_STAGE)),,$(basename $(CHECK_DEF)).gds)
-CHECK_OUT := $(if $(filter eco eco2,$(CHECK_STAGE)),$(BUILD)/$(CHECK_STAGE),$(BUILD))
+CHECK_OUT := $(if $(filter eco eco2 eco3,$(CHECK_STAGE)),$(BUILD)/$(CHECK_STAGE),$(BUILD))
 
 # PARASITICS OF THE LAYOUT UNDER CHECK
 # One extraction in openroad serves the clock check, the path record and the hand-off set at every corner.
@@ -240,8 +241,8 @@ $(HANDOFF)/files.sha256: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF
 	  -exit flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1 || true
 	grep -h "^readback:" $(HANDOFF_WORK)/readback.log || tail -20 $(HANDOFF_WORK)/readback.log
 	grep -q "^readback: PASS" $(HANDOFF_WORK)/readback.log
-	$(if $(filter eco2,$(CHECK_STAGE)),cp $(CHECK_LAYOUT)/spare_map.tsv $(HANDOFF)/spare_map.tsv)
-	$(if $(filter eco eco2,$(CHECK_STAGE)),$(PYTHON) flow/compare_handoff.py $(BUILD)/handoff $(HANDOFF))
+	$(if $(filter eco2 eco3,$(CHECK_STAGE)),cp $(CHECK_LAYOUT)/spare_map.tsv $(HANDOFF)/spare_map.tsv)
+	$(if $(filter eco eco2 eco3,$(CHECK_STAGE)),$(PYTHON) flow/compare_handoff.py $(BUILD)/handoff $(HANDOFF))
 	cd $(HANDOFF) && sha256sum $$(ls) > $(abspath $(HANDOFF_WORK))/files.sha256
 	mv $(HANDOFF_WORK)/files.sha256 $(HANDOFF)/files.sha256
 	ls -l $(HANDOFF)
