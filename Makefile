@@ -5,9 +5,10 @@ BUILD := build
 CONFIG := signoff/tephra_ebuf.toml
 ECO_CONFIG := signoff/tephra_ebuf_eco1.toml
 ECO2_CONFIG := signoff/tephra_ebuf_eco2.toml
+ECO3_CONFIG := signoff/tephra_ebuf_eco3.toml
 PYTHON ?= python3
 
-.PHONY: all ci ci-eco ci-eco2 check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
+.PHONY: all ci ci-eco ci-eco2 ci-eco3 check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
 
 all: place
 
@@ -19,6 +20,7 @@ include tools/eco.mk
 include tools/eco2.mk
 include tools/eco2_bench.mk
 include tools/mutant_formal.mk
+include tools/eco3.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS
 model-test:
@@ -49,12 +51,12 @@ $(CHECK_LAYOUT)/layout.png: $(CHECK_DEF) flow/layout_picture.tcl
 	  openroad -no_init -threads 1 -exit flow/layout_picture.tcl > $(@D)/layout_picture.log 2>&1 \
 	  || (tail -20 $(@D)/layout_picture.log; exit 1)
 
-ci: model-test signoff-function place early check-floorplan check-final equivalence scan-shift ci-eco ci-eco2
+ci: model-test signoff-function place early check-floorplan check-final equivalence scan-shift ci-eco ci-eco2 ci-eco3
 
-# The ECO on the routed database of the flow above, held to the patched RTL, and its bench and early checks.
+# The ECO on the routed database of the flow above, held to the patched RTL, and its early checks. Its bench
+# runs in ECO 3's part, whose bench holds every trial of ECO 1's.
 ci-eco: eco check-eco-route $(ECO)/design.json $(ECO)/synth/tephra_ebuf.v
 	$(MAKE) --no-print-directory CHECK_STAGE=eco equivalence
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco-function
 	signoff run $(ECO_CONFIG) --early $(ECO)/final/final.def --out $(BUILD)/signoff/eco-early
 
 # The spare cells on the ECO's routed database, held to the same patched RTL, the spare plan and the early
@@ -64,14 +66,26 @@ ci-eco2: eco2 check-eco2-route $(ECO2)/design.json mutant-proofs
 	$(MAKE) --no-print-directory CHECK_STAGE=eco2 check-spares
 	signoff run $(ECO2_CONFIG) --early $(ECO2)/final/final.def --out $(BUILD)/signoff/eco2-early
 
+# The metal-only change on ECO 2's database, held to the twice-patched RTL, with its bench, the spare check
+# against its list of used spares, and the early checks of its configuration.
+ci-eco3: eco3 check-eco3-route $(ECO3)/design.json $(ECO3)/synth/tephra_ebuf.v
+	$(MAKE) --no-print-directory CHECK_STAGE=eco3 equivalence
+	$(MAKE) --no-print-directory CHECK_STAGE=eco3 check-spares
+	signoff run $(ECO3_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco3-function
+	signoff run $(ECO3_CONFIG) --early $(ECO3)/final/final.def --out $(BUILD)/signoff/eco3-early
+
 # SPARE CELLS AGAINST THE PLAN
-check-spares: $(ECO2)/final/final.def
-	$(PYTHON) flow/check_spares.py $< --map $(ECO2)/final/spare_map.tsv --chains $(BUILD)/place/scan_chains.json \
-	  --kit $(BUILD)/kit
+# ECO 2's layout has every spare tied; ECO 3's may use only the spares on its list.
+SPARES_STAGE := $(if $(filter eco3,$(CHECK_STAGE)),eco3,eco2)
+SPARES_USED_eco3 := --used eco/eco3/spares_used.tsv
+
+check-spares: $(BUILD)/$(SPARES_STAGE)/final/final.def
+	$(PYTHON) flow/check_spares.py $< --map $(BUILD)/$(SPARES_STAGE)/final/spare_map.tsv \
+	  --chains $(BUILD)/place/scan_chains.json --kit $(BUILD)/kit $(SPARES_USED_$(SPARES_STAGE))
 
 # SIGN-OFF
-# Release 1.0 first, then ECO 1 on its layout and ECO 2 on ECO 1's. Each stage runs every own check even
-# when an earlier one fails, and the command last. The picture and the path record are rewritten from each
+# Release 1.0 first, then ECO 1 on its layout, ECO 2 on ECO 1's and ECO 3 on ECO 2's. Each stage runs every
+# own check even when an earlier one fails, and the command last. The picture and the path record are rewritten from each
 # layout, so a changed layout shows as a change to its record under runs/.
 SIGNOFF_CONFIG_final := $(CONFIG)
 SIGNOFF_CONFIG_eco := $(ECO_CONFIG)
@@ -79,10 +93,13 @@ SIGNOFF_INPUTS_eco := $(ECO)/design.json $(ECO)/synth/tephra_ebuf.v
 SIGNOFF_CONFIG_eco2 := $(ECO2_CONFIG)
 SIGNOFF_INPUTS_eco2 := $(ECO2)/design.json $(ECO)/synth/tephra_ebuf.v
 SIGNOFF_CHECKS_eco2 := check-spares
+SIGNOFF_CONFIG_eco3 := $(ECO3_CONFIG)
+SIGNOFF_INPUTS_eco3 := $(ECO3)/design.json $(ECO3)/synth/tephra_ebuf.v
+SIGNOFF_CHECKS_eco3 := check-spares
 
 signoff:
 	status=0; \
-	for stage in final eco eco2; do \
+	for stage in final eco eco2 eco3; do \
 	  $(MAKE) --no-print-directory CHECK_STAGE=$$stage signoff-stage || status=1; \
 	done; \
 	exit $$status
@@ -106,6 +123,7 @@ PATHS := $(CHECK_OUT)/paths
 PATH_RECORD_final := runs/final-paths.rst
 PATH_RECORD_eco := runs/eco-paths.rst
 PATH_RECORD_eco2 := runs/eco2-paths.rst
+PATH_RECORD_eco3 := runs/eco3-paths.rst
 PATH_RECORD := $(PATH_RECORD_$(CHECK_STAGE))
 PATH_SESSIONS := SS:func:max FF:func:min FF:shift:min
 

@@ -42,6 +42,7 @@ CLOCK_PORTS = ("clk_core", "clk_apb")
 NEIGHBOURS = 8                  # functional flops that vote on a spare flop's clock
 BUCKET = 10.0                   # um, side of the squares that the flops are sorted into
 MAP_COLUMNS = ["cluster", "instance", "cell", "function", "x", "y", "orient", "net", "ties", "clock"]
+USE_COLUMN = "use"              # a metal-only change marks the spares that it uses
 SPARE_CELL = re.compile(r"^spare_(x\d\d_y\d\d)_([a-z0-9]+_\d+)$")
 TIE_NET = re.compile(r"^spare_(x\d\d_y\d\d)_(tie_high|tie_low)$")
 THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
@@ -179,15 +180,17 @@ def read_map(path, scale):
     if not lines or not lines[0].startswith("#") or "generated" not in lines[0].lower():
         raise CannotCheck(f"{path} does not open with the comment line that says it is generated")
     rows = list(csv.reader(lines[1:], delimiter="\t"))
-    if not rows or rows[0] != MAP_COLUMNS:
-        raise CannotCheck(f"{path} has not the header {' '.join(MAP_COLUMNS)}")
+    if not rows or rows[0] not in (MAP_COLUMNS, MAP_COLUMNS + [USE_COLUMN]):
+        raise CannotCheck(f"{path} has not the header {' '.join(MAP_COLUMNS)} [{USE_COLUMN}]")
+    columns = rows[0]
     entries = {}
     for number, row in enumerate(rows[1:], start=3):
         if not row:
             continue
-        if len(row) != len(MAP_COLUMNS):
+        if len(row) != len(columns):
             raise CannotCheck(f"{path} line {number} has {len(row)} fields")
-        entry = dict(zip(MAP_COLUMNS, row))
+        entry = dict(zip(columns, row))
+        entry.setdefault(USE_COLUMN, "-")
         try:
             entry["x"] = round(float(entry["x"]) * scale)
             entry["y"] = round(float(entry["y"]) * scale)
@@ -399,7 +402,7 @@ def check_places(layout, masters, spares, problems):
             problems.append(f"{name} is {component[3]} in row {row[0]}, which is {row[3]}")
 
 
-def check_ties(layout, masters, clusters, problems):
+def check_ties(layout, masters, clusters, used, problems):
     for cluster, cells in sorted(clusters.items()):
         tie_nets = {kind: f"spare_{cluster}_{kind}" for pin, kind in TIE_CELLS.values()}
         for role, (pin, kind) in TIE_CELLS.items():
@@ -412,6 +415,8 @@ def check_ties(layout, masters, clusters, problems):
             for role, pins in table.items():
                 expected.update({(role, pin): tie_nets[kind] for pin in pins.split()})
         for role, (name, component) in cells.items():
+            if name in used:
+                continue
             for pin, direction in masters[component[0]]["pins"].items():
                 net = layout.pin_net.get((name, pin))
                 wanted = expected.get((role, pin))
@@ -430,10 +435,30 @@ def check_ties(layout, masters, clusters, problems):
                 match = SPARE_CELL.match(inst)
                 if not match or match[1] != cluster:
                     problems.append(f"{net} also reaches {unescape(inst)} {pin}")
+
     for net in layout.members:
         match = TIE_NET.match(net)
         if net.startswith("spare_") and (not match or match[1] not in clusters):
             problems.append(f"net {net} belongs to no cluster")
+
+
+def check_used(layout, masters, spares, spare_map, used, problems):
+    # A used spare drives a net and is marked in the map; one that is not on the list stays tied (check_ties).
+    for name in sorted(used):
+        component = spares.get(name)
+        if component is None:
+            problems.append(f"{name} is on the list of used spares but is not a spare cell of the layout")
+            continue
+        pins = masters[component[0]]["pins"]
+        output = next((pin for pin, direction in pins.items() if direction == "OUTPUT"), None)
+        if layout.pin_net.get((name, output)) is None:
+            problems.append(f"{name} is on the list of used spares but drives nothing")
+        mark = spare_map.get(name, {}).get(USE_COLUMN, "-")
+        if mark == "-":
+            problems.append(f"{name} is used, but the map gives it no use")
+    for name, entry in sorted(spare_map.items()):
+        if entry[USE_COLUMN] != "-" and name not in used:
+            problems.append(f"{name} has the use '{entry[USE_COLUMN]}' in the map but is not on the list of used spares")
 
 
 def check_flops(layout, masters, clusters, chained, problems, notes):
@@ -510,6 +535,8 @@ def main():
     parser.add_argument("--map", type=Path, help="spare map; default: spare_map.tsv beside the DEF")
     parser.add_argument("--chains", type=Path, default=Path("build/place/scan_chains.json"))
     parser.add_argument("--kit", type=Path, default=Path("build/kit"))
+    parser.add_argument("--used", type=Path, help="spares that a metal-only change uses, one instance a line "
+                        "(first field; # lines and the header 'instance' are skipped)")
     args = parser.parse_args()
     map_path = args.map or args.def_file.parent / "spare_map.tsv"
     try:
@@ -527,6 +554,16 @@ def main():
                 chained[flop] = chain["chain"]
         layout = read_def(args.def_file, masters)
         spare_map = read_map(map_path, layout.scale)
+        used = set()
+        if args.used:
+            if not args.used.is_file():
+                raise CannotCheck(f"missing {args.used}")
+            for line in args.used.read_text().splitlines():
+                fields = line.split("\t")
+                if line.strip() and not line.startswith("#") and fields[0] != "instance":
+                    used.add(fields[0].strip())
+            if not used:
+                raise CannotCheck(f"{args.used} lists no spare")
 
         problems = []
         notes = []
@@ -543,7 +580,8 @@ def main():
         check_map(layout, masters, spares, spare_map, problems)
         kinds, gaps = check_clusters(layout, masters, clusters, problems, notes)
         check_places(layout, masters, spares, problems)
-        check_ties(layout, masters, clusters, problems)
+        check_ties(layout, masters, clusters, used, problems)
+        check_used(layout, masters, spares, spare_map, used, problems)
         per_clock, stub = check_flops(layout, masters, clusters, chained, problems, notes)
     except (CannotCheck, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_spares: FAIL (cannot check: {type(error).__name__}: {error})")
@@ -557,7 +595,7 @@ def main():
     cells = sum(len(members) for members in clusters.values())
     summary = (f"{len(clusters)} clusters, {kinds['main']} main and {kinds['dense']} dense, {cells} cells, "
                f"{sum(per_clock.values())} flops ({clocks}), {gaps} gaps between the cells of a cluster, "
-               f"every spare flop within {stub:.1f} um of a flop on its leaf")
+               f"every spare flop within {stub:.1f} um of a flop on its leaf, {len(used)} used and the rest tied")
     if problems:
         print(f"check_spares: FAIL ({len(problems)} {'problem' if len(problems) == 1 else 'problems'}; {summary})")
         return 1
