@@ -68,11 +68,17 @@ ci-eco2: eco2 check-eco2-route $(ECO2)/design.json mutant-proofs
 
 # The metal-only change on ECO 2's database, held to the twice-patched RTL, with its bench, the spare check
 # against its list of used spares, and the early checks of its configuration.
-ci-eco3: eco3 check-eco3-route $(ECO3)/design.json $(ECO3)/synth/tephra_ebuf.v
+ci-eco3: eco3 check-eco3-route eco3-layers $(ECO3)/design.json $(ECO3)/synth/tephra_ebuf.v
 	$(MAKE) --no-print-directory CHECK_STAGE=eco3 equivalence
 	$(MAKE) --no-print-directory CHECK_STAGE=eco3 check-spares
 	signoff run $(ECO3_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco3-function
 	signoff run $(ECO3_CONFIG) --early $(ECO3)/final/final.def --out $(BUILD)/signoff/eco3-early
+
+# LAYERS THAT ECO 3 CHANGED
+# Counted in the top cells of the two GDS files: wiring, vias and cell instances.
+.PHONY: eco3-layers
+eco3-layers: $(ECO2)/final/final.gds $(ECO3)/final/final.gds
+	$(PYTHON) flow/compare_layers.py $^ --layer-names $(BUILD)/kit/klayout/asap7.lyp --out $(ECO3)/final/layers.txt
 
 # SPARE CELLS AGAINST THE PLAN
 # ECO 2's layout has every spare tied; ECO 3's may use only the spares on its list.

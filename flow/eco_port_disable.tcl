@@ -170,7 +170,8 @@ if {[dict size $chosen] != 8} {
 }
 
 # TIMING BEFORE
-# Every endpoint that the nets to be changed reach, at SS for setup and at FF for hold.
+# Every endpoint that the nets to be changed reach, at SS for setup and at FF for hold, and at FF in shift
+# mode for the scan paths.
 proc endpoint_slacks {pins scene side} {
   set slacks [dict create]
   set paths [find_timing_paths -to $pins -scenes $scene -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
@@ -189,6 +190,9 @@ foreach record $ports {
 set endpoints [get_fanout -from [lsort -unique $sources] -endpoints_only -flat]
 set setup_before [endpoint_slacks $endpoints func_SS max]
 set hold_before [endpoint_slacks $endpoints func_FF min]
+set_mode shift
+set shift_before [endpoint_slacks $endpoints shift_FF min]
+set_mode func
 puts "eco3: [llength $endpoints] endpoints reached, [dict size $setup_before] timed for setup and [dict size $hold_before] for hold"
 
 # REWIRING
@@ -384,12 +388,14 @@ puts "eco3: [llength $used] spare cells used, [dict size $changed] nets routed w
 
 # TIMING TABLE BEFORE
 set stream [open $out/timing_before.tsv w]
-puts $stream [join {endpoint setup_ss hold_ff} \t]
+puts $stream [join {endpoint setup_ss hold_ff shift_hold_ff} \t]
 foreach pin $endpoints {
   set name [get_full_name $pin]
-  set setup [expr {[dict exists $setup_before $name] ? [format %.1f [dict get $setup_before $name]] : "-"}]
-  set hold [expr {[dict exists $hold_before $name] ? [format %.1f [dict get $hold_before $name]] : "-"}]
-  puts $stream [join [list $name $setup $hold] \t]
+  set row [list $name]
+  foreach table [list $setup_before $hold_before $shift_before] {
+    lappend row [expr {[dict exists $table $name] ? [format %.1f [dict get $table $name]] : "-"}]
+  }
+  puts $stream [join $row \t]
 }
 close $stream
 

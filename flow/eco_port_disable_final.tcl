@@ -113,7 +113,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 report_design_area
 
 # ENDPOINTS OF THE CHANGED NETS
-# The endpoints timed before the change, at SS for setup and at FF for hold, against the floors.
+# The endpoints timed before the change, at SS for setup and at FF for hold, in shift mode too for hold, against
+# the floors. An endpoint that keeps its slack is listed but does not stop the script, so that a path that was
+# already short of a floor does not count against the change.
 set setup_floor 10.0
 set hold_floor 5.0
 proc endpoint_slacks {pins scene side} {
@@ -128,32 +130,33 @@ gets $before
 set names {}
 set table [dict create]
 while {[gets $before line] >= 0} {
-  lassign [split $line \t] name setup hold
-  lappend names $name
-  dict set table $name [list $setup $hold]
+  set fields [split $line \t]
+  lappend names [lindex $fields 0]
+  dict set table [lindex $fields 0] [lrange $fields 1 end]
 }
 close $before
 set pins [lmap name $names {get_pins $name}]
+set_mode func
 set setup_after [endpoint_slacks $pins func_SS max]
 set hold_after [endpoint_slacks $pins func_FF min]
+set_mode shift
+set shift_after [endpoint_slacks $pins shift_FF min]
+set_mode func
 
-# An endpoint that keeps its slack is listed but does not stop the script, so that a path that was already
-# short of a floor before the change does not count against it.
 set misses 0
-set worst_setup 1e9
-set worst_hold 1e9
+set worst [dict create setup 1e9 hold 1e9 shift_hold 1e9]
 set stream [open $out/endpoints.tsv w]
-puts $stream [join {endpoint setup_ss_before setup_ss_after hold_ff_before hold_ff_after} \t]
+puts $stream [join {endpoint setup_ss_before setup_ss_after hold_ff_before hold_ff_after shift_hold_ff_before shift_hold_ff_after} \t]
 foreach name $names {
-  lassign [dict get $table $name] setup hold
-  set setup_now [expr {[dict exists $setup_after $name] ? [format %.1f [dict get $setup_after $name]] : "-"}]
-  set hold_now [expr {[dict exists $hold_after $name] ? [format %.1f [dict get $hold_after $name]] : "-"}]
-  puts $stream [join [list $name $setup $setup_now $hold $hold_now] \t]
-  foreach side {setup hold} now [list $setup_now $hold_now] was [list $setup $hold] floor [list $setup_floor $hold_floor] {
+  set row [list $name]
+  foreach side {setup hold shift_hold} was [dict get $table $name] after [list $setup_after $hold_after $shift_after] \
+    floor [list $setup_floor $hold_floor $hold_floor] {
+    set now [expr {[dict exists $after $name] ? [format %.1f [dict get $after $name]] : "-"}]
+    lappend row $was $now
     if {$now eq "-"} {
       continue
     }
-    set worst_$side [expr {min([set worst_$side], $now)}]
+    dict set worst $side [expr {min([dict get $worst $side], $now)}]
     if {$now >= $floor} {
       continue
     }
@@ -164,9 +167,12 @@ foreach name $names {
     incr misses
     puts "eco3: $name falls to $now ps of $side from $was ps"
   }
+  puts $stream [join $row \t]
+  puts "eco3: endpoint [join $row { }]"
 }
 close $stream
-puts "eco3: [llength $names] endpoints, worst setup $worst_setup ps at SS and worst hold $worst_hold ps at FF after the change"
+puts "eco3: [llength $names] endpoints after the change: worst setup [dict get $worst setup] ps at SS, worst hold\
+  [dict get $worst hold] ps at FF, worst shift hold [dict get $worst shift_hold] ps at FF"
 if {$misses} {
   stop "$misses endpoints fall below $setup_floor ps of setup at SS or $hold_floor ps of hold at FF; see $out/endpoints.tsv"
 }
