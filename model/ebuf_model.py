@@ -81,30 +81,59 @@ class Line:
         return (value << 128) | self.data
 
 
-def parse_bursts(words, disabled=()):
+# PORT DISABLE RULES
+# Releases 1.0 to 1.2 let a burst in progress complete when its port is disabled. From release 1.3
+# the disable closes the open burst at once, as a lost end word does, and the rest of the burst is
+# ignored like words outside a burst, also after the port is enabled again.
+COMPLETE_RULE = "complete"
+CLOSE_RULE = "close"
+DISABLE_RULES = (COMPLETE_RULE, CLOSE_RULE)
+
+
+def check_disable_rule(rule):
+    if rule not in DISABLE_RULES:
+        raise ValueError(f"unknown disable rule {rule}")
+
+
+def close_truncated(burst, segment):
+    if segment.words:
+        segment.last = True
+        segment.err = True
+        burst.segments.append(segment)
+    else:
+        burst.segments.append(Segment([], first=False, last=True, err=True, empty_close=True))
+    burst.truncated = True
+    burst.complete = True
+
+
+def parse_bursts(words, disabled=(), closes=(), disable_rule=COMPLETE_RULE):
     """Split one port's word stream into bursts and segments.
 
     Stray words are discarded. A burst whose index is in disabled is kept in the
     list with enabled=False and no segments, because it still takes a burst index.
     A burst left open at the end of the stream keeps only its closed segments.
+
+    closes holds the close points of port disables: close point i falls before
+    word i, the first word that the disable keeps out, and len(words) falls after
+    the last word. Under the close rule a burst open there is closed as by a lost
+    end word. Under the complete rule the close points change nothing.
     """
+    check_disable_rule(disable_rule)
+    closes = set(closes) if disable_rule == CLOSE_RULE else set()
     bursts = []
     burst = None                    # open burst
     segment = None                  # open segment of that burst
     ignoring = False
 
-    for word in words:
+    for index, word in enumerate(words):
+        if index in closes and burst is not None:
+            close_truncated(burst, segment)
+            burst = None
+
         if word.sob:
             # Missing end word: close the open burst as truncated.
             if burst is not None:
-                if segment.words:
-                    segment.last = True
-                    segment.err = True
-                    burst.segments.append(segment)
-                else:
-                    burst.segments.append(Segment([], first=False, last=True, err=True, empty_close=True))
-                burst.truncated = True
-                burst.complete = True
+                close_truncated(burst, segment)
                 burst = None
             ignoring = False
 
@@ -132,6 +161,9 @@ def parse_bursts(words, disabled=()):
         elif len(segment.words) == SEGMENT_WORDS:
             burst.segments.append(segment)
             segment = Segment([], first=False)
+
+    if len(words) in closes and burst is not None:
+        close_truncated(burst, segment)
 
     return bursts
 
@@ -197,6 +229,20 @@ def port_lines(bursts, drops=None):
     for burst in bursts:
         lines.extend(burst_lines(burst, drops.get(burst.index)))
     return lines
+
+
+def close_outcomes(words, first, last, store=None, disabled=()):
+    """Lines and counters of a port for each close point from first to last, under the close rule.
+
+    store, if given, makes a PortStore for the port's state, so that a close that
+    finds the skid full or only the queue's reserve entry free drops its burst.
+    """
+    outcomes = {}
+    for close in range(first, last + 1):
+        bursts = parse_bursts(words, disabled, closes=(close,), disable_rule=CLOSE_RULE)
+        drops = store().run(words, closes=(close,)) if store else {}
+        outcomes[close] = (port_lines(bursts, drops), port_counters(bursts, drops))
+    return outcomes
 
 
 # COUNTERS
@@ -270,17 +316,18 @@ class PortStore:
         self.drain()
         return True
 
-    def run(self, words):
+    def run(self, words, closes=()):
+        """Drops of the stream, with the port disables of the close rule at the close points."""
         drops = {}
         burst = -1
         state = "idle"                  # idle, open, ignore
-        for word in words:
+        index = -1
+        for index, word in enumerate(words):
+            if index in closes:
+                state = self.close_open(drops, burst, state)
             if word.sob:
                 if state == "open":
-                    if not self.count:
-                        self.queued += self.queued < self.queue_depth
-                    elif not self.close(last=True):
-                        self.drop(drops, burst)
+                    self.close_open(drops, burst, state)
                 burst += 1
                 state = "open"
                 self.segments = 0
@@ -301,7 +348,19 @@ class PortStore:
                 state = "idle" if word.eob else "ignore"
             elif word.eob:
                 state = "idle"
+        if index + 1 in closes:
+            self.close_open(drops, burst, state)
         return drops
+
+    # A closing descriptor with no data takes an entry if there is one, the reserve included.
+    def close_open(self, drops, burst, state):
+        if state != "open":
+            return state
+        if not self.count:
+            self.queued += self.queued < self.queue_depth
+        elif not self.close(last=True):
+            self.drop(drops, burst)
+        return "idle"
 
     def drop(self, drops, burst):
         drops[burst] = self.segments

@@ -132,6 +132,115 @@ class HandWorked(unittest.TestCase):
         self.assertEqual(counters, model.Counters(bursts=4, drops=1, errors=2))
 
 
+def disable_run(words, close, drops=None):
+    bursts = model.parse_bursts(words, closes=(close,), disable_rule=model.CLOSE_RULE)
+    return bursts, model.port_lines(bursts, drops), model.port_counters(bursts, drops)
+
+
+def trial_store():
+    return model.PortStore()
+
+
+class PortDisable(unittest.TestCase):
+    def test_release_rule_completes_the_burst(self):
+        words = burst_words(300)
+        bursts = model.parse_bursts(words, closes=(200,))
+        self.assertEqual([len(s.words) for s in bursts[0].segments], [128, 128, 44])
+        self.assertFalse(bursts[0].truncated)
+
+    def test_close_in_mid_segment(self):
+        bursts, lines, counters = disable_run(burst_words(300, eob=False), 200)
+        self.assertEqual([len(s.words) for s in bursts[0].segments], [128, 72])
+        self.assertEqual(len(lines), 32 + 18)
+        self.assertTrue(all(line.eob and line.err and not line.sob for line in lines[32:]))
+        self.assertFalse(any(line.eob or line.err for line in lines[:32]))
+        self.assertEqual(counters, model.Counters(1, 0, 1))
+
+    def test_close_in_closed_cycle_after_cut(self):
+        _, lines, counters = disable_run(burst_words(300, eob=False), 128)
+        self.assertEqual(len(lines), 33)
+        closer = lines[32]
+        self.assertEqual((closer.sop, closer.eop, closer.dropped, closer.sob, closer.eob, closer.err),
+                         (True, True, True, False, True, True))
+        self.assertFalse(lines[31].eob)
+        self.assertEqual(counters, model.Counters(1, 0, 1))
+
+    def test_close_on_the_end_word(self):
+        words = burst_words(132)
+        _, lines, counters = disable_run(words, 131)
+        self.assertEqual((lines[-1].nbytes, lines[-1].eob, lines[-1].err), (11, True, True))
+        self.assertEqual(counters, model.Counters(1, 0, 1))
+        _, lines, counters = disable_run(words, 132)
+        self.assertEqual((lines[-1].nbytes, lines[-1].eob, lines[-1].err), (15, True, False))
+        self.assertEqual(counters, model.Counters(1, 0, 0))
+
+    def test_words_after_close_ignored(self):
+        # The burst goes on after the port is enabled again, and only a new sob is taken.
+        words = burst_words(40, eob=False) + burst_words(20, first_data=40)[1:] + burst_words(3, alloc_id=7)
+        bursts, lines, counters = disable_run(words, 30)
+        self.assertEqual([len(s.words) for b in bursts for s in b.segments], [30, 3])
+        self.assertEqual([line.burst_index for line in lines], [0] * 8 + [1])
+        self.assertEqual(counters, model.Counters(2, 0, 1))
+
+    def test_idle_stream_closes(self):
+        for count, segments, last_lines in ((300, [128, 128, 44], 11), (256, [128, 128, 0], 1)):
+            words = burst_words(count, eob=False)
+            bursts, lines, counters = disable_run(words, len(words))
+            self.assertEqual([len(s.words) for s in bursts[0].segments], segments)
+            self.assertEqual(len(lines), 64 + last_lines)
+            self.assertTrue(lines[-1].eob and lines[-1].err)
+            self.assertEqual(counters, model.Counters(1, 0, 1))
+            self.assertEqual(model.parse_bursts(words)[0].complete, False)
+
+    def test_skid_full_at_close(self):
+        # Both banks keep 23 free lines, so the ninth line past them finds the skid full.
+        fill = []
+        for count in [128] * 14 + [36] * 2:
+            fill += burst_words(count)
+        words = fill + burst_words(208, eob=False)
+        outcomes = model.close_outcomes(words, len(fill) + 120, len(fill) + 132, store=trial_store)
+        for close, (lines, counters) in outcomes.items():
+            taken = close - len(fill)
+            if taken <= 124:
+                self.assertEqual(lines[-1].eob and lines[-1].err, True, taken)
+                self.assertEqual(counters, model.Counters(17, 0, 1), taken)
+            else:
+                self.assertEqual(lines[-1].burst_index, 15, taken)
+                self.assertEqual(counters, model.Counters(16, 1, 0), taken)
+
+    def test_queue_reserve_at_close(self):
+        fill = []
+        for _ in range(63):
+            fill += burst_words(1)
+        words = fill + burst_words(208, eob=False)
+        outcomes = model.close_outcomes(words, len(fill) + 60, len(fill) + 140, store=trial_store)
+        for close, (lines, counters) in outcomes.items():
+            self.assertEqual(len(lines), 63, close)
+            self.assertEqual(counters, model.Counters(63, 1, 0), close)
+
+    def test_queue_reserve_after_one_cut(self):
+        # With two entries free the first cut and its closer both fit, and the second cut drops.
+        fill = []
+        for _ in range(62):
+            fill += burst_words(1)
+        words = fill + burst_words(340, eob=False)
+        outcomes = model.close_outcomes(words, len(fill) + 127, len(fill) + 300, store=trial_store)
+        for close, (lines, counters) in outcomes.items():
+            taken = close - len(fill)
+            if taken <= 128:
+                self.assertTrue(lines[-1].eob and lines[-1].err, taken)
+                self.assertEqual(counters, model.Counters(63, 0, 1), taken)
+            else:
+                self.assertEqual(len(lines), 62 + 32 + 1, taken)
+                self.assertTrue(lines[-1].dropped and not lines[-1].err, taken)
+                self.assertEqual(counters, model.Counters(62, 1, 0), taken)
+        self.assertTrue(outcomes[len(fill) + 128][0][-1].dropped)
+
+    def test_unknown_rule(self):
+        with self.assertRaises(ValueError):
+            model.parse_bursts([], disable_rule="wait")
+
+
 class Records(unittest.TestCase):
     def test_stimulus_record(self):
         word = Word(data=0xDEADBEEF, sob=True, eob=True, nbytes=1, alloc_id=0x1234, idle=2)
