@@ -468,3 +468,82 @@ project's own figures and fixed in the plan.
        ECO 1's script.
      - the route check, and sign-off's routing and DRC checks on ECO 2's
        layout (run eco2-signoff-1)
+
+
+Port disable after release 1.2
+------------------------------
+
+Release 1.3 makes a port's disable close its open burst, as a metal-only
+change with the spare cells of release 1.2. The change was reviewed in the
+same way, from the statement of work, the plan of the change, the released
+specification, the RTL of the write assembler, port, skid and descriptor
+queue, and the path record. The close through the lost-end-word path held in
+every word case worked through: mid-segment, a full line register, the
+``eob`` word, one-word bursts, a cut with its closer, ``closed_drop`` and
+stray words. The queue reserve suffices, and the 3 to 6 gates per port that
+the plan then placed at the assembler's early inputs were judged to fit one
+cluster and the assembler's slack. The cases D1 to D3 were then fixed in the
+plan.
+
+The slack estimate did not hold. Built at the outputs of the word register,
+the change missed the setup floor by far, and it was moved to the register's
+D inputs, where a disabled port reads as a valid ``sob`` word and the
+assembler stays as it is (see ECO 3 in the specification). The fixes below
+hold for that form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - A 300-word burst loses its ``eob``. Segments cut at words 128 and 256
+       are queued, and 44 words (11 lines) stay open. The stream then goes
+       idle. Software disables the port, and ``slice_enable`` falls a cycle
+       later, but a close that waits for a word never fires. The last
+       segment never leaves, ``PORT_BURSTS`` never counts the burst and
+       ``PORT_STATUS`` keeps the 11 lines, as in release 1.2.
+     - The close fires on the enable itself. A disabled port reads as a
+       valid ``sob`` word in every cycle, so ``forced_close`` fires on
+       ``active`` without a word from the stream, ``burst_active`` clears
+       while the port is disabled, and no word is taken as a continuing
+       word. Words of the burst after the close are ignored, also after the
+       port is enabled again.
+     - the idle-stream trial, which must fail on release 1.2's RTL (run
+       eco3-bench-1)
+   * - D2
+     - medium
+     - ``closed`` is set for one cycle after a segment's 128th word, and a
+       ``CTRL`` transfer lasts about 67 core cycles. A bench that pauses the
+       stream until ``pready`` lets the cut commit in an idle cycle, so the
+       close never meets ``closed``. A patch that takes ``burst_active`` in
+       place of ``active`` then sends a lone marker with ``err`` and counts
+       the burst in ``PORT_BURSTS``, ``PORT_ERRORS`` and ``PORT_DROPS`` when
+       the cut found the skid full, and equivalence proves the netlist
+       equal to that wrong RTL.
+     - Words keep flowing through the write, whose start is swept over one
+       transfer length around a cut, also with the skid full and with the
+       queue at its reserve entry. The checker accepts any close cycle within
+       the transfer and checks that each burst is counted exactly once. Two
+       cover points count the close with ``closed`` set, with the commit
+       allowed and with it blocked, and the bench fails if either is never
+       hit. Only the idle-stream trial must fail on release 1.2's RTL,
+       because release 1.2's outcome is legal in the swept trials where the
+       word after the close point is a ``sob``.
+     - the swept trials and their two cover points in the ECO's bench run
+       (run eco3-bench-1)
+   * - D3
+     - low
+     - Release 1.2's CI took 24.6 minutes, of which ECO 2's part took about
+       7.5. ECO 1's part (ECO stage, route check, two-step equivalence,
+       bench and ``--early``) takes about 8, so an ECO 3 part of the same
+       kind puts CI at about 32.6 minutes against its 30.
+     - ECO 3's bench holds every trial of ECO 1's, so CI runs the bench on
+       ECO 3's RTL in place of ECO 1's, and ``make signoff`` still runs all
+       of them. The README says what CI leaves out.
+     - the time of ``.ci/run`` on the release clone (record release-1.3)

@@ -88,6 +88,37 @@ after a cycle with its ready high, so an engine that holds ready low until it
 sees valid deadlocks the link.
 
 
+Port disable
+------------
+
+Software stops a faulty stream, for example an ONU that keeps transmitting or
+a decoder that loses a burst's end word, by clearing the port's bit of
+``CTRL.port_enable``. From release 1.3 the disable acts as follows:
+
+- The port's open burst is closed before the ``CTRL`` write completes, as if
+  its end word had been lost. The engine receives the segments so far, the
+  last one with ``eob`` and ``err``, or a marker with ``err`` when the open
+  segment is empty, and ``PORT_BURSTS`` and ``PORT_ERRORS`` count the burst.
+  If at that moment the port's skid is full or its descriptor queue has only
+  the entry kept for a marker left, the burst is dropped and counted in
+  ``PORT_DROPS`` instead.
+- The close needs no word from the port, so a stream that has gone silent is
+  closed as well.
+- Every word of the port sampled after the write completes is ignored and not
+  counted, until the port is enabled again.
+- Enabling the port again takes effect at its next ``sob``. Words of the
+  closed burst that still arrive are ignored.
+
+Words sampled while the write is in progress may still belong to the burst.
+The engine sees nothing new, because a lost end word already closes a burst
+in this way.
+
+In release 1.2 and earlier the disable only refuses the next ``sob``. A burst
+in progress runs on to its ``eob``, and one that never gets it is cut into
+512-byte segments and sent to the engine until the port's next ``sob``. With
+those releases the engine must discard such a burst on its own.
+
+
 Reset
 -----
 
@@ -206,11 +237,16 @@ comment that says that it is generated, and the second is the header:
    * - ``orient``
      - ``R0`` or ``MX``, the orientation of the row
    * - ``net``
-     - output net, or ``-``. Only the tie cells have one
+     - output net, or ``-``. Only the tie cells and the spares that a change
+       uses have one
    * - ``ties``
-     - the tied input pins as ``PIN=NET`` pairs separated by commas, or ``-``
+     - the connected input pins as ``PIN=NET`` pairs separated by commas, or
+       ``-``. On an unused spare these are its tie nets
    * - ``clock``
      - the flop's clock net, or ``-``
+   * - ``use``
+     - from release 1.3, the port and pin that a used spare drives (for
+       example ``port 0 slice_valid D``), or ``-``
 
 A metal-only change uses a spare as follows:
 
@@ -231,21 +267,37 @@ A metal-only change uses a spare as follows:
   keeps less than 80 ps has a cell within 14 um of a cluster, and half of
   them within 7 um, one short leg each way (run eco-2).
 
+Release 1.3 is a metal-only change on the base layers of release 1.2. It
+changes the function only in the port disable. How the change is built is not
+visible to software, which sees the rule given in Port disable. Its pins, pin
+order, outline and cell placement are those of release 1.2. Per port an AOI22
+and an LVT NAND2 of one spare cluster now drive the D inputs of the port's word
+valid and ``sob`` flops, 16 spares in all. The two gates that drove those
+inputs before stay in place unused, and every other spare stays tied. The masks
+that change are those of M1 to M5 and V1 to V4, the wiring and via layers up to
+M5. Every base layer and every mask from V5 up is that of release 1.2.
+
+No register gives the metal revision. ``ID`` reads the same value in every
+release, so software that relies on the disable closing an open burst must
+learn the chip's revision in some other way.
+
 
 Hand-off views
 --------------
 
-``make handoff CHECK_STAGE=eco2`` builds the hand-off set of release 1.2 from
-ECO 2's routed database into ``build/eco2/handoff``. ``make handoff
-CHECK_STAGE=eco`` builds release 1.1's from ECO 1's routed database into
-``build/eco/handoff``, and ``make handoff`` builds release 1.0's from its
-final routed database into ``build/handoff``. Every file of a set lies in one
-folder, and ``files.sha256`` there lists each file with its SHA-256 in the
-format that ``sha256sum -c`` reads. Neither ECO moves a pin, so the pin files
-and the pins and size of the LEF of releases 1.1 and 1.2 must equal release
-1.0's, which the set's build checks against release 1.0's set. The LEF's
-obstructions differ over the cells and wires that the ECOs added or rerouted.
-Only the set of release 1.2 carries the spare map.
+``make handoff CHECK_STAGE=eco3`` builds the hand-off set of release 1.3 from
+ECO 3's routed database into ``build/eco3/handoff``, and ``make handoff
+CHECK_STAGE=eco2`` builds release 1.2's from ECO 2's into
+``build/eco2/handoff``. ``make handoff CHECK_STAGE=eco`` builds release 1.1's
+from ECO 1's routed database into ``build/eco/handoff``, and ``make handoff``
+builds release 1.0's from its final routed database into ``build/handoff``.
+Every file of a set lies in one folder, and ``files.sha256`` there lists each
+file with its SHA-256 in the format that ``sha256sum -c`` reads. No ECO moves a
+pin, so the pin files and the pins and size of the LEF of releases 1.1, 1.2 and
+1.3 must equal release 1.0's, which the set's build checks against release
+1.0's set. The LEF's obstructions differ over the cells and wires that the ECOs
+added or rerouted. Only the sets of releases 1.2 and 1.3 carry the spare map,
+and release 1.3's has the ``use`` column.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +347,8 @@ Only the set of release 1.2 carries the spare map.
      - cell count by threshold flavour in the netlist and the GDS of the set
    * - spare map
      - ``spare_map.tsv``
-     - copy of the spare map that ECO 2's script writes beside its database
-       (release 1.2 only)
+     - copy of the spare map that ECO 2's script, or ECO 3's for release
+       1.3, writes beside its database (releases 1.2 and 1.3)
 
 The banks and descriptor macros have only a typical timing view. The Liberty
 models, and every figure that a timing run on the netlist gives for a path

@@ -181,9 +181,19 @@ belongs to.
 - A valid word outside a burst (no ``sob`` seen since the last ``eob``) is a
   stray word. It is discarded and not counted.
 - A burst whose ``sob`` arrives while its port is disabled in ``CTRL`` is
-  ignored to its end and not counted. A burst in progress when its port is
-  disabled completes normally. If that ``sob`` finds a burst of the port still
-  open, it closes the open burst as a lost end word all the same.
+  ignored to its end and not counted. If that ``sob`` finds a burst of the
+  port still open, it closes the open burst as a lost end word all the same.
+- A burst still open when its port is disabled is closed at once as a lost
+  end word (see Drops), whether or not the port is sending words. Words of
+  that burst after the close, with or without ``eob``, are ignored like words
+  outside a burst, also once the port is enabled again. Enabling a port takes
+  effect at its next ``sob``.
+
+Release 1.3 brings the close at the disable. In release 1.2 and earlier a
+burst in progress when its port was disabled completed normally, and the
+disable only refused the next ``sob``. A burst that never got its ``eob`` was
+then cut into 512-byte segments for as long as its words came, and ended only
+at the port's next ``sob``.
 
 
 Segments at the lanes
@@ -336,6 +346,12 @@ A ``sob`` while a burst is open is a lost end word. The open burst is closed
 as described above, and counts as complete with an error. If the new burst is
 a single word, its descriptor is pushed in the next cycle.
 
+From release 1.3 a disable of the port while a burst is open is a lost end
+word too. The close falls in a single core cycle (see Contention and
+ordering). Like the close at a ``sob``, it can find the skid full or only
+the queue's reserve entry free, and the burst is then dropped (first two rows
+of the table).
+
 Counters
 ~~~~~~~~
 
@@ -474,8 +490,9 @@ Register map
      - ``CTRL``
      - RW
      - 0x000000FF
-     - [7:0] ``port_enable``, one bit per port. Other bits read 0 and
-       ignore writes
+     - [7:0] ``port_enable``, one bit per port. A port whose bit is 0
+       takes no new burst and, from release 1.3, closes its open burst (see
+       Input word stream). Other bits read 0 and ignore writes
    * - 0x008
      - ``SCRATCH``
      - RW
@@ -593,6 +610,21 @@ Contention and ordering
    * - an APB write of ``CTRL`` and a ``sob``
      - a ``sob`` sampled after the transfer completes sees the new enable. One
        sampled during the transfer may see either value
+   * - an APB write of ``CTRL`` that disables a port, and the words of its
+       open burst
+     - the burst is closed in one core cycle between the start of the
+       transfer and its completion. Of its words sampled during the
+       transfer, those before the close belong to it and the rest are
+       ignored. Every word sampled after the transfer completes is ignored
+       while the port stays disabled. In release 1.2 and earlier the burst
+       runs on to its ``eob``
+   * - a disable's close in the cycle after a 512-byte cut, while the cut
+       segment commits or drops
+     - as for a ``sob`` in that cycle. If the cut segment commits, a marker
+       with ``err`` closes the burst in the same cycle, behind the segment.
+       If the cut finds the skid full or only the reserve entry free, the
+       whole burst is dropped once, as in Drops, and counted once in
+       ``PORT_DROPS``
    * - an APB access during a core reset
      - ``pslverr`` at 1 and no effect, decided in the core cycle that performs
        it. An access performed after the reset ends acts normally

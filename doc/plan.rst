@@ -169,14 +169,16 @@ Trial synthesis showed that the wire from the west edge and the decode did not
 fit one cycle together. The extra register adds a cycle on the write side
 only. A valid word with ``sob`` opens a burst and its Alloc-ID is taken. The
 burst runs to the word with ``eob``. Idle cycles and stray words outside a
-burst are ignored. ``port_enable`` is sampled at each ``sob``, and a burst
-that starts on a disabled port is ignored to its end.
+burst are ignored. A burst that starts on a disabled port is ignored to its
+end, and from release 1.3 a disable closes the port's open burst (see Port
+disable).
 
 The assembler packs the words of a burst into 128-bit lines. A burst is cut
 into segments, and a segment is a contiguous piece of one burst in one bank.
-It closes at ``eob``, at 512 bytes, on a drop, or when a ``sob`` arrives while
-the burst is still open (a lost end word). A segment holds at most 128 words
-and spans at most 33 bank lines.
+It closes at ``eob``, at 512 bytes, on a drop, or at a lost end word, which is
+a ``sob`` that arrives while the burst is still open or, from release 1.3, a
+disable of the port. A segment holds at most 128 words and spans at most 33
+bank lines.
 
 A new segment opens in the bank of the pair with more free lines, and on a tie
 in the bank that did not take the port's previous segment. This is the
@@ -285,6 +287,68 @@ After a drop the port ignores the rest of the burst like words outside a
 burst, until its ``eob`` or until the next ``sob``, which opens a new burst
 normally. If segments of the burst are already queued, a drop marker is pushed
 so that the engine can discard them.
+
+Port disable
+~~~~~~~~~~~~
+
+The assembler takes the port's enable from ``slice_enable``, a flop in the
+slice that copies ``CTRL.port_enable`` one core cycle later. The wire from the
+register file then ends at a flop beside the assembler, and the enable is an
+early input there.
+
+From release 1.3 the word register takes a disabled port as a valid ``sob``
+word in every cycle:
+
+.. code-block:: systemverilog
+
+   slice_valid <= word_valid | ~port_enable;   // reset still clears it
+   slice_sob <= word_sob | ~port_enable;
+
+``slice_enable`` takes ``port_enable`` at the same edge, so the assembler sees
+``valid | ~slice_enable`` and ``sob | ~slice_enable``, and both are high in
+every cycle in which its enable is low. The assembler is that of release 1.2.
+Its inputs ``word_valid``, ``word_sob`` and ``port_enable`` are the word
+register's ``slice_valid``, ``slice_sob`` and ``slice_enable``, and its own
+terms then close the burst:
+
+- ``start_word`` (``word_valid & word_sob``) is set, so ``forced_close``
+  (``start_word & active``) closes an open burst as a lost end word. The close
+  takes the lost-end-word path with its commit, drop and empty cases, and
+  with the closer descriptor when it meets the commit of a segment cut by the
+  previous word.
+- ``burst_start`` (``start_word & port_enable``) refuses the forced word, so
+  no burst opens while the port is disabled.
+- ``burst_active`` loads ``port_enable & ~word_eob`` at a start word. It
+  clears at the close and stays clear while the port is disabled, so the
+  close fires once.
+- ``next_word`` needs ``~word_sob``, so no word of the burst is taken as a
+  continuing word.
+
+The close needs no word from the port and no new descriptor, counter event or
+queue rule. Later words of the burst are stray words, also after the port is
+enabled again.
+
+The close must go through ``active`` and not through ``burst_active``. In the
+cycle after a cut whose commit is blocked (``closed_drop``), ``active`` is low
+and the drop alone ends the burst. A close on ``burst_active`` would send a
+closing marker after the drop, and the burst would count as complete and as
+dropped. A disabled port that reads as a ``sob`` word reaches the close
+through ``forced_close``, which already takes ``active``.
+
+While the port is disabled, the segment fields (``burst_alloc_id``,
+``burst_err`` and ``burst_queued``) load in every cycle as at a start word. No
+descriptor or counter event reads them before the ``sob`` of the next burst
+loads them again.
+
+The change sits in front of the word register and not in the assembler, so
+that it can be made with spare cells while the assembler's paths stay as they
+are (see ECO 3).
+
+In release 1.2 and earlier the word register took the port's valid and
+``sob`` as they came, and the enable was read only in ``burst_start``. A
+disable refused the next ``sob`` and let an open burst run to its ``eob``. A
+burst that lost its ``eob`` was cut into 512-byte segments, one about every
+210 cycles at 21.7 Gb/s, and ended only at the port's next ``sob``.
 
 Read side and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1127,6 +1191,168 @@ The spare check of the floorplan and scan check (``make check-spares``) holds
 the clusters to this plan. It fails a cluster in a pin channel or over a
 keep-out, an untied spare input, and a spare flop whose clock differs from
 that of its nearest functional flops.
+
+
+ECO 3
+-----
+
+Release 1.3 makes the port disable close an open burst (see Port disable) as
+a metal-only change on the routed database of release 1.2, whose base layers
+are on the chip's masks. The change adds, removes, moves and resizes no cell,
+leaves fill as it is and uses no spare flop, so the clock tree and every leaf
+stay as they are. It takes its gates from ECO 2's spare clusters and changes
+only wires and vias. The RTL change is ``eco/eco3/rtl.patch``, which changes
+the word register of ``ebuf_port`` and is applied after ECO 1's patches to a
+copy of the frozen sources. That copy, synthesized with the frozen script, is
+the reference of the ECO's equivalence check, proved in two steps as for the
+earlier ECOs.
+
+``make eco3`` runs the change in four sessions on ECO 2's routed database:
+
+- ``flow/eco_port_disable.tcl`` finds the objects, chooses the clusters,
+  rewires the spares and times the reached endpoints before the change,
+- ``flow/eco_route_changed.tcl`` routes the changed nets alone in a scratch
+  session,
+- ``flow/splice_routes.py`` puts their wiring into the edited DEF, which is
+  then read back into a database,
+- ``flow/eco_port_disable_final.tcl`` checks the layout, writes the final
+  database, netlists and spare map, and times the reached endpoints again.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+In release 1.2 each port's word register gets its valid and ``sob`` from the
+port's input register (``u_input.word_valid`` and ``word_sob``) through one
+gate each. The D input of ``slice_valid`` is a NOR2 of the input register's
+inverted valid and the reset, and the D input of ``slice_sob`` is an inverter
+of its inverted ``sob``. The change moves the two D inputs to the AOI22 and
+the LVT NAND2 of one cluster:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Spare
+     - Inputs
+     - Output
+   * - AOI22 (``aoi22_0``)
+     - A1 inverted valid of the input register, A2 enable, B1 the reset net
+       of the replaced NOR2, B2 the cluster's tie-high net
+     - D of ``slice_valid``, ~((~valid & enable) | reset), which is
+       (valid | ~enable) & ~reset
+   * - NAND2, LVT (``nand2_1``)
+     - A inverted ``sob`` of the input register, B enable
+     - D of ``slice_sob``, ~(~sob & enable), which is sob | ~enable
+
+The enable is the net into the D input of ``slice_enable``, the port's bit of
+``CTRL.port_enable``. Both outputs are new nets. The replaced NOR2 and
+inverter keep their inputs and lose their outputs, whose nets are removed, and
+they stay in place as unused gates. The change uses 16 spare cells in all. No
+scan connection changes, so the chains are those of release 1.2.
+
+The script finds the five flops of each port by name and checks by query that
+the two D inputs are driven as described above. It stops if either driver has
+another cell type or other inputs. The pins that the change uses are untied
+from the cluster's tie nets, and the other spares of the cluster stay tied.
+
+The first build
+~~~~~~~~~~~~~~~
+
+We first built the change on the other side of the word register. Inverters
+and NOR2 of a cluster formed valid | ~enable and ``sob`` | ~enable from the
+flops' outputs and took over their loads in the assembler. The function
+is the same, but the build missed the setup floor (see Choice of spares and
+cost) by far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Build
+     - Worst setup at SS
+     - Endpoints below 10 ps
+   * - at the flop outputs, dropped
+     - -80.9 ps
+     - 543
+   * - at the D inputs, run eco-3
+     - +61.2 ps
+     - 0
+
+The valid and ``sob`` flags feed about 600 ps of assembler logic and keep only
+100 to 130 ps of the cycle, while two or three spare gates and their legs cost
+140 to 175 ps. At the D inputs the gate and its legs fall on the paths from
+the input register, which are mostly wire and keep most of the cycle, and the
+assembler's paths stay as they are.
+
+Choice of spares and cost
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port takes one cluster from the spare map, the one that adds the least
+wire. The added wire is the detour of valid and of ``sob`` through the
+cluster, from the input register to the cluster and on to the word register
+less the direct way, plus the legs from the enable and reset nets to the
+cluster. A cluster qualifies while its AOI22 and both NAND2 are tied, and no
+two ports share one. The cheapest pairs of port and cluster are taken first.
+
+A 20 um leg costs 20 to 25 ps at SS (see Grid). The script prints the legs of
+each port and writes them to ``legs.tsv`` beside the database.
+
+The script times every endpoint that the changed nets reach, with setup at SS
+and hold at FF in func, before the change on ECO 2's extraction and after it on
+the new one. It stops where an endpoint falls below 10 ps of setup at SS or
+5 ps of hold at FF. An endpoint that was already below a floor and keeps its
+slack is listed and does not stop it. The change may add no cell, so the script
+has no repair step. In run eco-3 the changed nets reach 173 endpoints. After
+the change their worst hold slack is +19.3 ps at FF (worst setup in the table
+above), and the design's worst setup slack stays at +32.8 ps at SS.
+
+Routing and changed layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per port the two new nets and the cluster's two tie nets lose their wires and
+are routed whole. The four nets that only gained spare inputs (the inverted
+valid and ``sob`` of the input register, the enable and the reset) keep their
+wires. The router joins the new pins of such a net to the one old pin nearest
+to them. That pin is taken only on an instance with no other pin on the net,
+because the router would use the other pin's metal as a free connection.
+
+The router does not hold other nets' wiring as it stands, so the routing runs
+in a scratch session read from the DEF. There every other net is made special
+and its wires are copied as special shapes, which the router treats as fixed
+metal. A joined net keeps only its new pins and the chosen old pin there, with
+its old wires as special shapes of its own. The changed nets are routed on M2
+to M5, with pin access on M1. Their new wiring is then spliced into the edited
+DEF, and every other net's entry is kept as it was. The splice fails if the
+router wired a net that did not change or connected a net to other pins.
+
+V0 connects the cells to M1 and lies inside the cells, which do not move. The
+masks that can change are therefore M1 to M5 and V1 to V4. V5 to V9 and M6 to
+M9 stay exactly as in release 1.2, and the ``[frozen]`` table of the ECO's
+sign-off configuration (``signoff/tephra_ebuf_eco3.toml``) lists them as the
+layers that must not change. The run record gives the layers that did change,
+counted from the two GDS files.
+
+The goals of that configuration are set before the first run:
+
+- no cell added, removed, moved or resized,
+- at most 88 nets rerouted. Per port the change routes two new nets and two
+  tie nets whole, joins four nets to new pins and removes the output nets of
+  the two replaced gates, 80 in all. Eight more allow for a net that routing
+  touches beyond these.
+
+Spare map
+~~~~~~~~~
+
+The final session writes release 1.2's spare map again with the connections
+as they now stand and a ``use`` column, which gives the port and pin that a
+used spare drives (for example ``port 0 slice_valid D``) and ``-`` for every
+other spare. The hand-off set carries this map. The list of used spares,
+``eco/eco3/spares_used.tsv``, is written by the edit session and committed.
+``make check-spares CHECK_STAGE=eco3`` holds the layout to it. A spare on the
+list must drive a net and be marked in the map, a spare marked in the map must
+be on the list, and every other spare must stay tied. The final session also
+lists the used spares and the extent of each changed net, for choosing the DRC
+windows.
 
 
 RTL freeze
