@@ -8,7 +8,7 @@ ECO2_CONFIG := signoff/tephra_ebuf_eco2.toml
 ECO3_CONFIG := signoff/tephra_ebuf_eco3.toml
 PYTHON ?= python3
 
-.PHONY: all ci ci-eco ci-eco2 ci-eco3 check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
+.PHONY: all ci ci-eco ci-eco2 ci-eco3 ci-eco-checks check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
 
 all: place
 
@@ -51,28 +51,42 @@ $(CHECK_LAYOUT)/layout.png: $(CHECK_DEF) flow/layout_picture.tcl
 	  openroad -no_init -threads 1 -exit flow/layout_picture.tcl > $(@D)/layout_picture.log 2>&1 \
 	  || (tail -20 $(@D)/layout_picture.log; exit 1)
 
-ci: model-test signoff-function place early check-floorplan check-final equivalence scan-shift ci-eco ci-eco2 ci-eco3
+ci: model-test signoff-function place early check-floorplan check-final equivalence scan-shift ci-eco ci-eco2 ci-eco3 \
+  ci-eco-checks
 
-# The ECO on the routed database of the flow above, held to the patched RTL, and its early checks. Its bench
-# runs in ECO 3's part, whose bench holds every trial of ECO 1's.
+# The ECO on the routed database of the flow above, held to the patched RTL. Its bench runs on ECO 3's
+# configuration, whose bench holds every trial of ECO 1's.
 ci-eco: eco check-eco-route $(ECO)/design.json $(ECO)/synth/tephra_ebuf.v
 	$(MAKE) --no-print-directory CHECK_STAGE=eco equivalence
-	signoff run $(ECO_CONFIG) --early $(ECO)/final/final.def --out $(BUILD)/signoff/eco-early
 
 # The spare cells on the ECO's routed database, held to the same patched RTL, the spare plan and the early
 # checks of their configuration, and the proofs of the surviving mutants.
 ci-eco2: eco2 check-eco2-route $(ECO2)/design.json mutant-proofs
 	$(MAKE) --no-print-directory CHECK_STAGE=eco2 equivalence
 	$(MAKE) --no-print-directory CHECK_STAGE=eco2 check-spares
-	signoff run $(ECO2_CONFIG) --early $(ECO2)/final/final.def --out $(BUILD)/signoff/eco2-early
 
-# The metal-only change on ECO 2's database, held to the twice-patched RTL, with its bench, the spare check
-# against its list of used spares, and the early checks of its configuration.
+# The metal-only change on ECO 2's database, held to the twice-patched RTL, with the spare check against its
+# list of used spares.
 ci-eco3: eco3 check-eco3-route eco3-layers $(ECO3)/design.json $(ECO3)/synth/tephra_ebuf.v
 	$(MAKE) --no-print-directory CHECK_STAGE=eco3 equivalence
 	$(MAKE) --no-print-directory CHECK_STAGE=eco3 check-spares
-	signoff run $(ECO3_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco3-function
-	signoff run $(ECO3_CONFIG) --early $(ECO3)/final/final.def --out $(BUILD)/signoff/eco3-early
+
+# ECO 3's bench and the early checks of the three ECO configurations run side by side, each with its own
+# folder and log, because one after the other they take about 12 minutes. Every one must pass.
+CI_ECO_RUNS := eco3-function eco-early eco2-early eco3-early
+CI_ECO_COMMAND_eco3-function := $(ECO3_CONFIG) --only lock,design,bench -j 4
+CI_ECO_COMMAND_eco-early := $(ECO_CONFIG) --early $(ECO)/final/final.def
+CI_ECO_COMMAND_eco2-early := $(ECO2_CONFIG) --early $(ECO2)/final/final.def
+CI_ECO_COMMAND_eco3-early := $(ECO3_CONFIG) --early $(ECO3)/final/final.def
+
+ci-eco-checks: ci-eco ci-eco2 ci-eco3
+	mkdir -p $(BUILD)/signoff/logs
+	status=0; pids=""; \
+	$(foreach run,$(CI_ECO_RUNS),signoff run $(CI_ECO_COMMAND_$(run)) --out $(BUILD)/signoff/$(run) \
+	  > $(BUILD)/signoff/logs/$(run).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(CI_ECO_RUNS); do echo "== $$run"; cat $(BUILD)/signoff/logs/$$run.log; done; \
+	exit $$status
 
 # LAYERS THAT ECO 3 CHANGED
 # Counted in the top cells of the two GDS files: wiring, vias and cell instances.

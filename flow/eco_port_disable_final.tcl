@@ -24,36 +24,13 @@ write_def $out/final.def
 write_verilog -remove_cells $physical_cells $out/final.v
 write_verilog -include_pwr_gnd -remove_cells $physical_cells $out/final_pg.v
 
-# TOUCHED OBJECTS
-# The used spares and the changed nets' wires, for the DRC windows.
-set stream [open $out/changed_nets.txt]
-set changed [split [string trim [read $stream]] \n]
-close $stream
+# USED SPARES
 set stream [open $out/spares_used.tsv]
 set used {}
 while {[gets $stream line] >= 0} {
   if {![string match #* $line] && ![string match instance\t* $line]} {
     lappend used [split $line \t]
   }
-}
-close $stream
-proc box_um {box} {
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}]
-}
-set stream [open $out/touched.tsv w]
-puts $stream [join {kind name xmin ymin xmax ymax} \t]
-foreach entry $used {
-  set inst [$block findInst [lindex $entry 0]]
-  puts $stream [join [concat cell [$inst getName] [box_um [$inst getBBox]]] \t]
-}
-set layers [dict create]
-foreach name $changed {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    stop "net $name has no wire"
-  }
-  puts $stream [join [concat net $name [box_um [$wire getBBox]]] \t]
 }
 close $stream
 

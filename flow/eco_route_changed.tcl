@@ -119,5 +119,39 @@ foreach name [concat [dict keys $changed] [dict keys $extended]] {
 if {$unrouted} {
   stop "$unrouted changed nets were not routed"
 }
+# TOUCHED OBJECTS
+# The used spares and every new wire and via, for the DRC windows. A joined net's old wires are not new.
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+set stream [open $out/touched.tsv w]
+puts $stream [join {kind name xmin ymin xmax ymax} \t]
+set used [open $out/spares_used.tsv]
+while {[gets $used line] >= 0} {
+  set name [lindex [split $line \t] 0]
+  if {[string match #* $line] || $name eq "instance"} {
+    continue
+  }
+  set box [[$block findInst $name] getBBox]
+  puts $stream [join [list cell $name [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \t]
+}
+close $used
+set segments 0
+foreach name [concat [dict keys $changed] [dict keys $extended]] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  odb::dbWireShapeItr_begin $iterator $wire
+  while {[odb::dbWireShapeItr_next $iterator $shape]} {
+    puts $stream [join [list wire $name [um [odb::dbShape_xMin $shape]] [um [odb::dbShape_yMin $shape]] \
+      [um [odb::dbShape_xMax $shape]] [um [odb::dbShape_yMax $shape]]] \t]
+    incr segments
+  }
+}
+close $stream
+puts "eco3: $segments new wire and via shapes listed for the DRC windows"
+
 write_def $out/routed.def
 puts "eco3: routed"

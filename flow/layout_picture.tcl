@@ -16,13 +16,20 @@ foreach net [[ord::get_db_block] getNets] {
 
 # SPARE CLUSTERS
 # Each cluster of spare cells is marked by a shape on M8, which carries no signal, drawn 2 um tall so that
-# it shows at this scale. The shapes live in this session only.
+# it shows at this scale. A cluster whose spares drive a net gets a taller mark on M9 as well. The shapes
+# live in this session only.
 set block [ord::get_db_block]
 set clusters [dict create]
+set used [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(x\d+_y\d+)_} [$inst getName] - cluster]} {
     set box [$inst getBBox]
     dict lappend clusters $cluster [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match spare_* [[$iterm getNet] getName]]} {
+        dict set used $cluster 1
+      }
+    }
   }
 }
 if {[dict size $clusters]} {
@@ -34,6 +41,10 @@ if {[dict size $clusters]} {
     set y [expr {[lindex $corners 1] + [$block getDbUnitsPerMicron] / 8}]
     odb::dbSBox_create $marks $layer [tcl::mathfunc::min {*}$xs] [expr {$y - $half_height}] \
       [tcl::mathfunc::max {*}$xs] [expr {$y + $half_height}] STRIPE
+    if {[dict exists $used $cluster]} {
+      odb::dbSBox_create $marks [[ord::get_db_tech] findLayer M9] [tcl::mathfunc::min {*}$xs] \
+        [expr {$y - 2 * $half_height}] [tcl::mathfunc::max {*}$xs] [expr {$y + 2 * $half_height}] STRIPE
+    }
   }
 }
 
