@@ -1298,8 +1298,8 @@ A 20 um leg costs 20 to 25 ps at SS (see Grid). The script prints the legs of
 each port and writes them to ``legs.tsv`` beside the database.
 
 The script times every endpoint that the changed nets reach, with setup at SS
-and hold at FF in func, before the change on ECO 2's extraction and after it on
-the new one. It stops where an endpoint falls below 10 ps of setup at SS or
+and hold at FF in func and hold at FF in shift, before the change on ECO 2's
+extraction and after it on the new one. It stops where an endpoint falls below 10 ps of setup at SS or
 5 ps of hold at FF. An endpoint that was already below a floor and keeps its
 slack is listed and does not stop it. The change may add no cell, so the script
 has no repair step. In run eco-3 the changed nets reach 173 endpoints. After
@@ -1330,7 +1330,7 @@ masks that can change are therefore M1 to M5 and V1 to V4. V5 to V9 and M6 to
 M9 stay exactly as in release 1.2, and the ``[frozen]`` table of the ECO's
 sign-off configuration (``signoff/tephra_ebuf_eco3.toml``) lists them as the
 layers that must not change. The run record gives the layers that did change,
-counted from the two GDS files.
+counted from the two GDS files by ``make eco3-layers``.
 
 The goals of that configuration are set before the first run:
 
