@@ -47,3 +47,19 @@ tephra_ebuf-eco2,setup_slack_ns,0.038114
 tephra_ebuf-eco2,synth_cells,66127
 tephra_ebuf-eco2,timed_endpoints,119646
 tephra_ebuf-eco2,wire_length_um,886504
+tephra_ebuf-eco3,bench_close_to_line_cycles,16
+tephra_ebuf-eco3,bench_cycles,19926
+tephra_ebuf-eco3,bench_lane_gbps,284.16
+tephra_ebuf-eco3,cell_area_um2,15553
+tephra_ebuf-eco3,core_area_um2,59432.9
+tephra_ebuf-eco3,die_area_um2,61805
+tephra_ebuf-eco3,excepted_endpoints,450
+tephra_ebuf-eco3,exceptions,18
+tephra_ebuf-eco3,hold_slack_ns,0.00156
+tephra_ebuf-eco3,max_delays_ns,10.9009
+tephra_ebuf-eco3,period_ns,0.9009
+tephra_ebuf-eco3,power_mw,86.6605
+tephra_ebuf-eco3,setup_slack_ns,0.038112
+tephra_ebuf-eco3,synth_cells,66005
+tephra_ebuf-eco3,timed_endpoints,119646
+tephra_ebuf-eco3,wire_length_um,887224
