@@ -514,8 +514,9 @@ hold for that form.
        while the port is disabled, and no word is taken as a continuing
        word. Words of the burst after the close are ignored, also after the
        port is enabled again.
-     - the idle-stream trial, which must fail on release 1.2's RTL (run
-       eco3-bench-1)
+     - the idle-stream trial, which fails on release 1.2's RTL ("port 2
+       sent 64 of its 75 lines in 400 cycles with the port disabled") and
+       passes on release 1.3's (run eco3-bench-1)
    * - D2
      - medium
      - ``closed`` is set for one cycle after a segment's 128th word, and a
@@ -535,8 +536,9 @@ hold for that form.
        hit. Only the idle-stream trial must fail on release 1.2's RTL,
        because release 1.2's outcome is legal in the swept trials where the
        word after the close point is a ``sob``.
-     - the swept trials and their two cover points in the ECO's bench run
-       (run eco3-bench-1)
+     - the swept trials and their two cover points in the ECO's bench run,
+       hit 10 and 5 times. A copy of the RTL with ``burst_active`` in place
+       of ``active`` fails the ``drop`` run (run eco3-bench-1)
    * - D3
      - low
      - Release 1.2's CI took 24.6 minutes, of which ECO 2's part took about
@@ -545,5 +547,7 @@ hold for that form.
        kind puts CI at about 32.6 minutes against its 30.
      - ECO 3's bench holds every trial of ECO 1's, so CI runs the bench on
        ECO 3's RTL in place of ECO 1's, and ``make signoff`` still runs all
-       of them. The README says what CI leaves out.
-     - the time of ``.ci/run`` on the release clone (record release-1.3)
+       of them. CI also runs ECO 3's bench and the early checks of the three
+       ECO configurations side by side. The README says what CI leaves out.
+     - ``.ci/run`` took 22.6 minutes (1,356 s) on the release clone of
+       227b722 (record release-1.3)

@@ -210,7 +210,14 @@ run.
 The draw of ``--seed 2`` (out folder ``build/signoff/eco3-function-2``) passes
 both bars with 28 of 30 and 17 of 20 in 414 s. Its survivors 13, 15, 95, 98
 and 100 are those that ECO 1's bench left in the same draw (run eco-bench-1),
-none of them in the logic that ECO 3 changes. Seed 3 was not run.
+none of them in the logic that ECO 3 changes. The draw of ``--seed 3``
+(``build/signoff/eco3-function-3``, run after the record was first written)
+passes with 28 of 30 and 20 of 20 in 339 s. Its survivors 0 and 14 are again
+those of ECO 1's draw. The units of all seven survivors (bank control, write
+skid, descriptor queue and its RAM, clock gate, reset synchronizer and write
+assembler) are byte for byte the same in ECO 3's copy as in ECO 1's, on
+which run eco2-mutants-1 proved six of them equal and left seed 2's 98 listed.
+ECO 3 changes only ``ebuf_port.sv``.
 
 
 Checks seen to fail
