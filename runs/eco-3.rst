@@ -8,7 +8,9 @@ changes wires and vias only. ``make eco3`` runs the four sessions of the plan
 DEF sha256 a7950aba), and writes the layout and the tables quoted here to
 ``build/eco3/final``. The RTL is ECO 1's with ``eco/eco3/rtl.patch``, which
 changes the word register of ``ebuf_port``. The run below is the build of
-commit 4a43104 (final DEF sha256 64923373). The four sessions and the splice
+commit 4a43104 (final DEF sha256 64923373). The build of commit 3ad9eb6, whose
+routing session also lists the new wires for the DRC windows, gave the same
+DEF byte for byte. The four sessions and the splice
 took about three minutes on 8 threads, most of it spent reading the layout
 and extracting; the router took 6 s.
 
