@@ -34,3 +34,5 @@ eco3-bench-1,ECO 3 bench,,,,,,,,disable rule in the model (option close); port-e
 eco-3,ECO 3 on release 1.2 layout,32.8,0.0,2.4,0,0,38857,80919,metal-only: per port the AOI22 and LVT NAND2 of one spare cluster drive the word register's valid and sob D inputs; 16 spares used; 0 cells added moved removed or resized; 64 nets routed in a scratch session with every other net held; M1 to M5 and V1 to V4 changed; 173 reached endpoints keep at least +61.2 ps setup at SS and +19.3 ps hold at FF; flow timer figures
 eco3-signoff-1,ECO 3 sign-off,38.1,0.0,1.6,0,0,38857,80919,signoff run --record on tephra_ebuf_eco3.toml: SIGNOFF PASS (29 checks); frozen keeps base layers placement pins pin order outline clock tree and V5 to V9 and M6 to M9; 80 nets rerouted (goal at most 88)
 eco3-drc-1,ECO 3 DRC draws,,,,,0,,,six clean draws set before the first (default and seeds 2 to 6); 324 of 651 windows; 42 of the 53 touched windows checked; 12 of 16 used spares and 1127 of 1392 new wire and via shapes wholly in checked windows; 11 touched windows unchecked at the band's west end
+signoff-9,sign-off,38.1,0.0,1.6,0,0,38857,80919,release 1.3: .ci/run (22.6 min) then make signoff (144 min) from a clean clone of 227b722; all four final DEFs equal to the working build's; SIGNOFF PASS for all four configurations (29 30 30 and 30 checks); every own check passes on each layout
+release-4,sign-off release,38.1,0.0,1.6,0,0,38857,80919,signoff run --release on tephra_ebuf_eco3.toml on the signoff-9 build: SIGNOFF PASS (30 checks)
