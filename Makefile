@@ -59,8 +59,8 @@ ci: model-test signoff-function place early check-floorplan check-final equivale
 ci-eco: eco check-eco-route $(ECO)/design.json $(ECO)/synth/tephra_ebuf.v
 	$(MAKE) --no-print-directory CHECK_STAGE=eco equivalence
 
-# The spare cells on the ECO's routed database, held to the same patched RTL, the spare plan and the early
-# checks of their configuration, and the proofs of the surviving mutants.
+# The spare cells on the ECO's routed database, held to the same patched RTL and the spare plan, and the
+# proofs of the surviving mutants. The early checks of their configuration run in ci-eco-checks.
 ci-eco2: eco2 check-eco2-route $(ECO2)/design.json mutant-proofs
 	$(MAKE) --no-print-directory CHECK_STAGE=eco2 equivalence
 	$(MAKE) --no-print-directory CHECK_STAGE=eco2 check-spares
