@@ -93,12 +93,15 @@ CTS_INPUTS := flow/session.tcl flow/cts.tcl constraints/func.sdc constraints/shi
   $(BUILD)/timing_views/views.tcl tools/pnr_hooks.tcl
 export FLOW_HOOKS := tools/pnr_hooks.tcl
 
-$(BUILD)/cts/inputs.sha256: FORCE $(BUILD)/place/placed.def $(BUILD)/timing_views/views.tcl
-	@$(STAMP) $@ $(BUILD)/place/placed.odb $(BUILD)/floorplan/floorplan_data.tcl $(BUILD)/kit/kit.json $(CTS_INPUTS) \
+# The tree starts from the placement, or for the grade from the placement with its spare cells.
+CTS_START ?= $(BUILD)/place
+
+$(BUILD)/cts/inputs.sha256: FORCE $(CTS_START)/placed.def $(BUILD)/timing_views/views.tcl
+	@$(STAMP) $@ $(CTS_START)/placed.odb $(BUILD)/floorplan/floorplan_data.tcl $(BUILD)/kit/kit.json $(CTS_INPUTS) \
 	  --value "FLOW_THREADS=$(FLOW_THREADS)" --value "$(PNR_VERSION)"
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
-	FLOW_OUT=$(BUILD)/cts FLOW_PLACE=$(BUILD)/place FLOW_FLOORPLAN=$(BUILD)/floorplan FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_OUT=$(BUILD)/cts FLOW_PLACE=$(CTS_START) FLOW_FLOORPLAN=$(BUILD)/floorplan FLOW_THREADS=$(FLOW_THREADS) \
 	  $(RUN) $(PNR_TOOL) -exit flow/cts.tcl > $(BUILD)/cts/log.txt 2>&1 \
 	  || (tail -40 $(BUILD)/cts/log.txt; exit 1)
 	@grep -h "^clock tree\|^slack \|CTS-0901\|^Design area" $(BUILD)/cts/log.txt
@@ -132,14 +135,18 @@ stage-times:
 
 final: $(BUILD)/final/final.gds $(BUILD)/final/final.png
 
+# Hold at FF is repaired to this floor, in ps, on the routed database.
+FINAL_HOLD_FLOOR ?= 0
+
 $(BUILD)/final/inputs.sha256: FORCE $(BUILD)/route/routed.def
 	@$(STAMP) $@ $(BUILD)/route/routed.odb $(BUILD)/floorplan/floorplan_data.tcl $(BUILD)/kit/kit.json $(CTS_INPUTS) \
-	  flow/eco.tcl flow/layout_checks.tcl --value "FLOW_THREADS=$(FLOW_THREADS)" --value "$(PNR_VERSION)"
+	  flow/eco.tcl flow/layout_checks.tcl --value "FLOW_THREADS=$(FLOW_THREADS)" --value "$(PNR_VERSION)" \
+	  --value "FINAL_HOLD_FLOOR=$(FINAL_HOLD_FLOOR)"
 
 $(BUILD)/final/final.def: $(BUILD)/final/inputs.sha256
 	rm -f $(BUILD)/final/final.odb $(BUILD)/final/final.def $(BUILD)/final/final.v $(BUILD)/final/final_pg.v
 	FLOW_OUT=$(BUILD)/final FLOW_ROUTE=$(BUILD)/route FLOW_FLOORPLAN=$(BUILD)/floorplan FLOW_THREADS=$(FLOW_THREADS) \
-	  $(RUN) $(PNR_TOOL) -exit flow/eco.tcl > $(BUILD)/final/log.txt 2>&1 \
+	  FLOW_HOLD_FLOOR=$(FINAL_HOLD_FLOOR) $(RUN) $(PNR_TOOL) -exit flow/eco.tcl > $(BUILD)/final/log.txt 2>&1 \
 	  || (tail -40 $(BUILD)/final/log.txt; exit 1)
 	@grep -h "^eco:\|^slack \|^layout check\|^Design area\|PSM-00[0-9][0-9]" $(BUILD)/final/log.txt | tail -24
 	@$(PYTHON) flow/stage_times.py $(BUILD)/final

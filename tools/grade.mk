@@ -1,0 +1,68 @@
+# The 1.25 GHz grade: release 1.3's RTL with the grade's changes, laid out anew at 800 ps with the flow of
+# release 1.0. The flow runs unchanged in a tree of its own, whose rtl/, tb/ and constraints/ are the grade's
+# and whose other folders are links to this checkout's, so that every stage, stamp and own check serves both.
+GRADE := $(BUILD)/grade
+GRADE_SRC := $(GRADE)/src
+GRADE_TREE := $(GRADE)/tree
+GRADE_FLOW := $(GRADE)/work
+GRADE_RTL_PATCH ?= grade/rtl.patch
+GRADE_PATCHES := $(ECO3_PATCHES) $(GRADE_RTL_PATCH)
+GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
+GRADE_TB_FILES := $(patsubst tb/%,$(GRADE_SRC)/tb/%,$(TB_FILES))
+GRADE_BENCH_FILES := $(sort $(wildcard grade/tb/*_check.sv))
+GRADE_CONFIG := signoff/tephra_ebuf_1g25.toml
+GRADE_PERIOD_NS := 0.8
+GRADE_LINKS := Makefile tools flow floorplan model tests eco grade signoff runs doc
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) BUILD=build CHECK_STAGE=final CONFIG=$(GRADE_CONFIG) \
+  PATH_RECORD_final=runs/grade-paths.rst
+
+.PHONY: grade-src grade-tree grade-bench grade-synth grade-place
+
+grade-src: $(GRADE_SRC)/applied.txt $(GRADE)/design.json
+
+# PATCHED COPY
+$(GRADE)/src.sha256: FORCE
+	@$(STAMP) $@ $(GRADE_PATCHES) $(RTL_FILES) $(TB_FILES)
+
+$(GRADE_SRC)/applied.txt: $(GRADE)/src.sha256
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || { echo "grade: $$patch does not apply"; exit 1; }; \
+	done > $@
+	@cat $@
+
+$(GRADE)/design.json: $(GRADE_SRC)/applied.txt design.json flow/eco_design.py
+	$(PYTHON) flow/eco_design.py design.json --source $(GRADE_SRC) --out $@ --period clk_core=$(GRADE_PERIOD_NS) \
+	  --sdc grade/constraints/func.sdc $(addprefix --bench-file ,$(GRADE_BENCH_FILES))
+
+# FLOW TREE
+# The links are absolute, since the build folder may itself be a link.
+grade-tree: $(GRADE_TREE)/tree.txt
+
+$(GRADE_TREE)/tree.txt: $(GRADE_SRC)/applied.txt grade/constraints/func.sdc constraints/shift.sdc
+	rm -rf $(GRADE_TREE) && mkdir -p $(GRADE_TREE)/constraints $(GRADE_FLOW)
+	for name in $(GRADE_LINKS); do ln -s $(CURDIR)/$$name $(GRADE_TREE)/$$name; done
+	ln -s $(abspath $(GRADE_SRC))/rtl $(GRADE_TREE)/rtl
+	ln -s $(abspath $(GRADE_SRC))/tb $(GRADE_TREE)/tb
+	ln -s $(abspath $(GRADE_FLOW)) $(GRADE_TREE)/build
+	cp grade/constraints/func.sdc constraints/shift.sdc $(GRADE_TREE)/constraints/
+	ls -l $(GRADE_TREE) > $@
+
+# BENCH ON THE GRADE'S COPY
+# The locked bench at the grade's period, with the grade's own checkers beside it.
+grade-bench: $(GRADE_SRC)/applied.txt
+	$(MAKE) --no-print-directory bench SIM_DIR=$(GRADE)/sim SIM_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	  SIM_SOURCES="$(GRADE_RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(GRADE_TB_FILES) $(GRADE_BENCH_FILES)"
+
+# LAYOUT STAGES
+grade-synth: $(GRADE_TREE)/tree.txt
+	$(GRADE_MAKE) synth
+
+grade-place: $(GRADE_TREE)/tree.txt
+	$(GRADE_MAKE) place
+
+# Any other stage or own check of the tree: make grade-run-TARGET
+grade-run-%: $(GRADE_TREE)/tree.txt
+	$(GRADE_MAKE) $*
