@@ -21,6 +21,7 @@ include tools/eco2.mk
 include tools/eco2_bench.mk
 include tools/mutant_formal.mk
 include tools/eco3.mk
+include tools/grade.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS
 model-test:

@@ -11,9 +11,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 drt::check_drc -output_file $out/drc_start.rpt
 
 # WHAT IS LEFT TO FIX
+# Hold counts as missed below the floor, in ps: 0 for releases 1.0 to 1.3, 5 for the grade.
+set hold_floor $::env(FLOW_HOLD_FLOOR)
 set misses 0
 foreach scene [sta::scenes] {
-  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < $hold_floor * 1e-12} {
     incr misses
   }
 }
@@ -80,7 +82,7 @@ if {$misses || $electrical || [llength $marker_nets]} {
   }
   if {$misses} {
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 1 {*}$flow_hold_options
+    repair_timing -hold -hold_margin [expr {$hold_floor + 1}] {*}$flow_hold_options
   }
   detailed_placement
   foreach object $scan_tree {

@@ -3,11 +3,15 @@ import argparse
 import json
 from pathlib import Path
 
-# The ECO's design description is the frozen one with its RTL and bench read from the patched copy.
+# The design description of an ECO or of the grade is the frozen one with its RTL and bench read from the patched
+# copy, and for the grade its own clock period and constraints.
 parser = argparse.ArgumentParser()
 parser.add_argument("design", type=Path)
 parser.add_argument("--source", type=Path, required=True, help="folder holding the patched rtl/ and tb/")
 parser.add_argument("--out", type=Path, required=True)
+parser.add_argument("--period", action="append", default=[], help="CLOCK=NS, a clock period of its own")
+parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints in place of the frozen ones")
+parser.add_argument("--bench-file", action="append", default=[], help="a bench file added after the patched ones")
 args = parser.parse_args()
 
 design = json.loads(args.design.read_text())
@@ -21,6 +25,16 @@ def patched(path):
 
 
 design["files"] = [patched(path) for path in design["files"]]
-design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
+design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]] + args.bench_file
+
+for setting in args.period:
+    name, period = setting.split("=")
+    clocks = [clock for clock in design["clocks"] if clock["port"] == name]
+    if not clocks:
+        raise SystemExit(f"eco_design: no clock {name}")
+    clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+
+if args.sdc:
+    design["flow"]["sdc"] = args.sdc
 args.out.parent.mkdir(parents=True, exist_ok=True)
 args.out.write_text(json.dumps(design, indent=2) + "\n")
