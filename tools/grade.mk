@@ -14,7 +14,8 @@ GRADE_CONFIG := signoff/tephra_ebuf_1g25.toml
 GRADE_PERIOD_NS := 0.8
 GRADE_LINKS := Makefile tools flow floorplan model tests eco grade signoff runs doc
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) BUILD=build CHECK_STAGE=final CONFIG=$(GRADE_CONFIG) \
-  PATH_RECORD_final=runs/grade-paths.rst
+  PATH_RECORD_final=runs/grade-paths.rst CTS_START=build/place_repair FINAL_HOLD_FLOOR=5 \
+  SPARE_GRID=$(abspath $(ECO2))/final/spare_map.tsv
 
 .PHONY: grade-src grade-tree grade-bench grade-synth grade-place
 
@@ -64,5 +65,49 @@ grade-place: $(GRADE_TREE)/tree.txt
 	$(GRADE_MAKE) place
 
 # Any other stage or own check of the tree: make grade-run-TARGET
-grade-run-%: $(GRADE_TREE)/tree.txt
+grade-run-%: $(GRADE_TREE)/tree.txt $(ECO2)/final/final.def
 	$(GRADE_MAKE) $*
+
+# GRADE STAGES AFTER PLACEMENT
+# These run in the grade's tree only. Release 1.2's spare clusters go into the placement on its grid, so that
+# the tree, routing and repair see them; the grade's make passes the absolute path of release 1.2's map. A
+# setup repair on placement wires then sizes what synthesis left weak, before the clock tree.
+SPARE_GRID ?= $(BUILD)/eco2/final/spare_map.tsv
+PLACE_REPAIR_START := $(BUILD)/spares
+
+.PHONY: spares spare-map check-grade-spares
+
+spares: $(BUILD)/spares/placed.def
+spare-map: $(BUILD)/final/spare_map.tsv
+
+$(BUILD)/spares/inputs.sha256: FORCE $(BUILD)/place/placed.def
+	@$(STAMP) $@ $(BUILD)/place/placed.odb $(BUILD)/floorplan/floorplan_data.tcl $(BUILD)/kit/kit.json \
+	  flow/grade_spares.tcl $(SPARE_GRID) constraints/func.sdc /opt/signoff/sdc.tcl \
+	  --value "FLOW_THREADS=$(FLOW_THREADS)" --value "$(PNR_VERSION)"
+
+$(BUILD)/spares/placed.def: $(BUILD)/spares/inputs.sha256
+	rm -f $(BUILD)/spares/placed.odb $(BUILD)/spares/placed.def $(BUILD)/spares/spares.tsv
+	FLOW_OUT=$(BUILD)/spares FLOW_PLACE=$(BUILD)/place FLOW_FLOORPLAN=$(BUILD)/floorplan FLOW_THREADS=$(FLOW_THREADS) \
+	  SPARE_GRID=$(SPARE_GRID) $(RUN) $(PNR_TOOL) -exit flow/grade_spares.tcl > $(BUILD)/spares/log.txt 2>&1 \
+	  || (grep -h "^spares: STOP" $(BUILD)/spares/log.txt; tail -20 $(BUILD)/spares/log.txt; exit 1)
+	@grep -h "^spares: \|^Design area" $(BUILD)/spares/log.txt | cut -c 1-240
+	$(PYTHON) flow/check_no_slvt.py $@ > $(BUILD)/spares/vt_mix.txt || (cat $(BUILD)/spares/vt_mix.txt; exit 1)
+
+# The map describes the final layout: cluster places after the tree, routing and repair, and each flop's leaf.
+$(BUILD)/final/spare_map.tsv: $(BUILD)/final/final.def flow/spare_map.py $(BUILD)/kit/kit.json
+	$(PYTHON) flow/spare_map.py $< --kit $(BUILD)/kit --out $@
+
+check-grade-spares: $(BUILD)/final/spare_map.tsv
+	$(PYTHON) flow/check_spares.py $(BUILD)/final/final.def --map $< --chains $(BUILD)/place/scan_chains.json \
+	  --kit $(BUILD)/kit
+
+$(BUILD)/place_repair/inputs.sha256: FORCE $(PLACE_REPAIR_START)/placed.def
+	@$(STAMP) $@ $(PLACE_REPAIR_START)/placed.odb $(BUILD)/floorplan/floorplan_data.tcl $(BUILD)/kit/kit.json \
+	  flow/place_repair.tcl constraints/func.sdc --value "FLOW_THREADS=$(FLOW_THREADS)" --value "$(PNR_VERSION)"
+
+$(BUILD)/place_repair/placed.def: $(BUILD)/place_repair/inputs.sha256
+	FLOW_OUT=$(BUILD)/place_repair FLOW_START=$(PLACE_REPAIR_START) FLOW_FLOORPLAN=$(BUILD)/floorplan \
+	  FLOW_THREADS=$(FLOW_THREADS) $(RUN) $(PNR_TOOL) -exit flow/place_repair.tcl > $(BUILD)/place_repair/log.txt 2>&1 \
+	  || (tail -40 $(BUILD)/place_repair/log.txt; exit 1)
+	@grep -h "^tns\|^wns\|^worst slack\|^Design area\|RSZ-00[45]" $(BUILD)/place_repair/log.txt
+	$(PYTHON) flow/check_no_slvt.py $@ > $(BUILD)/place_repair/vt_mix.txt || (cat $(BUILD)/place_repair/vt_mix.txt; exit 1)
