@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import read_lef  # noqa: E402
+
+COLUMNS = ["cluster", "instance", "cell", "function", "x", "y", "orient", "net", "ties", "clock"]
+FUNCTIONS = {"inv": "inverter", "buf": "buffer", "nand2": "nand2", "tiehi": "tie-high", "nor2": "nor2",
+             "aoi22": "aoi22", "tielo": "tie-low", "oai22": "oai22", "xor2": "xor2", "flop": "scan-flop"}
+SPARE = re.compile(r"^spare_(x(\d\d)_y(\d\d))_([a-z0-9]+)_\d+$")
+# Release 1.2's map gives orientations in the database's names.
+ORIENTS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+
+
+def fail(message):
+    print(f"spare_map: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# DEF READER
+# Keeps the spare components and, for every net, the spare pins on it. Routing after a net's
+# connections is skipped.
+def read_def(path):
+    scale = None
+    components = {}
+    pins = {}
+    section = None
+    statement = []
+    net = None
+    in_connections = False
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    scale = int(words[3])
+                elif words[0] in ("COMPONENTS", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section == "COMPONENTS":
+                statement += words
+                if statement[-1].endswith(";"):
+                    name, master = statement[1], statement[2]
+                    if name.startswith("spare_"):
+                        place = next((index for index, word in enumerate(statement)
+                                      if word in ("PLACED", "FIXED", "FIRM", "COVER")), None)
+                        if place is None:
+                            fail(f"{name} is not placed")
+                        components[name] = (master, int(statement[place + 2]), int(statement[place + 3]),
+                                            statement[place + 5])
+                    statement = []
+                continue
+
+            # NETS
+            index = 0
+            if net is None and words[0] == "-":
+                net = words[1]
+                in_connections = True
+                index = 2
+            while in_connections and index < len(words):
+                word = words[index]
+                if word == "(":
+                    instance, pin = words[index + 1], words[index + 2]
+                    if instance.startswith("spare_"):
+                        pins[(instance, pin)] = net
+                    index += 4
+                elif word.startswith("+") or word == ";":
+                    in_connections = False
+                else:
+                    index += 1
+            if words[-1].endswith(";"):
+                net = None
+                in_connections = False
+    if scale is None:
+        fail(f"{path} has no UNITS")
+    if section is not None:
+        fail(f"{path} ends inside its {section} section")
+    return scale, components, pins
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", type=Path)
+    parser.add_argument("--kit", type=Path, default=Path("build/kit"))
+    parser.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+
+    kit = json.loads((args.kit / "kit.json").read_text())
+    masters = read_lef(kit["cell_lef"])
+    scale, components, pins = read_def(args.def_file)
+    if not components:
+        fail(f"{args.def_file} has no spare cell")
+
+    rows = []
+    for name, (master, x, y, orient) in components.items():
+        match = SPARE.match(name)
+        if not match or match[4] not in FUNCTIONS:
+            fail(f"{name} is not a spare cell name of the plan")
+        if master not in masters:
+            fail(f"no LEF for {master} of {name}")
+        net = "-"
+        ties = []
+        for pin, direction in masters[master]["pins"].items():
+            pin_net = pins.get((name, pin))
+            if pin_net is None or pin == "CLK":
+                continue
+            if direction == "OUTPUT":
+                net = pin_net
+            elif direction == "INPUT":
+                ties.append(f"{pin}={pin_net}")
+        clock = pins.get((name, "CLK"), "-")
+        key = (int(match[3]), int(match[2]), x)
+        rows.append((key, [match[1], name, master, FUNCTIONS[match[4]], f"{x / scale:.3f}", f"{y / scale:.3f}",
+                           ORIENTS.get(orient, orient), net, ",".join(ties) or "-", clock]))
+
+    # Clusters by grid row, then grid column, and each cluster's cells west to east
+    lines = [f"# Generated by flow/spare_map.py from {args.def_file}. Do not edit.", "\t".join(COLUMNS)]
+    lines += ["\t".join(row) for _, row in sorted(rows)]
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text("\n".join(lines) + "\n")
+    clusters = len({row[0] for _, row in rows})
+    print(f"spare_map: {len(rows)} spare cells in {clusters} clusters written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
