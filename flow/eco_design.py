@@ -11,7 +11,6 @@ parser.add_argument("--source", type=Path, required=True, help="folder holding t
 parser.add_argument("--out", type=Path, required=True)
 parser.add_argument("--period", action="append", default=[], help="CLOCK=NS, a clock period of its own")
 parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints in place of the frozen ones")
-parser.add_argument("--bench-file", action="append", default=[], help="a bench file added after the patched ones")
 args = parser.parse_args()
 
 design = json.loads(args.design.read_text())
@@ -25,7 +24,7 @@ def patched(path):
 
 
 design["files"] = [patched(path) for path in design["files"]]
-design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]] + args.bench_file
+design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
 
 for setting in args.period:
     name, period = setting.split("=")

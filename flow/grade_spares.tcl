@@ -65,7 +65,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 puts "spares: cluster of [dict size $roles] cells, [um $cluster_width] um ([expr {$cluster_width / $site_width}] sites)"
 
 # GRID POINTS
-# The clusters of release 1.2's spare map name its grid points. Both indices are even on the main grid.
+# Release 1.2's grid, with the points that it dropped for want of room. Both indices are even on the main grid.
 set core [$block getCoreArea]
 set lattice [expr {10 * $dbu}]
 set origin_x [expr {[$core xMin] + $lattice}]
@@ -83,30 +83,25 @@ while {[gets $stream line] >= 0} {
   set fields [split $line \t]
   if {$columns eq ""} {
     set columns $fields
-    if {[llength [lsearch -all -regexp $columns {^(cluster|instance|cell|function)$}]] != 4} {
-      stop "$::env(SPARE_GRID) has not the columns cluster, instance, cell and function"
+    if {$columns ne {cluster kind release_1_2}} {
+      stop "$::env(SPARE_GRID) has not the columns cluster, kind and release_1_2"
     }
     continue
   }
-  if {[llength $fields] != [llength $columns]} {
-    stop "$::env(SPARE_GRID) has a line of [llength $fields] fields: $line"
+  lassign $fields cluster kind
+  if {[llength $fields] != 3 || ![regexp {^x(\d\d)_y(\d\d)$} $cluster - k l]} {
+    stop "$::env(SPARE_GRID) has the line: $line"
   }
-  foreach column $columns value $fields {
-    set entry($column) $value
+  set k [scan $k %d]
+  set l [scan $l %d]
+  if {$kind ne [expr {$k % 2 == 0 && $l % 2 == 0 ? "main" : "dense"}]} {
+    stop "$::env(SPARE_GRID) gives $cluster as a $kind point"
   }
-  if {![regexp {^x(\d\d)_y(\d\d)$} $entry(cluster) - k l]} {
-    stop "$::env(SPARE_GRID) names the cluster $entry(cluster)"
-  }
-  set suffix [string range $entry(instance) [string length "spare_$entry(cluster)_"] end]
-  if {$entry(instance) ne "spare_$entry(cluster)_$suffix" || ![dict exists $roles $suffix]
-      || [dict get $roles $suffix] ne [list $entry(cell) $entry(function)]} {
-    stop "$::env(SPARE_GRID) has $entry(instance) ($entry(cell), $entry(function)), which is not a cell of the cluster"
-  }
-  dict set grid $entry(cluster) [list [scan $k %d] [scan $l %d]]
+  dict set grid $cluster [list $k $l]
 }
 close $stream
 if {![dict size $grid]} {
-  stop "$::env(SPARE_GRID) lists no cluster"
+  stop "$::env(SPARE_GRID) lists no point"
 }
 
 set points {}
