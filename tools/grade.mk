@@ -15,11 +15,19 @@ GRADE_PERIOD_NS := 0.8
 GRADE_LINKS := Makefile tools flow floorplan model tests eco grade signoff runs doc
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) BUILD=build CHECK_STAGE=final CONFIG=$(GRADE_CONFIG) \
   PATH_RECORD_final=runs/grade-paths.rst CTS_START=build/place_repair FINAL_HOLD_FLOOR=5 \
-  SPARE_GRID=$(abspath $(ECO2))/final/spare_map.tsv
+  SPARE_GRID=$(GRADE_SPARE_GRID)
 
-.PHONY: grade-src grade-tree grade-bench grade-synth grade-place
+.PHONY: grade-src grade-tree grade-bench grade-synth grade-place check-grade-spare-grid
 
-grade-src: $(GRADE_SRC)/applied.txt $(GRADE)/design.json
+# SPARE GRID
+# The grade's spare clusters stand on release 1.2's grid, the points that release 1.2 dropped for want of room
+# included, with its cluster contents. The grid is kept here, so that the grade's flow needs no release
+# layout, and is held to the one that release 1.2's rebuilt spare step gives.
+GRADE_SPARE_GRID := grade/spare_grid.tsv
+
+check-grade-spare-grid: $(ECO2)/final/final.def flow/spare_grid.py
+	$(PYTHON) flow/spare_grid.py --map $(ECO2)/final/spare_map.tsv --log $(ECO2)/final/log.txt --out $(ECO2)/final/spare_grid.tsv
+	cmp $(ECO2)/final/spare_grid.tsv $(GRADE_SPARE_GRID)
 
 # PATCHED COPY
 $(GRADE)/src.sha256: FORCE
@@ -35,7 +43,7 @@ $(GRADE_SRC)/applied.txt: $(GRADE)/src.sha256
 
 $(GRADE)/design.json: $(GRADE_SRC)/applied.txt design.json flow/eco_design.py
 	$(PYTHON) flow/eco_design.py design.json --source $(GRADE_SRC) --out $@ --period clk_core=$(GRADE_PERIOD_NS) \
-	  --sdc grade/constraints/func.sdc $(addprefix --bench-file ,$(GRADE_BENCH_FILES))
+	  --sdc grade/constraints/func.sdc
 
 # FLOW TREE
 # The links are absolute, since the build folder may itself be a link.
@@ -51,7 +59,8 @@ $(GRADE_TREE)/tree.txt: $(GRADE_SRC)/applied.txt grade/constraints/func.sdc cons
 	ls -l $(GRADE_TREE) > $@
 
 # BENCH ON THE GRADE'S COPY
-# The locked bench at the grade's period, with the grade's own checkers beside it.
+# The locked bench at the grade's period, with the grade's own checkers beside it. The checkers bind into the
+# design, which sign-off's bench may not do, so they run here only.
 grade-bench: $(GRADE_SRC)/applied.txt
 	$(MAKE) --no-print-directory bench SIM_DIR=$(GRADE)/sim SIM_PERIOD_NS=$(GRADE_PERIOD_NS) \
 	  SIM_SOURCES="$(GRADE_RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv \
@@ -65,14 +74,13 @@ grade-place: $(GRADE_TREE)/tree.txt
 	$(GRADE_MAKE) place
 
 # Any other stage or own check of the tree: make grade-run-TARGET
-grade-run-%: $(GRADE_TREE)/tree.txt $(ECO2)/final/final.def
+grade-run-%: $(GRADE_TREE)/tree.txt
 	$(GRADE_MAKE) $*
 
 # GRADE STAGES AFTER PLACEMENT
 # These run in the grade's tree only. Release 1.2's spare clusters go into the placement on its grid, so that
-# the tree, routing and repair see them; the grade's make passes the absolute path of release 1.2's map. A
-# setup repair on placement wires then sizes what synthesis left weak, before the clock tree.
-SPARE_GRID ?= $(BUILD)/eco2/final/spare_map.tsv
+# the tree, routing and repair see them. A setup repair on placement wires then sizes what synthesis left weak, before the clock tree.
+SPARE_GRID ?= $(GRADE_SPARE_GRID)
 PLACE_REPAIR_START := $(BUILD)/spares
 
 .PHONY: spares spare-map check-grade-spares
