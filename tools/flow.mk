@@ -208,9 +208,14 @@ HANDOFF_INPUTS := flow/handoff_sdc.tcl flow/resolve_sdc.py flow/handoff.tcl flow
   flow/kit_manifest.py flow/check_no_slvt.py flow/handoff_readback.tcl flow/compare_handoff.py \
   constraints/func.sdc constraints/shift.sdc floorplan/pin_order.csv $(BUILD)/timing_views/views.tcl $(BUILD)/kit/kit.json
 
+# Layouts with spare cells hand off their map. Every set but release 1.0's is compared with release 1.0's, whose
+# pins and outline they must keep; the grade names that set by its path.
+HANDOFF_SPARE_MAP ?= $(if $(filter eco2 eco3,$(CHECK_STAGE)),$(CHECK_LAYOUT)/spare_map.tsv)
+HANDOFF_COMPARE ?= $(if $(filter eco eco2 eco3,$(CHECK_STAGE)),$(BUILD)/handoff)
+
 handoff: $(HANDOFF)/files.sha256
 
-$(HANDOFF)/files.sha256: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF) $(HANDOFF_INPUTS)
+$(HANDOFF)/files.sha256: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF) $(HANDOFF_INPUTS) $(HANDOFF_SPARE_MAP)
 	$(if $(CHECK_GDS),,$(error the $(CHECK_STAGE) stage has no GDS to hand off))
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(CHECK_LAYOUT)/final.odb $(HANDOFF)/tephra_ebuf.odb
@@ -248,8 +253,8 @@ $(HANDOFF)/files.sha256: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF
 	  -exit flow/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1 || true
 	grep -h "^readback:" $(HANDOFF_WORK)/readback.log || tail -20 $(HANDOFF_WORK)/readback.log
 	grep -q "^readback: PASS" $(HANDOFF_WORK)/readback.log
-	$(if $(filter eco2 eco3,$(CHECK_STAGE)),cp $(CHECK_LAYOUT)/spare_map.tsv $(HANDOFF)/spare_map.tsv)
-	$(if $(filter eco eco2 eco3,$(CHECK_STAGE)),$(PYTHON) flow/compare_handoff.py $(BUILD)/handoff $(HANDOFF))
+	$(if $(HANDOFF_SPARE_MAP),cp $(HANDOFF_SPARE_MAP) $(HANDOFF)/spare_map.tsv)
+	$(if $(HANDOFF_COMPARE),$(PYTHON) flow/compare_handoff.py $(HANDOFF_COMPARE) $(HANDOFF))
 	cd $(HANDOFF) && sha256sum $$(ls) > $(abspath $(HANDOFF_WORK))/files.sha256
 	mv $(HANDOFF_WORK)/files.sha256 $(HANDOFF)/files.sha256
 	ls -l $(HANDOFF)
