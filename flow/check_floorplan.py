@@ -14,6 +14,7 @@ TOLERANCE = 0.01                # um
 CHANNEL_RANGE = (8.0, 10.0)     # pin channel width, um
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
+SPARE_FLOP = re.compile(r"^spare_x\d\d_y\d\d_flop_\d+$")
 
 
 class Broken(Exception):
@@ -339,12 +340,16 @@ def check_chains(design, masters, chain_file, report):
                 problems.append(f"chain {index} ends on the synchronizer stage {unescape(order[-1])}")
         if chain_file and index < len(chain_file) and [unescape(name) for name in order] != [unescape(name) for name in chain_file[index]["flops"]]:
             problems.append(f"chain {index} differs from the chain file")
-    missing = scan_flops - set(chained)
+    # Spare flops stay off the chains; the spare check holds them to that.
+    spare_flops = {name for name in scan_flops if SPARE_FLOP.match(unescape(name))}
+    missing = scan_flops - spare_flops - set(chained)
     twice = [name for name, count in chained.items() if count > 1]
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, such as {unescape(sorted(missing)[0])}")
     if twice:
         problems.append(f"{len(twice)} flops are on several chains")
+    if spare_flops & set(chained):
+        problems.append(f"spare flops are on a chain, such as {unescape(sorted(spare_flops & set(chained))[0])}")
     if set(clocks.get(15, set())) != {"clk_apb"} or any(clocks.get(index) != {"clk_core"} for index in range(15)):
         problems.append("chains 0 to 14 must shift on clk_core and chain 15 on clk_apb")
     core_lengths = [lengths.get(index, 0) for index in range(15)]
@@ -352,6 +357,8 @@ def check_chains(design, masters, chain_file, report):
         problems.append(f"clk_core chains range from {min(core_lengths)} to {max(core_lengths)} flops")
     summary = f"16 chains, {sum(lengths.values())} flops, clk_core chains of {min(core_lengths)} to {max(core_lengths)}, " \
               f"clk_apb chain of {lengths.get(15, 0)}" if lengths and core_lengths else "no chain"
+    if spare_flops:
+        summary += f", {len(spare_flops)} spare flops on none"
     report("scan chains", not problems, summary if not problems else "; ".join(problems[:8]))
 
 
