@@ -14,7 +14,7 @@ GRADE_CONFIG := signoff/tephra_ebuf_1g25.toml
 GRADE_PERIOD_NS := 0.8
 GRADE_LINKS := Makefile tools flow floorplan model tests eco grade signoff runs doc
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) BUILD=build CHECK_STAGE=final CONFIG=$(GRADE_CONFIG) \
-  PATH_RECORD_final=runs/grade-paths.rst CTS_START=build/place_repair FINAL_HOLD_FLOOR=5 \
+  PATH_RECORD_final=runs/grade-paths.rst CTS_START=build/place_repair FINAL_HOLD_FLOOR=10 \
   SPARE_GRID=$(GRADE_SPARE_GRID)
 
 .PHONY: grade-src grade-tree grade-bench grade-synth grade-place check-grade-spare-grid
@@ -83,9 +83,10 @@ grade-run-%: $(GRADE_TREE)/tree.txt
 SPARE_GRID ?= $(GRADE_SPARE_GRID)
 PLACE_REPAIR_START := $(BUILD)/spares
 
-.PHONY: spares spare-map check-grade-spares
+.PHONY: spares place-repair spare-map check-grade-spares
 
 spares: $(BUILD)/spares/placed.def
+place-repair: $(BUILD)/place_repair/placed.def
 spare-map: $(BUILD)/final/spare_map.tsv
 
 $(BUILD)/spares/inputs.sha256: FORCE $(BUILD)/place/placed.def

@@ -1,0 +1,28 @@
+# Sequential proof in SymbiYosys that the grade's write skid and bank controls equal release 1.3's at their
+# pins. The miter and .sby file are in grade/formal, with the clock and clock gate models of eco/mutants.
+BUILD ?= build
+ECO3_SRC ?= $(BUILD)/eco3/src
+GRADE_SRC ?= $(BUILD)/grade/src
+GRADE_FORMAL ?= $(BUILD)/grade/formal
+GRADE_FORMAL_RTL := ebuf_write_skid.sv ebuf_bank_control.sv ebuf_clock_gate.sv
+GRADE_FORMAL_FILES := grade/formal/skid_bank.sby grade/formal/pair_miter.sv grade/formal/release_pair.sv \
+  grade/formal/grade_pair.sv eco/mutants/formal_clock.v eco/mutants/formal_clock_stub.sv eco/mutants/formal_icg.sv
+
+# A grade copy named on the command line is taken as it is. The default one is made from the grade's patch.
+GRADE_FORMAL_COPY := $(if $(filter command line,$(origin GRADE_SRC)),,$(GRADE_SRC)/applied.txt)
+
+.PHONY: grade-skid-proof
+
+# Both tasks run side by side: a bounded check of 20 cycles and the k-induction proof. The grade's copy has
+# every module renamed to NAME_grade so that both copies elaborate together.
+grade-skid-proof: $(GRADE_FORMAL_FILES) $(ECO3_SRC)/applied.txt $(GRADE_FORMAL_COPY)
+	rm -rf $(GRADE_FORMAL) && mkdir -p $(GRADE_FORMAL)/release_rtl $(GRADE_FORMAL)/grade_rtl
+	cp $(addprefix $(ECO3_SRC)/rtl/,$(GRADE_FORMAL_RTL)) $(GRADE_FORMAL)/release_rtl/
+	for file in $(GRADE_FORMAL_RTL); do \
+	  sed -E 's/\<(ebuf_[a-z_]+)\>/\1_grade/g' $(GRADE_SRC)/rtl/$$file > $(GRADE_FORMAL)/grade_rtl/$$file || exit 1; \
+	done
+	cp $(GRADE_FORMAL_FILES) $(GRADE_FORMAL)/
+	@cd $(GRADE_FORMAL) && status=0; \
+	  /usr/bin/time -f "%e s" -o time.txt -q sby -j 3 -f skid_bank.sby > sby.log 2>&1 || status=$$?; \
+	  grep -h "summary\|DONE\|Assert failed\|failed assertion" sby.log | cut -c 1-300 || true; \
+	  echo "grade-skid-proof: sby exit $$status after $$(tail -1 time.txt)"; exit $$status
