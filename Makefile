@@ -8,7 +8,7 @@ ECO2_CONFIG := signoff/tephra_ebuf_eco2.toml
 ECO3_CONFIG := signoff/tephra_ebuf_eco3.toml
 PYTHON ?= python3
 
-.PHONY: all ci ci-eco ci-eco2 ci-eco3 ci-eco-checks check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
+.PHONY: all ci ci-release ci-grade signoff-grade ci-eco ci-eco2 ci-eco3 ci-eco-checks check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
 
 all: place
 
@@ -22,6 +22,8 @@ include tools/eco2_bench.mk
 include tools/mutant_formal.mk
 include tools/eco3.mk
 include tools/grade.mk
+include tools/grade_unit.mk
+include tools/grade_formal.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS
 model-test:
@@ -52,8 +54,18 @@ $(CHECK_LAYOUT)/layout.png: $(CHECK_DEF) flow/layout_picture.tcl
 	  openroad -no_init -threads 1 -exit flow/layout_picture.tcl > $(@D)/layout_picture.log 2>&1 \
 	  || (tail -20 $(@D)/layout_picture.log; exit 1)
 
-ci: model-test signoff-function place early check-floorplan check-final equivalence scan-shift ci-eco ci-eco2 ci-eco3 \
-  ci-eco-checks
+# The grade's part needs no release layout, so it starts with the kit and runs beside the release chain, on a
+# thread count of its own and with its own log. Both must pass.
+ci: kit
+	mkdir -p $(BUILD)/logs
+	$(MAKE) --no-print-directory ci-grade > $(BUILD)/logs/ci-grade.log 2>&1 & grade=$$!; \
+	status=0; $(MAKE) --no-print-directory ci-release || status=1; \
+	wait $$grade || { echo "ci-grade FAILED"; status=1; }; \
+	echo "== ci-grade"; cat $(BUILD)/logs/ci-grade.log; \
+	exit $$status
+
+ci-release: model-test signoff-function place early check-floorplan check-final equivalence scan-shift ci-eco ci-eco2 \
+  ci-eco3 ci-eco-checks check-grade-spare-grid
 
 # The ECO on the routed database of the flow above, held to the patched RTL. Its bench runs on ECO 3's
 # configuration, whose bench holds every trial of ECO 1's.
@@ -89,6 +101,20 @@ ci-eco-checks: ci-eco ci-eco2 ci-eco3
 	for run in $(CI_ECO_RUNS); do echo "== $$run"; cat $(BUILD)/signoff/logs/$$run.log; done; \
 	exit $$status
 
+# THE 1.25 GHZ GRADE IN CI
+# Its flow at full size through the final repair, the route, floorplan and scan checks, scan shift and
+# equivalence, its own benches and proof, and the early and function groups of its configuration.
+GRADE_CI_THREADS := 4
+GRADE_CHECK_MAKE = $(GRADE_MAKE) FLOW_THREADS=$(GRADE_CI_THREADS) CHECK_THREADS=$(GRADE_CI_THREADS)
+
+ci-grade: grade-src grade-tree
+	$(GRADE_CHECK_MAKE) check-final
+	cd $(GRADE_TREE) && $(PYTHON) flow/check_floorplan.py build/place_repair/placed.def --chains build/place/scan_chains.json
+	$(GRADE_CHECK_MAKE) scan-shift equivalence
+	$(MAKE) --no-print-directory grade-bench grade-unit-bench grade-skid-proof
+	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/place_repair/placed.def --out $(BUILD)/signoff/grade-early
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(GRADE_CI_THREADS) --out $(BUILD)/signoff/grade-function
+
 # LAYERS THAT ECO 3 CHANGED
 # Counted in the top cells of the two GDS files: wiring, vias and cell instances.
 .PHONY: eco3-layers
@@ -123,6 +149,22 @@ signoff:
 	for stage in final eco eco2 eco3; do \
 	  $(MAKE) --no-print-directory CHECK_STAGE=$$stage signoff-stage || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	exit $$status
+
+# The grade's own checks run in its tree, and its sign-off from here. Its hand-off set carries its spare map and
+# is compared with release 1.0's, which the loop above builds first.
+GRADE_OWN_CHECKS := clock-report check-pins check-utilization vt-mix scan-shift equivalence check-grade-spares
+
+signoff-grade: grade-src grade-tree $(BUILD)/handoff/files.sha256
+	status=0; \
+	$(GRADE_MAKE) HANDOFF_SPARE_MAP=build/final/spare_map.tsv HANDOFF_COMPARE=$(abspath $(BUILD))/handoff \
+	  handoff picture path-report || status=1; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  $(GRADE_MAKE) $$check || { echo "own check $$check FAILED on the grade's layout"; status=1; }; \
+	done; \
+	$(GRADE_MAKE) xcheck SIM_PERIOD_NS=$(GRADE_PERIOD_NS) || { echo "own check xcheck FAILED on the grade's RTL"; status=1; }; \
+	signoff run $(GRADE_CONFIG) || status=1; \
 	exit $$status
 
 signoff-stage: $(CHECK_GDS) $(SIGNOFF_INPUTS_$(CHECK_STAGE)) handoff picture path-report
