@@ -11,7 +11,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 drt::check_drc -output_file $out/drc_start.rpt
 
 # WHAT IS LEFT TO FIX
-# Hold counts as missed below the floor, in ps: 0 for releases 1.0 to 1.3, 5 for the grade.
+# Hold counts as missed below the floor, in ps: 0 for releases 1.0 to 1.3. The grade sets a floor that leaves
+# at least 5 ps at sign-off, which times the rerouted layout a few ps below this session.
 set hold_floor $::env(FLOW_HOLD_FLOOR)
 set misses 0
 foreach scene [sta::scenes] {
@@ -31,7 +32,7 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $marker_text] {
   lappend marker_nets $name
 }
 set marker_nets [lsort -unique $marker_nets]
-puts "eco: $misses scenes with negative slack, $electrical limit violations,\
+puts "eco: $misses scenes under the floors (setup 0, hold $hold_floor ps), $electrical limit violations,\
   [regexp -all {violation type} $marker_text] router markers of which [llength $marker_nets] nets are on markers"
 
 # ECO ROUND
