@@ -13,8 +13,11 @@ GRADE_FORMAL_COPY := $(if $(filter command line,$(origin GRADE_SRC)),,$(GRADE_SR
 
 .PHONY: grade-skid-proof
 
-# Both tasks run side by side: a bounded check of 20 cycles and the k-induction proof. The grade's copy has
-# every module renamed to NAME_grade so that both copies elaborate together.
+# Both tasks run side by side: a bounded check of 20 cycles and the k-induction proof. GRADE_PROOF_TASKS picks
+# some of them; CI runs the k-induction alone, which holds at every depth. The grade's copy has every module
+# renamed to NAME_grade so that both copies elaborate together.
+GRADE_PROOF_TASKS ?=
+
 grade-skid-proof: $(GRADE_FORMAL_FILES) $(ECO3_SRC)/applied.txt $(GRADE_FORMAL_COPY)
 	rm -rf $(GRADE_FORMAL) && mkdir -p $(GRADE_FORMAL)/release_rtl $(GRADE_FORMAL)/grade_rtl
 	cp $(addprefix $(ECO3_SRC)/rtl/,$(GRADE_FORMAL_RTL)) $(GRADE_FORMAL)/release_rtl/
@@ -23,6 +26,6 @@ grade-skid-proof: $(GRADE_FORMAL_FILES) $(ECO3_SRC)/applied.txt $(GRADE_FORMAL_C
 	done
 	cp $(GRADE_FORMAL_FILES) $(GRADE_FORMAL)/
 	@cd $(GRADE_FORMAL) && status=0; \
-	  /usr/bin/time -f "%e s" -o time.txt -q sby -j 3 -f skid_bank.sby > sby.log 2>&1 || status=$$?; \
+	  /usr/bin/time -f "%e s" -o time.txt -q sby -j 3 -f skid_bank.sby $(GRADE_PROOF_TASKS) > sby.log 2>&1 || status=$$?; \
 	  grep -h "summary\|DONE\|Assert failed\|failed assertion" sby.log | cut -c 1-300 || true; \
 	  echo "grade-skid-proof: sby exit $$status after $$(tail -1 time.txt)"; exit $$status
