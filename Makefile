@@ -104,16 +104,27 @@ ci-eco-checks: ci-eco ci-eco2 ci-eco3
 # THE 1.25 GHZ GRADE IN CI
 # Its flow at full size through the final repair, the route, floorplan and scan checks, scan shift and
 # equivalence, its own benches and proof, and the early and function groups of its configuration.
+# The flow keeps its own thread count, so that CI lays out the same grade as make signoff does.
 GRADE_CI_THREADS := 4
-GRADE_CHECK_MAKE = $(GRADE_MAKE) FLOW_THREADS=$(GRADE_CI_THREADS) CHECK_THREADS=$(GRADE_CI_THREADS)
+GRADE_CHECK_MAKE = $(GRADE_MAKE) CHECK_THREADS=$(GRADE_CI_THREADS)
 
 ci-grade: grade-src grade-tree
 	$(GRADE_CHECK_MAKE) check-final
 	cd $(GRADE_TREE) && $(PYTHON) flow/check_floorplan.py build/place_repair/placed.def --chains build/place/scan_chains.json
-	$(GRADE_CHECK_MAKE) scan-shift equivalence
-	$(MAKE) --no-print-directory grade-bench grade-unit-bench grade-skid-proof
-	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/place_repair/placed.def --out $(BUILD)/signoff/grade-early
-	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(GRADE_CI_THREADS) --out $(BUILD)/signoff/grade-function
+	status=0; pids=""; \
+	$(foreach job,$(GRADE_CI_JOBS),($(GRADE_CI_COMMAND_$(job))) > $(BUILD)/logs/grade-$(job).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for job in $(GRADE_CI_JOBS); do echo "== grade $$job"; cat $(BUILD)/logs/grade-$$job.log; done; \
+	exit $$status
+
+# After the flow, four jobs side by side, each with its own log.
+GRADE_CI_JOBS := netlist benches early function
+GRADE_CI_COMMAND_netlist = $(GRADE_CHECK_MAKE) scan-shift equivalence
+GRADE_CI_COMMAND_benches = $(MAKE) --no-print-directory -j $(GRADE_CI_THREADS) grade-bench \
+  && $(MAKE) --no-print-directory grade-unit-bench && $(MAKE) --no-print-directory grade-skid-proof GRADE_PROOF_TASKS=prove
+GRADE_CI_COMMAND_early = signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/place_repair/placed.def --out $(BUILD)/signoff/grade-early
+GRADE_CI_COMMAND_function = signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(GRADE_CI_THREADS) \
+  --out $(BUILD)/signoff/grade-function
 
 # LAYERS THAT ECO 3 CHANGED
 # Counted in the top cells of the two GDS files: wiring, vias and cell instances.
