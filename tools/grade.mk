@@ -30,6 +30,8 @@ check-grade-spare-grid: $(ECO2)/final/final.def flow/spare_grid.py
 	cmp $(ECO2)/final/spare_grid.tsv $(GRADE_SPARE_GRID)
 
 # PATCHED COPY
+grade-src: $(GRADE_SRC)/applied.txt $(GRADE)/design.json
+
 $(GRADE)/src.sha256: FORCE
 	@$(STAMP) $@ $(GRADE_PATCHES) $(RTL_FILES) $(TB_FILES)
 
