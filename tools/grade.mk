@@ -122,3 +122,15 @@ $(BUILD)/place_repair/placed.def: $(BUILD)/place_repair/inputs.sha256
 	  || (tail -40 $(BUILD)/place_repair/log.txt; exit 1)
 	@grep -h "^tns\|^wns\|^worst slack\|^Design area\|RSZ-00[45]" $(BUILD)/place_repair/log.txt
 	$(PYTHON) flow/check_no_slvt.py $@ > $(BUILD)/place_repair/vt_mix.txt || (cat $(BUILD)/place_repair/vt_mix.txt; exit 1)
+
+# ENDPOINTS BY GROUP AT PLACEMENT
+# Every endpoint under 101 ps at SS, before and after the placement repair, grouped as in the placement records.
+.PHONY: endpoint-slack
+
+endpoint-slack: $(BUILD)/place/endpoint_slack.tsv $(BUILD)/place_repair/endpoint_slack.tsv
+	for stage in place place_repair; do echo "== $$stage"; $(PYTHON) flow/slack_groups.py $(BUILD)/$$stage/endpoint_slack.tsv; done
+
+$(BUILD)/%/endpoint_slack.tsv: $(BUILD)/%/placed.def flow/endpoint_slack.tcl
+	SLACK_DB=$(BUILD)/$*/placed.odb SLACK_OUT=$@ SLACK_MARGIN=101 FLOW_THREADS=$(FLOW_THREADS) \
+	  $(PNR_TOOL) -exit flow/endpoint_slack.tcl > $(BUILD)/$*/endpoint_slack.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/endpoint_slack.log; exit 1)
