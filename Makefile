@@ -8,7 +8,7 @@ ECO2_CONFIG := signoff/tephra_ebuf_eco2.toml
 ECO3_CONFIG := signoff/tephra_ebuf_eco3.toml
 PYTHON ?= python3
 
-.PHONY: all ci ci-release ci-grade signoff-grade ci-eco ci-eco2 ci-eco3 ci-eco-checks check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
+.PHONY: all ci ci-release ci-grade signoff-grade grade-handoff ci-eco ci-eco2 ci-eco3 ci-eco-checks check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
 
 all: place
 
@@ -167,10 +167,15 @@ signoff:
 # is compared with release 1.0's, which the loop above builds first.
 GRADE_OWN_CHECKS := clock-report check-pins check-utilization vt-mix scan-shift equivalence check-grade-spares
 
+GRADE_HANDOFF_MAKE = $(GRADE_MAKE) HANDOFF_SPARE_MAP=build/final/spare_map.tsv HANDOFF_COMPARE=$(abspath $(BUILD))/handoff
+
+# The grade's hand-off set, read back and held to release 1.0's pins and outline.
+grade-handoff: grade-src grade-tree $(BUILD)/handoff/files.sha256
+	$(GRADE_HANDOFF_MAKE) handoff
+
 signoff-grade: grade-src grade-tree $(BUILD)/handoff/files.sha256
 	status=0; \
-	$(GRADE_MAKE) HANDOFF_SPARE_MAP=build/final/spare_map.tsv HANDOFF_COMPARE=$(abspath $(BUILD))/handoff \
-	  handoff picture path-report || status=1; \
+	$(GRADE_HANDOFF_MAKE) handoff picture path-report || status=1; \
 	for check in $(GRADE_OWN_CHECKS); do \
 	  $(GRADE_MAKE) $$check || { echo "own check $$check FAILED on the grade's layout"; status=1; }; \
 	done; \
