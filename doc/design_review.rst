@@ -551,3 +551,112 @@ hold for that form.
        ECO configurations side by side. The README says what CI leaves out.
      - ``.ci/run`` took 22.6 minutes (1,356 s) on the release clone of
        227b722 (record release-1.3)
+
+
+1.25 GHz grade
+--------------
+
+Release 2.0 runs the function of release 1.3 at 800 ps on the same outline
+and pins, laid out anew. Its plan was reviewed in the same way, from the
+statement of work, the plan of the grade, the specification, the path record
+of release 1.3's layout, the RTL with both ECO patches, the constraints and
+the locked limits. The cases G1 to G5 were each checked against the RTL or the
+run records and fixed in the plan (see 1.25 GHz grade in the specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - Port 2's path from the skid's ``read_pointer[1]`` to
+       ``write_pointer[2]`` (17 cells) falls to -41.0 ps at 800 ps. It runs
+       through the head entry's bank and line into both bank controls, the
+       ``writable`` compare against ``head_word``, ``write_accept``, the pop
+       and the rewound write pointer and count, and the same cone drives
+       ``ram_access`` into the bank's clock gate. ``full`` and
+       ``queue_reserve`` are registers already, so the plan's registered
+       full and free-entry flags remove no cell of it.
+     - The skid holds its head's bank and line in flops, loaded with the
+       entry that the read pointer moves to, or with the line pushed into
+       that entry in the same cycle. Each bank control holds ``writable`` in
+       a flop. Every candidate head line is compared with both candidate head
+       words from flops, and the replay end, pop and push only select among
+       the results. 12 flops per port.
+     - ``make grade-skid-proof``, a sequential miter against release 1.3's
+       skid and both bank controls at their pins, which assumes only
+       ``scan_en`` at 0 and no push into a full skid, resets included in the
+       free inputs. The k-induction proof and the bounded check pass. Three
+       wrong copies fail it: the bypass removed (step 3), ``writable`` from
+       current values (step 3) and the head reset to 0 (step 1, which the
+       locked bench alone cannot see). The proof takes the pair as the port
+       wires it, and ``ebuf_port.sv`` itself is run only by the locked bench.
+       The new cone at placement is in runs grade-place-2 and grade-place-3
+   * - G2
+     - medium
+     - ``PORT_DROPS`` of port 3 is split at bit 16 and holds 0x0000FFFF. One
+       drop opens the group's clock gate, the low half wraps and the carry is
+       set. The port then stays quiet, the gate never opens again, and every
+       read returns 0x00000000 in place of 0x00010000. The locked bench never
+       brings a counter near 2^16.
+     - Every gate enable includes its group's carries, so the high half
+       rises in the next cycle. A read ORs the carry into the low half, so in
+       the single carry cycle it returns the value before the wrapping
+       increment, which the counter held during the read's transfer. 28 flops.
+     - ``make grade-unit-bench`` on the register file: each of the 28
+       counters counted to 0xFFF0, wrapped on its last event with its group
+       quiet and read 2, 3 and 1,001 cycles after the wrapping event for
+       exactly 0x00010000. Three rounds of wraps under random traffic, with
+       reads in the wrapping cycle, the carry cycle and the cycle after, a
+       reset in the carry cycle and 32-bit wraps of five counters. It passes
+       with seeds 1 and 7 (119 wraps, 117 lagging reads) and on release
+       1.3's unsplit RTL. It fails on a copy without the carries in the gate
+       enable ("PORT_BURSTS[0] read 0x0000ffff, expected 0x00010000") and on
+       one without the read mask
+   * - G3
+     - medium
+     - The plan computed the lane's counts ahead of ready, but ``ebuf_lane``
+       already forms ``count_after_load`` and ``count_after_hold`` from flops
+       and ready only selects. The 8 cells from ``lane0_ready`` are the input
+       buffer, a buffer tree and the select, loading about 180 flops along
+       the east edge, so the path stays near -7.8 ps at 800 ps.
+     - No RTL change. The lane's output registers already stand beside its
+       pins (x 175 to 199 um of the 203 um die). At the first placement the
+       path failed by 11.2 ps because an INVx1 drove the select's buffer
+       tree (10.2 fF, 130 ps slew). The setup repair on placement wires in
+       the grade's placement stage sizes it.
+     - the lane group of runs grade-place-1 to grade-place-3, and the grade's
+       sign-off record (run grade-signoff-1)
+   * - G4
+     - medium
+     - A line holds its credit for 8 cycles, from its step decision to
+       ``count_line``, against ``CREDITS`` = ``LANE_FIFO_LINES`` + 1 = 9. Two
+       register stages added on the read path give a latency of 9 cycles,
+       which passes, but each line then holds a credit for 10 cycles, and a
+       lane issues at most 9 lines in 10 cycles, 288 Gb/s for two lanes
+       against 320.
+     - No stage is added on the lane path, so ``CREDITS``,
+       ``LANE_FIFO_LINES``, ``LINE_LATENCY``, ``TAG_STAGES`` and ``LEAD`` are
+       unchanged and lane latency stays 7 cycles. A stage added later must
+       bring a FIFO line and a credit, and move ``LINE_LATENCY``,
+       ``TAG_STAGES`` and ``LEAD`` with it.
+     - ``workload`` of the locked bench on the grade's configuration
+       (``FIGURE lane_gbps`` 320.00 at 0.8 ns against the goal of 320), and
+       ``latency``
+   * - G5
+     - medium
+     - Release 1.0 gained about 23 ps from its last placement (+15.5 ps) to
+       sign-off (+38.1 ps). A grade whose RTL work stops at a placed WNS of
+       -40 ps would end near -17 ps with its RTL frozen.
+     - RTL work goes on until WNS at SS at the end of the grade's placement
+       stage, with the spare clusters and the setup repair on placement wires
+       in, is at least 0 ps. The RTL was frozen at +39.7 ps, and a later
+       change needs a reason from a report, a review or a failing test.
+     - the placement records, runs grade-place-1 to grade-place-3 (-11.2 ps
+       for release 1.3's RTL, then +48.5 ps and +39.7 ps after the repair),
+       and the grade's sign-off record (run grade-signoff-1)

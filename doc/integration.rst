@@ -58,7 +58,9 @@ The decoders, the engine and our registers are balanced to the same
 lane outputs and ``ready`` inputs) count from the mean clock arrival at our
 registers, so a neighbour's clock must arrive at that same mean. Our insertion
 delay from the ``clk_core`` pin is at most 380 ps, with at most 60 ps of skew,
-at SS. The Liberty view states the figure of the routed block.
+at SS. The Liberty view states the figure of the routed block. ``clk_core``
+runs at 900.9 ps in releases 1.0 to 1.3 and at 800 ps in release 2.0 (see
+1.25 GHz grade).
 
 ``clk_apb`` runs at 100 MHz and is asynchronous to ``clk_core``. In scan shift
 both clocks come from the tester at 100 MHz.
@@ -151,8 +153,8 @@ Spare cells and metal-only changes
 
 Release 1.2 is the layout for the chip's base-layer tape-out. It is release
 1.1 with clusters of spare cells added, and its function, pins, pin order
-and outline are those of release 1.1. Every later change to the block is
-metal-only. It changes only wires and vias, and takes any gate or flop that
+and outline are those of release 1.1. Every later change to the 1.11 GHz part
+is metal-only. It changes only wires and vias, and takes any gate or flop that
 it needs from the spare cells.
 
 A cluster is 13 cells that abut in one row, always in the same order. The
@@ -282,6 +284,41 @@ release, so software that relies on the disable closing an open burst must
 learn the chip's revision in some other way.
 
 
+1.25 GHz grade
+--------------
+
+Release 2.0 is a faster grade of the block for the same slot. It has the
+function of release 1.3 and runs ``clk_core`` at 800 ps (1.25 GHz). Its pins,
+pin order, LEF pins and outline (202.986 x 304.479 um) are those of release
+1.0, so the chip floorplan places it as before and the neighbours connect to
+the same pins.
+
+- The decoders and the engine must meet the same port budgets at 800 ps,
+  counted as before from the mean clock arrival at our registers: 360 ps at
+  the port inputs, and 450 ps at the lane outputs and the ``lane<l>_ready``
+  inputs. The time at the boundary stays the same, so each neighbour has
+  100.9 ps less of its cycle for the logic behind it.
+- The insertion and skew limits, ``clk_apb``, the APB budget of 4 ns and scan
+  shift at 100 MHz are unchanged.
+- Software sees the same registers and rules, and ``ID`` reads the same
+  value. A counter read can return the previous value in one cycle at a carry
+  out of bit 15 (see Counters in the interface specification), and the lanes
+  move up to 320 Gb/s.
+
+Release 2.0 is a new set of base layers, laid out again from RTL. It takes a
+full mask set of its own, every mask included, and is not a change on the
+masks of releases 1.0 to 1.3. Its timing views (Liberty, SPEF and SDC) are
+made from its own routed layout at 800 ps, and a chip-level run must take
+them and not those of a 1.x release.
+
+Release 2.0 holds 126 spare clusters, one on every point of release 1.2's
+grid, with the cells, order and names given above. Every spare flop is on an
+ungated ``clk_core`` leaf. Its cells, spares included, stand where its own
+layout put them, so only the spare map of release 2.0 describes its
+clusters, and a metal-only change to release 2.0 is planned from that map.
+The map has the columns of release 1.2's, without ``use``.
+
+
 Hand-off views
 --------------
 
@@ -291,13 +328,17 @@ CHECK_STAGE=eco2`` builds release 1.2's from ECO 2's into
 ``build/eco2/handoff``. ``make handoff CHECK_STAGE=eco`` builds release 1.1's
 from ECO 1's routed database into ``build/eco/handoff``, and ``make handoff``
 builds release 1.0's from its final routed database into ``build/handoff``.
+``make signoff`` also builds release 2.0's set from the grade's final
+database into ``build/grade/work/handoff``.
 Every file of a set lies in one folder, and ``files.sha256`` there lists each
 file with its SHA-256 in the format that ``sha256sum -c`` reads. No ECO moves a
 pin, so the pin files and the pins and size of the LEF of releases 1.1, 1.2 and
 1.3 must equal release 1.0's, which the set's build checks against release
 1.0's set. The LEF's obstructions differ over the cells and wires that the ECOs
-added or rerouted. Only the sets of releases 1.2 and 1.3 carry the spare map,
-and release 1.3's has the ``use`` column.
+added or rerouted. Release 2.0's set is held to release 1.0's in the same way,
+and its obstructions are those of its own layout. Only the sets of releases
+1.2, 1.3 and 2.0 carry the spare map, and release 1.3's has the ``use``
+column.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +389,8 @@ and release 1.3's has the ``use`` column.
    * - spare map
      - ``spare_map.tsv``
      - copy of the spare map that ECO 2's script, or ECO 3's for release
-       1.3, writes beside its database (releases 1.2 and 1.3)
+       1.3, writes beside its database (releases 1.2 and 1.3), or that is
+       written from the final layout of release 2.0
 
 The banks and descriptor macros have only a typical timing view. The Liberty
 models, and every figure that a timing run on the netlist gives for a path

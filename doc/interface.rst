@@ -26,7 +26,8 @@ from 0 to 1.
    * - ``clk_core``
      - in
      - 1
-     - core clock, 1.11 GHz
+     - core clock, 1.11 GHz in releases 1.0 to 1.3 and 1.25 GHz in release
+       2.0
    * - ``clk_apb``
      - in
      - 1
@@ -188,6 +189,14 @@ belongs to.
   that burst after the close, with or without ``eob``, are ignored like words
   outside a burst, also once the port is enabled again. Enabling a port takes
   effect at its next ``sob``.
+- One ``CTRL`` write reaches every port in the same core cycle. All eight
+  ports take the new enable at the same clock edge, so a write that disables
+  several ports closes their open bursts in the same cycle, and words sampled
+  on different ports in one cycle meet the same enable.
+
+The last rule follows from the RTL, in which each port copies the one
+``CTRL`` register into a flop of its own on the ungated core clock, and an
+assertion in the testbench of the 1.25 GHz grade checks it in every cycle.
 
 Release 1.3 brings the close at the disable. In release 1.2 and earlier a
 burst in progress when its port was disabled completed normally, and the
@@ -296,17 +305,17 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Without contention, the first line of a granted segment is valid at the lane
-pins at most 10 ``clk_core`` cycles after its grant (7 by design). The grant is
-internal. At the pins, in a block with no other traffic, the first line of a
-segment is valid at most 20 cycles after the port pins sample the word that
-closes it. From release 1.1 both bounds hold whatever ready does on a lane
-with no line in flight. Release 1.0 needs both lanes' ready high from the
-closing word on.
+pins at most 10 ``clk_core`` cycles after its grant (7 by design, in both
+grades). The grant is internal. At the pins, in a block with no other
+traffic, the first line of a segment is valid at most 20 cycles after the
+port pins sample the word that closes it. From release 1.1 both bounds hold
+whatever ready does on a lane with no line in flight. Release 1.0 needs both
+lanes' ready high from the closing word on.
 
-With backlog on every port and ready high, each lane moves one line per cycle,
-284.16 Gb/s for the two. A lane takes at most one new segment every two
-cycles, so one-line segments and markers move at most every other cycle on a
-lane.
+With backlog on every port and ready high, each lane moves one line per cycle.
+The two lanes then move 284.16 Gb/s at 1.11 GHz and 320 Gb/s at 1.25 GHz. A
+lane takes at most one new segment every two cycles, so one-line segments and
+markers move at most every other cycle on a lane.
 
 
 Drops
@@ -377,6 +386,15 @@ Counters
 Every burst that is not ignored is counted once, in ``PORT_BURSTS`` or in
 ``PORT_DROPS``. A dropped burst counts only as a drop, even if it carried
 ``err``.
+
+At 1.25 GHz a counter carries into bit 16 one core cycle after the increment
+that takes bits 15:0 from 0xFFFF to 0x0000. A read performed in that cycle
+(the carry cycle) returns the value before the increment, for example
+0x0000FFFF in place of 0x00010000, and a read from the next cycle on returns
+the new value. The value returned in the carry cycle is one that the counter
+held during the read's transfer, and no read returns a value made of two
+different counts. At 1.11 GHz, and at 1.25 GHz outside a carry cycle, an
+increment shows in a read performed in the next core cycle.
 
 
 Resets
@@ -541,7 +559,8 @@ live view. It reads 0x02010000 after reset and whenever the port holds no
 descriptor and no unread word.
 
 A read returns the value held at the start of the core cycle that performs
-it. A write takes effect at the end of that cycle, and the transfer completes
+it, except for a counter read in a carry cycle at 1.25 GHz (see Counters). A
+write takes effect at the end of that cycle, and the transfer completes
 after it.
 
 
@@ -613,11 +632,11 @@ Contention and ordering
    * - an APB write of ``CTRL`` that disables a port, and the words of its
        open burst
      - the burst is closed in one core cycle between the start of the
-       transfer and its completion. Of its words sampled during the
-       transfer, those before the close belong to it and the rest are
-       ignored. Every word sampled after the transfer completes is ignored
-       while the port stays disabled. In release 1.2 and earlier the burst
-       runs on to its ``eob``
+       transfer and its completion, the same cycle for every port that the
+       write disables. Of its words sampled during the transfer, those
+       before the close belong to it and the rest are ignored. Every word
+       sampled after the transfer completes is ignored while the port stays
+       disabled. In release 1.2 and earlier the burst runs on to its ``eob``
    * - a disable's close in the cycle after a 512-byte cut, while the cut
        segment commits or drops
      - as for a ``sob`` in that cycle. If the cut segment commits, a marker

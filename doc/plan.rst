@@ -7,7 +7,8 @@ stores it in a pair of SRAM banks per port. Finished segments are replayed
 over two 128-bit valid/ready lanes to the reassembly engine, oldest first
 across the ports. The block is built on ASAP7 with every SLVT view removed, at
 1.11 GHz (900.9 ps), as one flat level named ``tephra_ebuf`` with about
-80,000 placed instances and 24 SRAM macros.
+80,000 placed instances and 24 SRAM macros. Release 2.0 runs the same
+function at 1.25 GHz (800 ps) and is described under 1.25 GHz grade.
 
 What the neighbours see at the pins and registers is given in the interface
 specification. This document covers the structure behind it, its sizes, and
@@ -1353,6 +1354,290 @@ list must drive a net and be marked in the map, a spare marked in the map must
 be on the list, and every other spare must stay tied. The final session also
 lists the used spares and the extent of each changed net, for choosing the DRC
 windows.
+
+
+1.25 GHz grade
+--------------
+
+Release 2.0 is a faster grade of the block for the same chip slot. It runs
+``clk_core`` at 800 ps (1.25 GHz) with the function of release 1.3 and keeps
+its outline, pins and pin order, so the decoders, the reassembly engine and
+software see the same block with a faster clock. It is a new set of base
+layers, laid out from RTL with the flow of release 1.0. Releases 1.0 to 1.3
+stay as released, and make still rebuilds each of them.
+
+The grade's RTL is release 1.3's patched copy with ``grade/rtl.patch``
+applied last. The flow of release 1.0 runs unchanged in a tree of its own,
+whose RTL and testbench are the grade's copy and whose functional
+constraints are ``grade/constraints/func.sdc``. Two steps are added to the
+placement stage (see Placement stage and freeze). The sign-off configuration
+``signoff/tephra_ebuf_1g25.toml`` takes the limits of release 1.x with
+``clk_core`` at 0.8 ns and the lane throughput goal at 320 Gb/s. Every other
+requirement of the statement of work stands as it is.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+Every register-to-register path loses 100.9 ps. The port budgets keep their
+figures in picoseconds, so the time left inside the block at a port loses
+the same 100.9 ps. Setup takes 27 ps of uncertainty and the derates of 5%
+(10% on the macros) in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Path or limit
+     - At 900.9 ps
+     - At 800 ps
+   * - register to register, less setup
+     - 873.9 ps
+     - 773 ps
+   * - port pin to input register (360 ps outside), less setup
+     - 513.9 ps
+     - 413 ps
+   * - ``lane<l>_ready`` to register (450 ps outside), less setup
+     - 423.9 ps
+     - 323 ps
+   * - register to lane output pin (450 ps outside)
+     - 423.9 ps
+     - 323 ps
+   * - APB pins
+     - 4 ns outside
+     - unchanged
+   * - ``clk_apb`` to ``clk_core`` crossings and reset inputs
+     - 900.9 ps bound
+     - 800 ps bound
+   * - core scan ports in func, a fifth of the period outside
+     - 180 ps
+     - 160 ps
+   * - shift mode
+     - 10 ns cycle
+     - unchanged
+   * - ``clk_core`` insertion and skew at SS
+     - 380 ps and 60 ps
+     - unchanged
+
+Projected from the limiting paths of release 1.3's layout (record
+eco3-paths), the register file's counters would fall to -62.1 ps, the skid's
+read pointer to write pointer path to -41.0 ps and the lane ready path to
+-7.8 ps. The scheduler's grant loop would keep +12.6 ps.
+
+Hold is set by the same corners and tree. Release 1.3 keeps +1.6 ps at FF,
+and that figure rests on the banks' typical-only view. The grade's final
+repair therefore takes hold at FF up to a floor above zero
+(``FINAL_HOLD_FLOOR``), and we ask for at least 5 ps. Releases 1.0 to 1.3
+keep a floor of 0, so their final databases do not change.
+
+The sizes derived earlier hold with more room. At 800 ps a port's 21.7 Gb/s
+brings one line every 7.37 cycles, so a replay of 33 cycles meets at most 5
+lines, and 8 lines of skid ride out 59 cycles at the port rate. The lanes move
+2 x 128 x 1.25 = 320 Gb/s against 173.6 Gb/s, so they keep up while lines
+are on average at least 54% full. The reset lengths are counted in edges and
+stay as they are. For ``rst_apb_n`` the bound becomes
+30 - 1.6 + 0.1 = 28.5 ns, against the 40 ns minimum.
+
+RTL changes
+~~~~~~~~~~~
+
+The grade makes two changes, the split counters of the register file and
+the registered skid head and write window of the write skid and bank
+control. The port slice wires the new signals between the skid and its bank
+controls. Both changes keep the cycle behaviour at every pin and register,
+except a counter read in a carry cycle, which the interface specification
+gives per grade. They add 124
+flops, 28 in the register file and 12 in each port. Synthesis at 800 ps gives
+66,290 cells for release 1.3's RTL and 67,209 with the changes (28,257
+registers).
+
+Counters. Each 32-bit counter (per port ``PORT_BURSTS``, ``PORT_DROPS`` and
+``PORT_ERRORS``, per lane ``LANE_SEGMENTS`` and ``LANE_LINES``) is a 16-bit
+low half, a 16-bit high half and a carry flop. An event that finds the low
+half at 0xFFFF sets the carry, and the carry raises the high half one cycle
+later. A counter takes at most one event a cycle, and its low half is 0 in
+the carry cycle, so the next carry is at least 65,536 events away. Two
+hazards come with the split:
+
+- The counters of a group share a clock gate that opens on their events. A
+  counter that wraps on its last event would keep its high half stale for as
+  long as its port stays quiet (review case G2). Every gate enable therefore
+  includes its group's carries, and the high half rises in the next cycle.
+- In the carry cycle the halves hold {high, 0}, a torn value. A read ORs the
+  carry into every bit of the low half, so in that single cycle it returns
+  the value before the wrapping increment (0x0000FFFF in place of
+  0x00010000). The counter held that value in the previous core cycle, which
+  lies inside the read's transfer, because the bridge's request passes two
+  core flops before the access cycle.
+
+The first placement at 800 ps kept +48.5 ps on the counters against the
+projected -62.1 ps, because synthesis at this period built the 32-bit
+increment with a faster carry (run grade-place-1). We split them all the
+same, so that their margin no longer rests on the carry that synthesis
+picks.
+
+Skid and bank control. The skid's limiting path runs from its read pointer
+through the entry that it selects, the entry's bank and line into both bank
+controls, the 9-bit ``writable`` compare against ``head_word``,
+``write_accept``, the pop and the rewound write pointer and count. The same
+cone drives ``ram_access`` into the bank's clock gate. ``full`` and
+``queue_reserve`` are registers already and are not on it (review case G1).
+
+- The skid holds its head's bank and line in 10 flops. In every cycle they
+  load the entry that the read pointer moves to, or the line pushed into
+  that entry in the same cycle. This bypass covers a push into an empty skid
+  and a pop with a push into a skid that holds one line, the only cases in
+  which that entry is written in the cycle that it becomes the head.
+- In reset the entry gates are forced on, so every entry and the head flops
+  take the push inputs, and the head agrees with the entry under the read
+  pointer from the first cycle.
+- Each bank control holds ``writable`` in a flop. Every candidate head line
+  (the head, the entry behind it and the pushed line) is compared with both
+  candidate head words from flops, the head word as it is and after the
+  replay (``head_word`` + ``replay_words`` + 1). The late replay end, pop
+  and push only select among the six results.
+- ``head_last`` and the 128-bit ``head_data`` stay a multiplexer on the read
+  pointer. They feed only ``last_written`` and the macro's write data, which
+  are off the cone.
+
+As first written, the ``writable`` flop took its input after the late push
+bypass, and that cone was the worst path of the placement before the repair
+(-43.6 ps, run grade-place-2). With the compare moved ahead of the late selects its worst
+path keeps -7.2 ps before the repair (run grade-place-3). The change is
+proved equal to release 1.3's skid and both bank controls at their pins by a
+sequential miter (``make grade-skid-proof``), for the pair as the port wires
+it.
+
+Three items of the grade's plan needed no RTL change:
+
+- Lane ready (review case G3). The lane already forms ``count_after_load``
+  and ``count_after_hold`` from flops, and ready only selects between them.
+  At the first placement ``lane0_ready`` to ``fifo_count[3]`` failed by
+  11.2 ps because an INVx1 drove the select's buffer tree (10.2 fF, 130 ps
+  slew). The lane's output registers already stand beside its pins, at x 175
+  to 199 um of the 203 um die, so the fix is the driver's size, which the
+  setup repair of the placement stage sets. No registered-ready stage is
+  added.
+- Lane stages and credits (review case G4). No stage is added on the lane
+  path, so ``CREDITS``, ``LANE_FIFO_LINES``, ``LINE_LATENCY``,
+  ``TAG_STAGES`` and ``LEAD`` are unchanged. Lane latency stays 7 cycles, and
+  the locked bench measures 320.00 Gb/s at 0.8 ns.
+- Scheduler. The grant loop is unchanged and still grants every cycle,
+  oldest first. It kept +71.2 ps at the first placement.
+
+What is kept
+~~~~~~~~~~~~
+
+The floorplan, macro placement, pin placement, power grid and clock tree plan
+are release 1.0's, unchanged. The die stays 202.986 x 304.479 um, because the
+chip's slot is fixed, and the outline is not derived again from the grade's
+cell area. Release 1.3's RTL starts at 63.3% utilization at 800 ps against
+the 63.2% of the 1.11 GHz part (run grade-place-1), and the frozen RTL at
+63.5% (run grade-place-3). The grade's netlist is held to the floorplan's
+ceiling of 65% as before.
+
+Spare clusters at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a base-layer tape-out of its own, so it needs spare cells for
+later metal-only fixes as release 1.2 did. The grade places them in the flow,
+after placement and before the clock tree (``flow/grade_spares.tcl``), and not
+as an ECO on a routed database.
+
+- The grid is release 1.2's, 126 points (86 main and 40 dense). Release 1.2
+  dropped 41 of them for want of room among its fill.
+  ``flow/spare_grid.py`` writes the grid from release 1.2's spare map and
+  log, and the kept copy ``grade/spare_grid.tsv`` is held to it.
+- All 126 clusters go in, 1,638 cells. Each is a FIXED row of the same 13
+  cells as in release 1.2, and every cluster has its flop, where release 1.2
+  left 19 clusters without one.
+- Spare flops are clocked from ``clk_core`` before the tree, so the tree
+  builder takes them as sinks and they land on ungated leaves. They stay off
+  the scan chains, and the floorplan check counts them apart.
+- The dense points lie over the limiting paths of ECO 1's layout. The grade's
+  own limiting paths did not place them.
+
+The spare map of the final layout (``flow/spare_map.py``) has the columns of
+release 1.2's map without ``use``, and the spare check holds the layout to
+it.
+
+Placement stage and freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's placement stage is release 1.0's placement followed by the spare
+clusters and a setup repair on placement wires (``flow/place_repair.tcl``,
+with 10 ps of margin). Synthesis leaves single weak drivers on a few wide
+selects, and placement alone never sizes them. The clock tree starts from the
+repaired placement, and routing and the final repair follow as in release
+1.0.
+
+We judged the RTL at the end of this stage, with scan flops, clock gates,
+spares, OCV and uncertainty in and ideal clocks. RTL work was to go on until
+WNS at SS there was at least 0 ps (review case G5), because release 1.0
+gained about 23 ps from its last placement to sign-off, and a grade placed at
+-40 ps would end near -17 ps.
+
+.. list-table:: Placements at 800 ps, WNS at SS
+   :header-rows: 1
+   :widths: 18 34 14 14 20
+
+   * - Run
+     - RTL
+     - Before the repair
+     - After the repair
+     - Failing before the repair
+   * - grade-place-1
+     - release 1.3, release 1.0's placement alone
+     - -11.2 ps
+     - no repair
+     - lane ready, a bank's free line count
+   * - grade-place-2
+     - G1 and G2 as first written
+     - -43.6 ps
+     - +48.5 ps
+     - ``writable`` through the push bypass
+   * - grade-place-3
+     - compare ahead of the late selects, frozen
+     - -92.7 ps
+     - +39.7 ps
+     - a queue stamp select
+
+The worst path of run grade-place-3 before the repair, ``head_stamp[8]`` to
+``close_stamp[9]``, has weak drivers on a queue stamp select that the change
+does not touch. The repair takes it up with the rest, and the RTL was frozen
+at +39.7 ps. A later RTL change of the grade needs a reason from a report, a
+review or a failing test.
+
+On the frozen RTL the flow ends at +32.8 ps of setup at SS and +9.3 ps of hold
+at FF by its own timing, with the final repair's hold floor at 10 ps. Sign-off
+times the same layout at +31.6 ps of setup at SS and +7.6 ps of hold at FF
+(run grade-signoff-1), so the floor leaves the 5 ps that we ask for.
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench of release 1.3 is locked and runs unchanged on the grade's RTL
+at 0.8 ns. Trials that it cannot reach go into new files under ``grade/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - What it covers
+   * - ``make grade-bench``
+     - the 12 runs of the locked bench at 0.8 ns (``lane_gbps`` 320.00), with
+       an assertion that every port's copy of ``CTRL.port_enable`` takes a
+       write at the same core clock edge
+   * - ``make grade-unit-bench``
+     - the register file alone, every counter wrapped at bit 16 and read
+       around the carry, with and without traffic
+   * - ``make grade-skid-proof``
+     - the grade's skid and bank controls against release 1.3's at their pins
+       (k-induction and a bounded check)
+
+The enable assertion catches what the locked bench misses. On a copy in which
+port 3's enable comes one flop later it fails the ``apb`` and ``drop`` runs,
+while the locked bench alone passes all 12 on that copy.
 
 
 RTL freeze
