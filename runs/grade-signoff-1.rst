@@ -83,6 +83,12 @@ Run in the grade's flow tree on the same layout, with the commands of
   check_spares: PASS (126 clusters, 86 main and 40 dense, 1638 cells, 126 flops (126 on clk_core, 0 on clk_apb), ...)
   xcheck: no unknown control output after reset in +test=latency
 
+The floorplan check, run by CI on the grade's placement, now counts spare
+flops apart and fails if one is on a chain. On a copy of that placement in
+which one chained flop was renamed as a spare flop it failed::
+
+  FAIL  scan chains        chain 0 differs from the chain file; spare flops are on a chain, such as spare_x99_y99_flop_0
+
 The path record of the layout is ``runs/grade-paths.rst``. Its worst setup
 path of each group at SS: lane ready +37.9 ps, other core paths +46.9 ps
 (a bank's ``complete_count`` into the other bank's ``writable``), the
