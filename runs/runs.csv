@@ -36,3 +36,10 @@ eco3-signoff-1,ECO 3 sign-off,38.1,0.0,1.6,0,0,38857,80919,signoff run --record 
 eco3-drc-1,ECO 3 DRC draws,,,,,0,,,six clean draws set before the first (default and seeds 2 to 6); 324 of 651 windows; 42 of the 53 touched windows checked; 12 of 16 used spares and 1127 of 1392 new wire and via shapes wholly in checked windows; 11 touched windows unchecked at the band's west end
 signoff-9,sign-off,38.1,0.0,1.6,0,0,38857,80919,release 1.3: .ci/run (22.6 min) then make signoff (144 min) from a clean clone of 227b722; all four final DEFs equal to the working build's; SIGNOFF PASS for all four configurations (29 30 30 and 30 checks); every own check passes on each layout
 release-4,sign-off release,38.1,0.0,1.6,0,0,38857,80919,signoff run --release on tephra_ebuf_eco3.toml on the signoff-9 build: SIGNOFF PASS (30 checks)
+eco3-drc-2,ECO 3 DRC draws,,,,,0,,,eight more clean draws set before the first (seeds 7 to 14); 390 of 651 windows over fourteen; 48 of the 53 touched windows checked; 14 of 16 used spares and 1226 of 1392 new wire and via shapes wholly in checked windows; 5 touched windows unchecked at the band's west end
+grade-place-1,grade placement,-11.2,-20.3,,,,38275,77288,release 1.3's RTL at 800 ps placed with release 1.0's script; 66290 cells after synthesis; failing: lane ready select and a bank's free line count
+grade-place-2,grade placement,-43.6,-216.2,,,,,,grade RTL as first written (split counters and registered skid head); +48.5 ps after the spares and the setup repair on placement wires; worst before the repair: writable through the push bypass
+grade-place-3,grade placement,39.7,0.0,20.8,,,38654,,frozen grade RTL; -92.7 ps before the repair (weak drivers on a queue stamp select); 67209 cells after synthesis; 126 spare clusters
+grade-bench-1,grade benches,,,,,,,,locked bench 12 of 12 at 0.8 ns (320.00 Gb/s) with the enable checker; unit bench and skid proof pass; each fails on its wrong copies
+grade-signoff-1,grade sign-off,31.6,0.0,7.6,0,0,39312,86004,signoff run --record on tephra_ebuf_1g25.toml: SIGNOFF PASS (28 checks); own checks pass: insertion 292.8 ps skew 25.7 ps; LEF pins equal release 1.0's; 66.1% routed; 0 SLVT
+grade-mutants-1,grade mutants,,,,,,,,default draw 28/30 (one equivalent) and 20/20; lines 98.2% branches 97.5%; both survivors killed by the unit bench and by the proof
