@@ -103,3 +103,20 @@ A first trial of the configuration on release 1.3's RTL at 800 ps (before
 the RTL changes) failed its ``design`` group and the groups that build the
 bench, because the enable checker was then in the design description. The
 checker has run only in the grade's own bench since.
+
+make signoff-grade
+------------------
+
+``make signoff-grade``, the grade's stage of ``make signoff``, then ran whole
+in the working build on the same layout: the grade's hand-off set (after
+release 1.0's, which it rebuilt first), the picture, the path record
+(rewritten with no change), every own check above, the four-state check and
+the sign-off command without ``--record``. It took 60 minutes with two or
+three DRC draws of run grade-drc-1 beside it, exited 0, and ended::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS tephra_ebuf-1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check held the figures to those of this run. ``make signoff`` as a
+whole, with the four release stages before it, has not yet run with the
+grade's stage.
