@@ -1547,9 +1547,10 @@ as an ECO on a routed database.
   dropped 41 of them for want of room among its fill.
   ``flow/spare_grid.py`` writes the grid from release 1.2's spare map and
   log, and the kept copy ``grade/spare_grid.tsv`` is held to it.
-- All 126 clusters go in, 1,638 cells. Each is a FIXED row of the same 13
-  cells as in release 1.2, and every cluster has its flop, where release 1.2
-  left 19 clusters without one.
+- All 126 clusters go in, 1,638 cells. Each is a row of the same 13
+  cells as in release 1.2, placed FIRM so that the legalizer moves the logic
+  off it, and every cluster has its flop, where release 1.2 left 19 clusters
+  without one.
 - Spare flops are clocked from ``clk_core`` before the tree, so the tree
   builder takes them as sinks and they land on ungated leaves. They stay off
   the scan chains, and the floorplan check counts them apart.
