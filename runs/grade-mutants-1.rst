@@ -63,4 +63,69 @@ counters through that carry. The last is the scan-mode arm of the reset
 synchronizer, which the functional bench never selects, as in releases 1.0
 to 1.3.
 
-The other draws (``--seed 2`` and ``--seed 3``) were not run on the grade.
+Other draws
+-----------
+
+``signoff run signoff/tephra_ebuf_1g25.toml --only mutants --seed N -j 4``
+with its own ``--out``, on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All logic
+     - Control
+   * - ``--seed 2``
+     - 93.3%, 28 of 30
+     - 85%, 17 of 20
+   * - ``--seed 3``
+     - 90%, 27 of 30
+     - 100%, 20 of 20
+
+Both pass the bars. Their survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - Standing
+   * - seed 2, 13
+     - the write enable of port 3's descriptor RAM stuck at 1
+     - release 1.2's seed 2 survivor 13; ``ebuf_descriptor_queue.sv``,
+       ``ebuf_descriptor_ram.sv`` and ``ebuf_clock_gate.sv`` are byte for byte
+       those of its proof (``make mutant-formal-seed2-13``, run eco2-mutants-1)
+   * - seed 2, 15
+     - the scan-mode arm of the bridge's reset synchronizer stuck at 0
+     - release 1.2's seed 2 survivor 15, proved in func mode on the same
+       ``ebuf_reset_synchronizer.sv`` (``make mutant-proof-seed2-15``)
+   * - seed 2, 96
+     - ``start`` inverted as the condition that loads ``replay_words``
+     - like release 1.2's seed 2 survivor 95, whose proof was made on release
+       1.2's bank control; the grade's bank control differs and was not proved
+       again. Open.
+   * - seed 2, 99
+     - a slot write of port 4's assembler stuck at 1
+     - release 1.2's seed 2 survivor 98 (bytes above ``nbytes``, which the
+       specification leaves undefined), on the same ``ebuf_write_assembler.sv``
+   * - seed 2, 101
+     - ``push & push_first`` stuck at 0 where the skid sets its segment count
+     - like release 1.2's seed 2 survivor 100, whose proof was made on release
+       1.2's skid; the grade's skid differs and was not proved again. Open.
+   * - seed 3, 0
+     - the reset term of a queue stamp's clock gate stuck at 0
+     - release 1.2's seed 3 survivor 0, on the same queue and clock gate
+       files as its proof (``make mutant-formal-seed3-0``)
+   * - seed 3, 4
+     - bit 0 of the head line stuck at 0 in one bank's ``window_kept``
+     - killed by the grade's proof: ``make grade-skid-proof`` on a copy with
+       the change fails in its base case and its induction
+   * - seed 3, 14
+     - the scan-mode arm of the APB side's reset synchronizer stuck at 0
+     - release 1.2's seed 3 survivor 14, proved in func mode
+       (``make mutant-proof-seed3-14``)
+
+The proofs of release 1.2's survivors were made on ECO 1's patched copy and
+not run again on the grade's; they hold for the grade where its unit files
+are byte for byte the same, which was checked with ``cmp``.
