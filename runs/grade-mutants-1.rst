@@ -103,16 +103,22 @@ Both pass the bars. Their survivors:
    * - seed 2, 96
      - ``start`` inverted as the condition that loads ``replay_words``
      - like release 1.2's seed 2 survivor 95, whose proof was made on release
-       1.2's bank control; the grade's bank control differs and was not proved
-       again. Open.
+       1.2's bank control. The grade's miter with release 1.2's patch on both
+       sides fails its ``replay_words`` invariant at step 3, because the
+       mutant loads no ``replay_words`` at the first start and the two sides
+       start from unrelated states. Open.
    * - seed 2, 99
      - a slot write of port 4's assembler stuck at 1
      - release 1.2's seed 2 survivor 98 (bytes above ``nbytes``, which the
        specification leaves undefined), on the same ``ebuf_write_assembler.sv``
    * - seed 2, 101
      - ``push & push_first`` stuck at 0 where the skid sets its segment count
-     - like release 1.2's seed 2 survivor 100, whose proof was made on release
-       1.2's skid; the grade's skid differs and was not proved again. Open.
+     - release 1.2's patch ``eco/mutants/seed2-100.patch`` applies to the
+       grade's skid and makes this mutant. The grade's miter, with that patch
+       on both sides, passes its k-induction, so the mutated grade pair equals
+       the mutated release pair, which release 1.2's proof holds equal to the
+       unmutated one under its assumptions, and the grade proof closes the
+       chain.
    * - seed 3, 0
      - the reset term of a queue stamp's clock gate stuck at 0
      - release 1.2's seed 3 survivor 0, on the same queue and clock gate
@@ -128,4 +134,6 @@ Both pass the bars. Their survivors:
 
 The proofs of release 1.2's survivors were made on ECO 1's patched copy and
 not run again on the grade's; they hold for the grade where its unit files
-are byte for byte the same, which was checked with ``cmp``.
+are byte for byte the same, which was checked with ``cmp``. The two miters
+with a patch on both sides ran by hand in a scratch folder, with the
+recipe of ``make grade-skid-proof`` and its k-induction task alone.
