@@ -163,9 +163,12 @@ signoff:
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
 
+# Own checks of every layout
+OWN_CHECKS := clock-report check-pins check-utilization vt-mix scan-shift equivalence
+
 # The grade's own checks run in its tree, and its sign-off from here. Its hand-off set carries its spare map and
 # is compared with release 1.0's, which the loop above builds first.
-GRADE_OWN_CHECKS := clock-report check-pins check-utilization vt-mix scan-shift equivalence check-grade-spares
+GRADE_OWN_CHECKS := $(OWN_CHECKS) check-grade-spares
 
 GRADE_HANDOFF_MAKE = $(GRADE_MAKE) HANDOFF_SPARE_MAP=build/final/spare_map.tsv HANDOFF_COMPARE=$(abspath $(BUILD))/handoff
 
@@ -185,7 +188,7 @@ signoff-grade: grade-src grade-tree $(BUILD)/handoff/files.sha256
 
 signoff-stage: $(CHECK_GDS) $(SIGNOFF_INPUTS_$(CHECK_STAGE)) handoff picture path-report
 	status=0; \
-	for check in clock-report check-pins check-utilization vt-mix scan-shift equivalence $(SIGNOFF_CHECKS_$(CHECK_STAGE)); do \
+	for check in $(OWN_CHECKS) $(SIGNOFF_CHECKS_$(CHECK_STAGE)); do \
 	  $(MAKE) --no-print-directory CHECK_STAGE=$(CHECK_STAGE) $$check \
 	    || { echo "own check $$check FAILED on the $(CHECK_STAGE) layout"; status=1; }; \
 	done; \
