@@ -1,8 +1,5 @@
 # Sequential proof in SymbiYosys that the grade's write skid and bank controls equal release 1.3's at their
 # pins. The miter and .sby file are in grade/formal, with the clock and clock gate models of eco/mutants.
-BUILD ?= build
-ECO3_SRC ?= $(BUILD)/eco3/src
-GRADE_SRC ?= $(BUILD)/grade/src
 GRADE_FORMAL ?= $(BUILD)/grade/formal
 GRADE_FORMAL_RTL := ebuf_write_skid.sv ebuf_bank_control.sv ebuf_clock_gate.sv
 GRADE_FORMAL_FILES := grade/formal/skid_bank.sby grade/formal/pair_miter.sv grade/formal/release_pair.sv \

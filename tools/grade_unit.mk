@@ -1,8 +1,6 @@
 # UNIT BENCH OF THE REGISTER FILE
 # REGFILE_RTL selects the register file under test. RTL without the split counters needs
 # GRADE_UNIT_OPTIONS=+define+UNSPLIT_COUNTERS, since the 32-bit wrap trial writes the counters by name.
-GRADE_SRC ?= $(BUILD)/grade/src
-GRADE_PERIOD_NS ?= 0.8
 GRADE_UNIT := $(BUILD)/grade/unit
 REGFILE_RTL ?= $(GRADE_SRC)/rtl/ebuf_register_file.sv
 GRADE_UNIT_SEED ?= 1
