@@ -103,10 +103,17 @@ Both pass the bars. Their survivors:
    * - seed 2, 96
      - ``start`` inverted as the condition that loads ``replay_words``
      - like release 1.2's seed 2 survivor 95, whose proof was made on release
-       1.2's bank control. The grade's miter with release 1.2's patch on both
-       sides fails its ``replay_words`` invariant at step 3, because the
-       mutant loads no ``replay_words`` at the first start and the two sides
-       start from unrelated states. Open.
+       1.2's bank control. The chain through the grade's pair miter does not
+       close: with release 1.2's patch on both sides it fails its
+       ``replay_words`` invariant at step 3, because the mutant loads no
+       ``replay_words`` at the first start and the two sides start from
+       unrelated states. Proved directly instead, on the grade's bank control:
+       ``make grade-mutant-proof-96`` (``grade/formal/bank_miter.sv``, release
+       1.2's bank miter with the grade's five skid inputs free and shared, and
+       the ``writable`` flop in the common start state and the invariants)
+       passes its k-induction in under a second, and fails in its base case
+       with ``GRADE_MUTANT_PATCH=grade/formal/seed2-96-wrong.patch``, a copy
+       that keeps the length only while no replay runs
    * - seed 2, 99
      - a slot write of port 4's assembler stuck at 1
      - release 1.2's seed 2 survivor 98 (bytes above ``nbytes``, which the
