@@ -121,7 +121,8 @@ ci-grade: grade-src grade-tree
 GRADE_CI_JOBS := netlist benches early function
 GRADE_CI_COMMAND_netlist = $(GRADE_CHECK_MAKE) scan-shift equivalence
 GRADE_CI_COMMAND_benches = $(MAKE) --no-print-directory -j $(GRADE_CI_THREADS) grade-bench \
-  && $(MAKE) --no-print-directory grade-unit-bench && $(MAKE) --no-print-directory grade-skid-proof GRADE_PROOF_TASKS=prove
+  && $(MAKE) --no-print-directory grade-unit-bench && $(MAKE) --no-print-directory grade-skid-proof GRADE_PROOF_TASKS=prove \
+  && $(MAKE) --no-print-directory grade-mutant-proof-96
 GRADE_CI_COMMAND_early = signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/place_repair/placed.def --out $(BUILD)/signoff/grade-early
 GRADE_CI_COMMAND_function = signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(GRADE_CI_THREADS) \
   --out $(BUILD)/signoff/grade-function
