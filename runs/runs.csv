@@ -42,6 +42,6 @@ grade-place-2,grade placement,-43.6,-216.2,,,,,,grade RTL as first written (spli
 grade-place-3,grade placement,39.7,0.0,20.8,,,38654,,frozen grade RTL; -92.7 ps before the repair (weak drivers on a queue stamp select); 67209 cells after synthesis; 126 spare clusters
 grade-bench-1,grade benches,,,,,,,,locked bench 12 of 12 at 0.8 ns (320.00 Gb/s) with the enable checker; unit bench and skid proof pass; each fails on its wrong copies
 grade-signoff-1,grade sign-off,31.6,0.0,7.6,0,0,39312,86004,signoff run --record on tephra_ebuf_1g25.toml: SIGNOFF PASS (28 checks); own checks pass: insertion 292.8 ps skew 25.7 ps; LEF pins equal release 1.0's; 66.1% routed; 0 SLVT
-grade-mutants-1,grade mutants,,,,,,,,default draw 28/30 (one equivalent) and 20/20, seed 2 28/30 and 17/20, seed 3 27/30 and 20/20; lines 98.2% branches 97.5%; default survivors killed by the unit bench and by the proof; two seed 2 survivors in the changed skid and bank control open
+grade-mutants-1,grade mutants,,,,,,,,default draw 28/30 (one equivalent) and 20/20, seed 2 28/30 and 17/20, seed 3 27/30 and 20/20; lines 98.2% branches 97.5%; default survivors killed by the unit bench and by the proof; seed 2's survivors in the changed skid and bank control proved (101 through release 1.2's proof and the pair miter; 96 by the grade's bank miter)
 grade-signoff-2,grade sign-off,31.6,0.0,7.6,0,0,39312,86004,make signoff-grade in the working build (60 min): own checks pass; SIGNOFF PASS (29 checks) with the record check against grade-signoff-1
 grade-drc-1,grade DRC draws,,,,,0,,,eight clean draws set before the first (default and seeds 2 to 8); 351 of 651 windows; 98 of the 378 bank-row windows checked (16 after the default draw)
