@@ -45,3 +45,5 @@ grade-signoff-1,grade sign-off,31.6,0.0,7.6,0,0,39312,86004,signoff run --record
 grade-mutants-1,grade mutants,,,,,,,,default draw 28/30 (one equivalent) and 20/20, seed 2 28/30 and 17/20, seed 3 27/30 and 20/20; lines 98.2% branches 97.5%; default survivors killed by the unit bench and by the proof; seed 2's survivors in the changed skid and bank control proved (101 through release 1.2's proof and the pair miter; 96 by the grade's bank miter)
 grade-signoff-2,grade sign-off,31.6,0.0,7.6,0,0,39312,86004,make signoff-grade in the working build (60 min): own checks pass; SIGNOFF PASS (29 checks) with the record check against grade-signoff-1
 grade-drc-1,grade DRC draws,,,,,0,,,eight clean draws set before the first (default and seeds 2 to 8); 351 of 651 windows; 98 of the 378 bank-row windows checked (16 after the default draw)
+signoff-10,sign-off,31.6,0.0,7.6,0,0,39312,86004,release 2.0: .ci/run (21.6 min) then make signoff (183 min) from a clean clone of 9678ffd; all five final DEFs equal to the working build's; SIGNOFF PASS for all five configurations (29 30 30 30 and 29 checks); every own check passes on each layout
+release-5,sign-off release,31.6,0.0,7.6,0,0,39312,86004,signoff run --release on tephra_ebuf_1g25.toml on the signoff-10 build: SIGNOFF PASS (29 checks)
