@@ -6,8 +6,8 @@ function, outline, pins and pin order of release 1.3 on a new set of base
 layers, laid out from RTL with the full flow. Its RTL is release 1.3's with
 the grade's frozen patch (``grade/rtl.patch``, run grade-place-3). Its code,
 configurations and sign-off record are those of commit 9678ffd. Releases 1.0
-to 1.3 stay as they were, and the same commit rebuilds each of them byte for
-byte.
+to 1.3 stay as they were, and the same commit rebuilds the final layout of
+each of them byte for byte.
 
 We cloned 9678ffd into an empty folder beside the locked limits, with an
 empty HOME and an empty build folder, and ran ``.ci/run``, then ``make
@@ -16,7 +16,8 @@ configuration (run release-5)::
 
   signoff run signoff/tephra_ebuf_1g25.toml --release --out build/signoff/release
 
-Nothing else ran on the machine beside them.
+No other run went beside them; only short file comparisons (checksums and
+the GDS comparison below) ran during the release bars.
 
 CI
 --
