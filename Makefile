@@ -8,7 +8,7 @@ ECO2_CONFIG := signoff/tephra_ebuf_eco2.toml
 ECO3_CONFIG := signoff/tephra_ebuf_eco3.toml
 PYTHON ?= python3
 
-.PHONY: all ci ci-release ci-grade signoff-grade grade-handoff ci-eco ci-eco2 ci-eco3 ci-eco-checks check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
+.PHONY: all ci ci-release ci-grade ci-compact signoff-compact compact-handoff signoff-grade grade-handoff ci-eco ci-eco2 ci-eco3 ci-eco-checks check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
 
 all: place
 
@@ -24,6 +24,7 @@ include tools/eco3.mk
 include tools/grade.mk
 include tools/grade_unit.mk
 include tools/grade_formal.mk
+include tools/compact.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS
 model-test:
@@ -54,17 +55,36 @@ $(CHECK_LAYOUT)/layout.png: $(CHECK_DEF) flow/layout_picture.tcl
 	  openroad -no_init -threads 1 -exit flow/layout_picture.tcl > $(@D)/layout_picture.log 2>&1 \
 	  || (tail -20 $(@D)/layout_picture.log; exit 1)
 
-# The grade's part needs no release layout, so it starts with the kit and runs beside the release chain, on a
-# thread count of its own and with its own log. Both must pass.
-ci: kit
+# The function groups, the grade's part and the derivative's part need no release layout, so they start with the
+# kit and run beside the release chain, each on a thread count of its own and with its own log. All must pass.
+# The derivative's netlist is then held to the grade's.
+CI_SIDE_JOBS := function grade compact
+CI_SIDE_TARGET_function := signoff-function
+CI_SIDE_TARGET_grade := ci-grade
+CI_SIDE_TARGET_compact := ci-compact
+
+ci: kit synth
 	mkdir -p $(BUILD)/logs
-	$(MAKE) --no-print-directory ci-grade > $(BUILD)/logs/ci-grade.log 2>&1 & grade=$$!; \
-	status=0; $(MAKE) --no-print-directory ci-release || status=1; \
-	wait $$grade || { echo "ci-grade FAILED"; status=1; }; \
-	echo "== ci-grade"; cat $(BUILD)/logs/ci-grade.log; \
+	status=0; pids=""; \
+	$(foreach job,$(CI_SIDE_JOBS),$(MAKE) --no-print-directory $(CI_SIDE_TARGET_$(job)) > $(BUILD)/logs/ci-$(job).log 2>&1 & \
+	  pids="$$pids $$!";) \
+	$(MAKE) --no-print-directory ci-release || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for job in $(CI_SIDE_JOBS); do echo "== ci-$$job"; cat $(BUILD)/logs/ci-$$job.log; done; \
+	$(MAKE) --no-print-directory compact-same-netlist check-release-defs || status=1; \
 	exit $$status
 
-ci-release: model-test signoff-function place early check-floorplan check-final equivalence scan-shift ci-eco ci-eco2 \
+# RELEASED LAYOUTS
+# The final DEFs of releases 1.0 to 2.0, as make rebuilds them, against the checksums of their release records.
+RELEASE_DEFS := runs/release-1.rst=$(BUILD)/final/final.def runs/release-1.1.rst=$(ECO)/final/final.def \
+  runs/release-1.2.rst=$(ECO2)/final/final.def runs/release-1.3.rst=$(ECO3)/final/final.def \
+  runs/release-2.0.rst=$(GRADE_FLOW)/final/final.def
+
+.PHONY: check-release-defs
+check-release-defs:
+	$(PYTHON) flow/check_release_defs.py $(RELEASE_DEFS)
+
+ci-release: model-test place early check-floorplan check-final equivalence scan-shift ci-eco ci-eco2 \
   ci-eco3 ci-eco-checks check-grade-spare-grid
 
 # The ECO on the routed database of the flow above, held to the patched RTL. Its bench runs on ECO 3's
@@ -162,6 +182,8 @@ signoff:
 	  $(MAKE) --no-print-directory CHECK_STAGE=$$stage signoff-stage || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory check-release-defs || status=1; \
 	exit $$status
 
 # Own checks of every layout

@@ -127,11 +127,11 @@ def check_outline(design, computed, masters, report):
     start = (computed["cell_area"] + macro_area) / core_area
     placed = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1] for c in design["components"].values()) / core_area
     if start > plan.UTILIZATION_CEILING:
-        problems.append(f"start {start * 100:.1f}% is over the ceiling of {plan.UTILIZATION_CEILING * 100:.0f}%")
+        problems.append(f"start {start * 100:.1f}% is over the ceiling of {plan.UTILIZATION_CEILING * 100:g}%")
     width, height = plan.DIE[2] - plan.DIE[0], plan.DIE[3] - plan.DIE[1]
     report("outline", not problems, f"die {width:.3f} x {height:.3f} um and core {list(core)} with {plan.ROWS} rows as set; "
-           f"start {start * 100:.1f}% (target {plan.TARGET_UTILIZATION * 100:.0f}%, ceiling "
-           f"{plan.UTILIZATION_CEILING * 100:.0f}%), placed {placed * 100:.1f}% with taps and repair" if not problems
+           f"start {start * 100:.1f}% (target {plan.TARGET_UTILIZATION * 100:g}%, ceiling "
+           f"{plan.UTILIZATION_CEILING * 100:g}%), placed {placed * 100:.1f}% with taps and repair" if not problems
            else "; ".join(problems))
 
 
@@ -386,7 +386,10 @@ def main():
     parser.add_argument("--chains", type=Path, help="scan_chains.json; default: beside the DEF")
     parser.add_argument("--pins", type=Path, default=Path("floorplan/pin_order.csv"))
     parser.add_argument("--kit", type=Path, default=Path("build/kit"))
+    parser.add_argument("--settings", type=Path, help="settings file of a derivative's outline, as given to floorplan.py")
     args = parser.parse_args()
+    if args.settings:
+        plan.apply_settings(args.settings)
     floorplan_file = args.floorplan or args.def_file.resolve().parent.parent / "floorplan" / "floorplan.json"
     chain_path = args.chains or args.def_file.resolve().parent / "scan_chains.json"
 

@@ -45,6 +45,39 @@ SIGNAL_LAYERS = ("M2", "M7")
 CLOCK_LAYERS = ("M4", "M7")
 SUPPLY_LAYERS = ("M8", "M9")
 
+# SETTINGS OF A DERIVATIVE
+# A layout in another outline gives its own values in a settings file (TOML, the names below in lower case).
+# Without one, the constants above hold; the releases read them as they stand.
+SETTABLE = {"DIE": 4, "CORE": 4, "ROWS": None, "TARGET_UTILIZATION": None, "UTILIZATION_CEILING": None,
+            "PIN_CHANNEL": None, "NORTH_PIN_PITCH": None, "SPARE_LATTICE": 3}
+SPARE_LATTICE = None            # x, y of lattice point (0, 0) and the pitch, um; default: core corner + 10, 10
+SETTINGS_FILE = None
+
+
+def apply_settings(path):
+    """Set this module's constants from a settings file, for every script that imports it."""
+    import tomllib
+    global SETTINGS_FILE
+    try:
+        values = tomllib.loads(Path(path).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read the settings {path}: {error}")
+    for key, value in values.items():
+        name = key.upper()
+        if name not in SETTABLE:
+            fail(f"{path} sets {key}, which is not one of {', '.join(sorted(k.lower() for k in SETTABLE))}")
+        size = SETTABLE[name]
+        if size is None and not isinstance(value, (int, float)) or size and (
+                not isinstance(value, list) or len(value) != size or not all(isinstance(v, (int, float)) for v in value)):
+            fail(f"{path}: {key} = {value!r} is not {'a number' if size is None else f'a list of {size} numbers'}")
+        globals()[name] = tuple(float(v) for v in value) if size else value
+    SETTINGS_FILE = str(path)
+
+
+def spare_lattice():
+    return SPARE_LATTICE or (CORE[0] + 10.0, CORE[1] + 10.0, 10.0)
+
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 
@@ -92,7 +125,10 @@ def main():
     parser.add_argument("--kit", default=Path("build/kit"), type=Path)
     parser.add_argument("--pins", default=Path("floorplan/pin_order.csv"), type=Path)
     parser.add_argument("--out", default=Path("build/floorplan"), type=Path)
+    parser.add_argument("--settings", type=Path, help="settings file of a derivative's outline")
     args = parser.parse_args()
+    if args.settings:
+        apply_settings(args.settings)
 
     kit = json.loads((args.kit / "kit.json").read_text())
     sizes = lef_sizes(kit["cell_lef"] + kit["macro_lef"])
@@ -120,7 +156,7 @@ def main():
     utilization = (cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1]))
     if utilization > UTILIZATION_CEILING:
         fail(f"cells {cell_area:.0f} um2 and macros {macro_area:.0f} um2 fill {utilization * 100:.1f}% of the fixed core "
-             f"at the start, over the ceiling of {UTILIZATION_CEILING * 100:.0f}% (target {TARGET_UTILIZATION * 100:.0f}%)")
+             f"at the start, over the ceiling of {UTILIZATION_CEILING * 100:g}% (target {TARGET_UTILIZATION * 100:g}%)")
 
     # BANK PAIRS
     banks = collections.defaultdict(list)
@@ -198,6 +234,8 @@ def main():
         "band": [round(band[0], 3), round(band[1], 3)], "leftover_east": round(leftover, 3),
         "macros": places, "pins": pin_places,
     }
+    if SETTINGS_FILE:
+        plan["settings"] |= {"file": SETTINGS_FILE, "north_pin_pitch": NORTH_PIN_PITCH, "spare_lattice": spare_lattice()}
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
     tcl = [f"set die_area {{{' '.join(f'{value:g}' for value in plan['die'])}}}",
@@ -211,12 +249,14 @@ def main():
     tcl += ["}", "set pin_places {"]
     tcl += [f"  {{{{{place['pin']}}} {place['layer']} {place['x']:g} {place['y']:g}}}" for place in pin_places]
     tcl += ["}"]
+    if SETTINGS_FILE:
+        tcl += [f"set spare_lattice {{{' '.join(f'{value:g}' for value in spare_lattice())}}}"]
     (args.out / "floorplan_data.tcl").write_text("\n".join(tcl) + "\n")
     print(f"floorplan: {len(masters)} instances, {flops} flops, cells {cell_area:.0f} um2 after scan, macros {macro_area:.0f} um2")
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
           f"{ROWS} rows, band {band[1] - band[0]:.1f} um, east leftover {leftover:.2f} um")
-    print(f"floorplan: starting utilization {utilization * 100:.1f}% against the target of {TARGET_UTILIZATION * 100:.0f}% "
-          f"(ceiling {UTILIZATION_CEILING * 100:.0f}%)")
+    print(f"floorplan: starting utilization {utilization * 100:.1f}% against the target of {TARGET_UTILIZATION * 100:g}% "
+          f"(ceiling {UTILIZATION_CEILING * 100:g}%)")
 
 
 if __name__ == "__main__":

@@ -65,11 +65,19 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 puts "spares: cluster of [dict size $roles] cells, [um $cluster_width] um ([expr {$cluster_width / $site_width}] sites)"
 
 # GRID POINTS
-# Release 1.2's grid, with the points that it dropped for want of room. Both indices are even on the main grid.
+# Release 1.2's grid, with the points that it dropped for want of room, or a derivative's own grid, whose
+# lattice the floorplan data gives. Both indices are even on the main grid.
 set core [$block getCoreArea]
-set lattice [expr {10 * $dbu}]
-set origin_x [expr {[$core xMin] + $lattice}]
-set origin_y [expr {[$core yMin] + $lattice}]
+if {[info exists spare_lattice]} {
+  lassign $spare_lattice origin_x origin_y lattice
+  set origin_x [expr {round($origin_x * $dbu)}]
+  set origin_y [expr {round($origin_y * $dbu)}]
+  set lattice [expr {round($lattice * $dbu)}]
+} else {
+  set lattice [expr {10 * $dbu}]
+  set origin_x [expr {[$core xMin] + $lattice}]
+  set origin_y [expr {[$core yMin] + $lattice}]
+}
 set reach(main) $lattice
 set reach(dense) [expr {$lattice / 2}]
 
@@ -83,8 +91,8 @@ while {[gets $stream line] >= 0} {
   set fields [split $line \t]
   if {$columns eq ""} {
     set columns $fields
-    if {$columns ne {cluster kind release_1_2}} {
-      stop "$::env(SPARE_GRID) has not the columns cluster, kind and release_1_2"
+    if {[lrange $columns 0 1] ne {cluster kind} || [llength $columns] != 3} {
+      stop "$::env(SPARE_GRID) has not the columns cluster, kind and a third of notes"
     }
     continue
   }
