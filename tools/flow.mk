@@ -49,13 +49,17 @@ pin-order: floorplan/pin_order.csv
 floorplan/pin_order.csv: floorplan/make_pin_order.py
 	$(PYTHON) floorplan/make_pin_order.py --out $@
 
+# A derivative in another outline names its settings file; the releases name none.
+FLOORPLAN_SETTINGS ?=
+
 $(BUILD)/floorplan/inputs.sha256: FORCE $(BUILD)/synth/tephra_ebuf.v floorplan/pin_order.csv
 	@$(STAMP) $@ $(BUILD)/synth/tephra_ebuf.v $(BUILD)/kit/kit.json flow/floorplan.py floorplan/pin_order.csv \
-	  flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl --value "FLOW_THREADS=$(FLOW_THREADS)" --value "$(PNR_VERSION)"
+	  flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOORPLAN_SETTINGS) --value "FLOW_THREADS=$(FLOW_THREADS)" \
+	  --value "$(PNR_VERSION)"
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
 	$(PYTHON) flow/floorplan.py --netlist $(BUILD)/synth/tephra_ebuf.v --kit $(BUILD)/kit --pins floorplan/pin_order.csv \
-	  --out $(BUILD)/floorplan | tee $(BUILD)/floorplan/summary.txt
+	  --out $(BUILD)/floorplan $(if $(FLOORPLAN_SETTINGS),--settings $(FLOORPLAN_SETTINGS)) | tee $(BUILD)/floorplan/summary.txt
 	FLOW_OUT=$(BUILD)/floorplan FLOW_THREADS=$(FLOW_THREADS) FLOW_NETLIST=$(BUILD)/synth/tephra_ebuf.v \
 	  $(RUN) $(PNR_TOOL) -exit flow/floorplan.tcl > $(BUILD)/floorplan/log.txt 2>&1 \
 	  || (tail -40 $(BUILD)/floorplan/log.txt; exit 1)
@@ -108,7 +112,10 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
 	@$(PYTHON) flow/stage_times.py $(BUILD)/cts
 
 # ROUTING
-$(BUILD)/route/inputs.sha256: FORCE $(BUILD)/cts/cts.odb
+# A derivative may name a gate that must pass before detailed routing starts; the releases name none.
+ROUTE_GATE ?=
+
+$(BUILD)/route/inputs.sha256: FORCE $(BUILD)/cts/cts.odb $(ROUTE_GATE)
 	@$(STAMP) $@ $(BUILD)/cts/cts.odb $(BUILD)/floorplan/floorplan_data.tcl $(BUILD)/kit/kit.json $(CTS_INPUTS) \
 	  flow/route.tcl flow/layout_checks.tcl --value "FLOW_THREADS=$(FLOW_THREADS)" --value "$(PNR_VERSION)"
 

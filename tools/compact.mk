@@ -1,0 +1,132 @@
+# The compact derivative: release 2.0 (the 1.25 GHz grade) in an outline about 12% smaller, with a floorplan,
+# pins, power grid, clock tree and spare grid of its own. Its flow runs in a tree of its own, laid out like the
+# grade's: rtl/ and tb/ are the grade's patched copy, constraints/ the grade's, and the other folders links to
+# this checkout's. The outline comes from its settings file; the constants of releases 1.0 to 2.0 stay as
+# they are.
+COMPACT := $(BUILD)/compact
+COMPACT_TREE := $(COMPACT)/tree
+COMPACT_FLOW := $(COMPACT)/work
+COMPACT_CONFIG := signoff/tephra_ebuf_compact.toml
+COMPACT_SETTINGS := floorplan/compact.toml
+COMPACT_SPARE_GRID ?= floorplan/compact_spare_grid.tsv
+COMPACT_HOLD_FLOOR ?= 10
+COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_TREE) BUILD=build CHECK_STAGE=final CONFIG=$(COMPACT_CONFIG) \
+  PATH_RECORD_final=runs/compact-paths.rst CTS_START=build/place_repair FINAL_HOLD_FLOOR=$(COMPACT_HOLD_FLOOR) \
+  SPARE_GRID=$(COMPACT_SPARE_GRID) FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) ROUTE_GATE=build/cts/gate.txt
+
+.PHONY: compact-tree compact-same-netlist compact-check-floorplan compact-gate compact-congestion
+
+# FLOW TREE
+# The links are absolute, since the build folder may itself be a link.
+compact-tree: $(COMPACT_TREE)/tree.txt
+
+$(COMPACT_TREE)/tree.txt: $(GRADE_SRC)/applied.txt grade/constraints/func.sdc constraints/shift.sdc
+	rm -rf $(COMPACT_TREE) && mkdir -p $(COMPACT_TREE)/constraints $(COMPACT_FLOW)
+	for name in $(GRADE_LINKS); do ln -s $(CURDIR)/$$name $(COMPACT_TREE)/$$name; done
+	ln -s $(abspath $(GRADE_SRC))/rtl $(COMPACT_TREE)/rtl
+	ln -s $(abspath $(GRADE_SRC))/tb $(COMPACT_TREE)/tb
+	ln -s $(abspath $(COMPACT_FLOW)) $(COMPACT_TREE)/build
+	cp grade/constraints/func.sdc constraints/shift.sdc $(COMPACT_TREE)/constraints/
+	ls -l $(COMPACT_TREE) > $@
+
+# Any stage or own check of the tree: make compact-run-TARGET
+compact-run-%: $(COMPACT_TREE)/tree.txt
+	$(COMPACT_MAKE) $*
+
+# RELEASE 2.0'S NETLIST
+# The derivative synthesizes the same RTL with the same script, constraints and kit as release 2.0, and its
+# netlist must equal release 2.0's byte for byte.
+compact-same-netlist: grade-tree compact-tree
+	$(GRADE_MAKE) synth
+	$(COMPACT_MAKE) synth
+	cmp $(GRADE_FLOW)/synth/tephra_ebuf.v $(COMPACT_FLOW)/synth/tephra_ebuf.v
+	sha256sum $(GRADE_FLOW)/synth/tephra_ebuf.v $(COMPACT_FLOW)/synth/tephra_ebuf.v
+
+# Files of the tree's build folder by their path there
+compact-gate: compact-tree
+	$(COMPACT_MAKE) build/cts/gate.txt
+
+compact-congestion: compact-tree
+	$(COMPACT_MAKE) congestion-map
+
+# FLOORPLAN CHECK
+# The floorplan check of releases 1.0 to 2.0, with the derivative's settings, on its repaired placement.
+compact-check-floorplan: compact-tree
+	$(COMPACT_MAKE) place-repair
+	cd $(COMPACT_TREE) && $(PYTHON) flow/check_floorplan.py build/place_repair/placed.def --chains build/place/scan_chains.json \
+	  --settings $(COMPACT_SETTINGS)
+
+# GATE BEFORE DETAILED ROUTING
+# WNS at SS after the placement repair and after the tree with propagated clocks, and a global route of the
+# repaired placement without overflow (review case C1). The route stage waits for it.
+COMPACT_PLACE_MIN := 20
+COMPACT_CTS_MIN := 10
+
+$(BUILD)/place_repair/routability.txt: $(BUILD)/place_repair/placed.def tools/routability.tcl
+	ROUTABILITY_DB=$(BUILD)/place_repair/placed.odb ROUTABILITY_REPORT=$(BUILD)/place_repair/crowded.rpt \
+	  FLOW_FLOORPLAN=$(BUILD)/floorplan FLOW_THREADS=$(FLOW_THREADS) $(PNR_TOOL) -exit tools/routability.tcl > $@.partial 2>&1 \
+	  || { tail -20 $@.partial; exit 1; }
+	mv $@.partial $@
+	@grep -h "GRT-9041\|^routability:" $@
+
+$(BUILD)/cts/gate.txt: $(BUILD)/cts/cts.odb $(BUILD)/place_repair/routability.txt flow/stage_gate.py
+	$(PYTHON) flow/stage_gate.py --place-repair $(BUILD)/place_repair/log.txt --cts $(BUILD)/cts/log.txt \
+	  --routability $(BUILD)/place_repair/routability.txt --place-min $(COMPACT_PLACE_MIN) --cts-min $(COMPACT_CTS_MIN) \
+	  > $@.partial || { cat $@.partial; exit 1; }
+	mv $@.partial $@
+	@cat $@
+
+# CONGESTION MAP AT PLACEMENT
+# A global route of the repaired placement in openroad, whose heat map is drawn with the macros' outlines.
+.PHONY: congestion-map
+CONGESTION_TOOL := openroad
+
+congestion-map: $(BUILD)/place_repair/congestion.png
+
+$(BUILD)/place_repair/congestion.png: $(BUILD)/place_repair/placed.def flow/congestion_map.tcl flow/congestion_map.py
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$< CONGESTION_CSV=$(@D)/congestion.csv FLOW_FLOORPLAN=$(BUILD)/floorplan \
+	  $(CONGESTION_TOOL) -gui -no_init -threads $(FLOW_THREADS) flow/congestion_map.tcl > $(@D)/congestion.log 2>&1 \
+	  || { tail -20 $(@D)/congestion.log; exit 1; }
+	$(PYTHON) flow/congestion_map.py $(@D)/congestion.csv --floorplan $(BUILD)/floorplan/floorplan.json --png $@ \
+	  | tee $(@D)/congestion.txt
+
+# CI
+# The derivative's flow at full size through the final repair, its route and floorplan checks, then scan
+# shift with equivalence, the spare check and the early group of its configuration side by side.
+COMPACT_CI_THREADS := 4
+COMPACT_CHECK_MAKE = $(COMPACT_MAKE) CHECK_THREADS=$(COMPACT_CI_THREADS)
+
+ci-compact: compact-tree
+	$(COMPACT_CHECK_MAKE) check-final
+	cd $(COMPACT_TREE) && $(PYTHON) flow/check_floorplan.py build/place_repair/placed.def --chains build/place/scan_chains.json \
+	  --settings $(COMPACT_SETTINGS)
+	status=0; pids=""; \
+	$(foreach job,$(COMPACT_CI_JOBS),($(COMPACT_CI_COMMAND_$(job))) > $(BUILD)/logs/compact-$(job).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for job in $(COMPACT_CI_JOBS); do echo "== compact $$job"; cat $(BUILD)/logs/compact-$$job.log; done; \
+	exit $$status
+
+COMPACT_CI_JOBS := netlist spares early
+COMPACT_CI_COMMAND_netlist = $(COMPACT_CHECK_MAKE) scan-shift equivalence
+COMPACT_CI_COMMAND_spares = $(COMPACT_CHECK_MAKE) check-compact-spares
+COMPACT_CI_COMMAND_early = signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)/place_repair/placed.def \
+  --out $(BUILD)/signoff/compact-early
+
+# SIGN-OFF
+# Own checks in the derivative's tree and its sign-off from here. Its hand-off set carries its spare map; its
+# pins and outline are its own, so it is held to the pin order, not to release 1.0's set.
+COMPACT_OWN_CHECKS := $(OWN_CHECKS) check-compact-spares
+COMPACT_HANDOFF_MAKE = $(COMPACT_MAKE) HANDOFF_SPARE_MAP=build/final/spare_map.tsv
+
+compact-handoff: compact-tree
+	$(COMPACT_HANDOFF_MAKE) handoff
+
+signoff-compact: compact-tree
+	status=0; \
+	$(COMPACT_HANDOFF_MAKE) handoff picture path-report || status=1; \
+	for check in $(COMPACT_OWN_CHECKS); do \
+	  $(COMPACT_MAKE) $$check || { echo "own check $$check FAILED on the derivative's layout"; status=1; }; \
+	done; \
+	$(COMPACT_MAKE) xcheck SIM_PERIOD_NS=$(GRADE_PERIOD_NS) || { echo "own check xcheck FAILED on the derivative's RTL"; status=1; }; \
+	signoff run $(COMPACT_CONFIG) || status=1; \
+	exit $$status
