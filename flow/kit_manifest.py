@@ -11,6 +11,7 @@ from pathlib import Path
 SLVT_VIEW = re.compile(r"(^|_)(SLVT|SL)(_|\.)")
 SLVT_LAYERS = {"SLVTN", "SLVTP"}
 SET_UP_FILES = {"kit.json", "kit.tcl"}
+KIT_FOLDER = "$KIT"
 
 # INSTALLED FILES THAT THE REDUCED KIT LEAVES OUT, OTHER THAN SLVT
 # The first rule that matches a path, relative to the platform folder, gives the reason.
@@ -36,6 +37,23 @@ class CannotAccount(Exception):
 
 def digest(data):
     return hashlib.sha256(data).hexdigest()
+
+
+def kit_folder_pattern(kit_folder):
+    # kit.json and kit.tcl name the kit folder as make_kit.py was given it, relative or absolute, and the KLayout
+    # technology by its resolved path. The longest form is tried first, so that a relative form never matches inside
+    # an absolute one.
+    forms = {str(kit_folder), os.path.relpath(kit_folder), str(kit_folder.absolute()), str(kit_folder.resolve())}
+    pattern = b"|".join(re.escape(form.encode()) for form in sorted(forms, key=len, reverse=True))
+    return re.compile(rb"(?<![\w.~/-])(" + pattern + rb")(?=/)")
+
+
+def generated_digest(kit_folder, name, pattern, placeholder):
+    # Hashed with the kit folder written as KIT_FOLDER, so that the manifest does not depend on the build folder.
+    data, count = pattern.subn(KIT_FOLDER.encode(), (kit_folder / name).read_bytes())
+    if count:
+        placeholder["files"].append(name)
+    return digest(data)
 
 
 def without_slvt_layers(text):
@@ -97,8 +115,12 @@ def build(args):
         raise CannotAccount(f"missing {args.platform} or {args.kit / 'kit.json'}")
     kit = json.loads((args.kit / "kit.json").read_text())
     platform = args.platform.resolve()
+    pattern = kit_folder_pattern(args.kit)
+    placeholder = {"text": KIT_FOLDER, "replaces": "the kit folder's path, relative, absolute or resolved",
+                   "files": []}
     manifest = {"platform": str(args.platform), "generator": "flow/make_kit.py",
                 "generator_sha256": digest(Path("flow/make_kit.py").read_bytes()),
+                "kit_folder_placeholder": placeholder,
                 "set_up": [], "kept": [], "removed": [], "removed_layers": [], "unused": []}
 
     # VIEWS THAT THE REDUCED KIT TOOK
@@ -119,7 +141,7 @@ def build(args):
         manifest["removed_layers"] += layers
         relative = installed.relative_to(args.platform) if installed.is_relative_to(args.platform) else installed
         entry = {"installed": str(relative), "sha256": checksum, "generated": generated,
-                 "generated_sha256": digest(path.read_bytes()), "how": how}
+                 "generated_sha256": generated_digest(args.kit, generated, pattern, placeholder), "how": how}
         if installed.is_symlink():
             # The file behind the link is accounted for by this entry.
             entry["link_to"] = os.readlink(installed)
@@ -134,7 +156,8 @@ def build(args):
             continue
         name = str(path.relative_to(args.kit))
         if name in SET_UP_FILES:
-            manifest["set_up"].append({"generated": name, "sha256": digest(path.read_bytes())})
+            checksum = generated_digest(args.kit, name, pattern, placeholder)
+            manifest["set_up"].append({"generated": name, "sha256": checksum})
         elif name not in kit["sources"]:
             raise CannotAccount(f"{path} is in the reduced kit but not in its kit.json")
 

@@ -160,3 +160,37 @@ What changed from 1.2
   bench workload is 86.7 mW (86.6 in 1.2).
 - The spare map marks the used spares in a new ``use`` column.
 - No register gives the metal revision (integration notes).
+
+The targets of the change were set from the plan before the first run. Its
+results are those of runs eco-3 and eco3-signoff-1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Goal
+     - Limit
+     - Release 1.3
+   * - cells added, removed, moved, resized
+     - at most 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 88
+     - 80
+   * - layers that a metal-only change may alter
+     - M6 and above unchanged, M8, M9 and their vias at least
+     - M1 to M5 and V1 to V4 changed, V5 to V9 and M6 to M9 unchanged
+
+Layout
+------
+
+.. image:: ../doc/images/layout.png
+   :width: 300
+
+The picture is the layout of release 1.3 (run eco3-signoff-1), drawn by
+``make picture CHECK_STAGE=eco3``. It shows sixteen line banks in two rows of
+mirrored pairs, the descriptor macros at the mouths of the pin channels, the
+clock tree (signal wires left out), the 85 clusters of spare cells (violet
+bars 2 um tall), the eight clusters whose spares release 1.3 uses (olive bars
+4 um tall), and the pin edges, with ports on the west, lanes on the east, and
+APB, clocks and scan on the north.

@@ -33,6 +33,38 @@ grade's configuration, and the check that its spare grid equals release
 (2b2679de), ECO 2 (a7950aba), ECO 3 (64923373) and the grade (37b8e199) byte
 for byte against the working build.
 
+CI also ran on clean clones of commits before and after the release. Each
+run rebuilt the same five final DEFs as the working build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 15 25
+
+   * - Clone
+     - Beside it
+     - Time
+     - Note
+   * - e174bf4
+     - three DRC draws of 3 threads each
+     - 28.5 min (1,707 s)
+     - with an empty HOME, and the grade's part ended after 8 minutes
+   * - 7ad2b9d
+     - nothing
+     - 21.4 min (1,281 s)
+     -
+   * - 9678ffd (the release clone above)
+     - nothing
+     - 21.6 min (1,293 s)
+     -
+   * - c11d65f
+     - nothing
+     - 29.5 min (1,768 s)
+     - the release flow's routing took 6.2 minutes, against 4.3 on the
+       release clone
+
+The machine's speed varies from run to run, so CI keeps little margin under
+its 30 minutes.
+
 make signoff
 ------------
 
@@ -248,3 +280,15 @@ What changed from 1.3
   and 27.9 ps. Power on the bench workload is 89.3 mW at TT, against 86.7 mW.
 - Software sees the same registers, and ``ID`` reads the same value as in
   releases 1.0 to 1.3 (integration notes, 1.25 GHz grade).
+
+Layout
+------
+
+.. image:: ../doc/images/layout-grade.png
+   :width: 300
+
+The picture is the layout of release 2.0 (run grade-signoff-1), drawn from
+the grade's final DEF by ``make grade-run-picture`` with the script of
+release 1.3's picture (``flow/layout_picture.tcl``). It shows the floorplan
+and pin edges of release 1.0, with the 126 spare clusters that stand on every
+point of release 1.2's grid (violet bars 2 um tall).
