@@ -660,3 +660,101 @@ run records and fixed in the plan (see 1.25 GHz grade in the specification).
      - the placement records, runs grade-place-1 to grade-place-3 (-11.2 ps
        for release 1.3's RTL, then +48.5 ps and +39.7 ps after the repair),
        and the grade's sign-off record (run grade-signoff-1)
+
+
+Compact derivative
+------------------
+
+Release 3.0 lays out release 2.0's netlist in a smaller outline of the same
+shape, with its own floorplan, pins, power grid, clock tree and spare grid.
+Its plan was reviewed in the same way, from the statement of work, the plan
+of the derivative, the specification's floorplan, clock, power, scan and
+spare sections, the integration notes on pins, release 2.0's path and
+sign-off records, the floorplan and spare scripts and the locked limits of
+the grade. The cases C1 to C5 below belong to this review and are not the C
+cases of the second review above. Each was checked against the scripts or
+the run records and fixed in the plan (see Compact derivative in the
+specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The plan judged the derivative by a placed WNS of 0 ps, as for the
+       grade (review case G5). That rule rested on release 1.0's gain of about 23 ps
+       after a placement without repair, but release 2.0's placement
+       already includes its setup repair and lost 8.1 ps from there
+       (+39.7 ps) to sign-off (+31.6 ps). A derivative placed at +5 ps would
+       end near -3 ps, and fuller rows lose more.
+     - A gate before detailed routing (``flow/stage_gate.py``): WNS at SS
+       after the placement repair at least +20 ps, and at least +10 ps after
+       the clock tree and its repair with propagated clocks, with a global
+       route of the placement that routes.
+     - the gate in run compact-place-1 (+27.7 ps and +24.5 ps, and the
+       placement routes), which ended its flow at +25.2 ps of setup at SS
+       and +9.2 ps of hold at FF, and the sign-off run compact-signoff-1
+   * - C2
+     - medium
+     - With 1040 rows the core top is at 282.96 um and an R180 north bank's
+       first pin at 282.90 um, 5,893.5 M4 tracks from the offset, so every
+       north bank pin is 24 nm off its track. The row budget also left out
+       the keep-outs and counted about 23,200 um2 of rows, where the
+       blockages leave about 22,600 um2.
+     - 1044 rows, a count equal to 1108 modulo 8, because eight rows are
+       45 M4 tracks. Core 186.624 x 281.880 um, die 190.944 x 286.416 um
+       (54,689 um2), 71.7% at the start. The row figures come from the
+       floorplan's own rows and blockages.
+     - the floorplan's own track check in run compact-place-1, which stops
+       at 1040 rows ("at y 198.96 has its pins off the M4 tracks") and
+       passes at 1044, and its report of 22,645 um2 of rows, 64.2% of them
+       filled at the start
+   * - C3
+     - high
+     - The plan offered the die for the 1.11 GHz bin as well. With
+       ``PORT_BURSTS`` at 0x0000FFFF and a burst counted in cycle c, a read
+       in c + 1 returns 0x0000FFFF on the grade's split counters, where the
+       1.11 GHz part's specification gives 0x00010000. No timing run shows
+       this, and the hand-off set carries only the 800 ps constraints.
+     - The bin claim is dropped. The derivative is the 1.25 GHz grade only,
+       signed off at 800 ps, with the grade's counter figures.
+     - documents only. The integration notes (Compact derivative) give the
+       grade's counter figures and say that the die must not be used in the
+       1.11 GHz bin. No run is needed
+   * - C4
+     - medium
+     - Release 1.2's spare lattice starts 10 um in from the core's lower-left
+       corner, so on a core whose east edge is at 188.784 um the last main
+       column is at x = 172.16 um. A lane cell at (188.5, 102.2) um is
+       26.3 um of routing from a main point against the 20 um reach, and two
+       legs of 4.7 fF cost 47 to 76 ps where lane ready keeps +31.6 ps.
+     - A lattice derived for the derivative's core, with main points 20 um
+       apart whose first and last column and row lie within half a pitch of
+       the core's edges, and dense points at the derivative's own endpoints
+       under 80 ps. Clusters as ECO 2's.
+     - the spare check on the derivative's layout in run compact-signoff-1,
+       which holds both rules and prints the largest distance from a row
+       position to a main point
+   * - C5
+     - medium
+     - CI took 1,768 s of its 1,800 s on a clean clone of release 2.0. The
+       plan's fallback dropped release 2.0's flow from CI, which saves only
+       its placement and routing, because the derivative starts from the
+       same synthesized netlist. It also leaves a change of the floorplan
+       constants that the derivative's script has in common with releases
+       1.0 to 2.0, and that their floorplan check reads, unseen until
+       ``make signoff``.
+     - The derivative's outline in a settings file of its own
+       (``floorplan/compact.toml``), with the releases' constants untouched.
+       No flow leaves CI, which runs the derivative's flow beside release
+       2.0's and the ECO chain. The final DEFs of releases 1.0 to 2.0 are
+       compared with the checksums in their release records
+       (``make check-release-defs``) before release 3.0.
+     - CI on every landing, and ``make check-release-defs`` with the CI time
+       in the record of release 3.0 (run release-3.0)

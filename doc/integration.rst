@@ -319,6 +319,76 @@ clusters, and a metal-only change to release 2.0 is planned from that map.
 The map has the columns of release 1.2's, without ``use``.
 
 
+Compact derivative
+------------------
+
+Release 3.0 is the block for the chip's cost-down revision, whose slot has
+the same shape as before and 11.5% less area. It has the function, netlist
+and timing of release 2.0 and runs ``clk_core`` at 800 ps. Its pin sides and
+pin order are those of release 2.0 (``floorplan/pin_order.csv``), so each
+neighbour keeps its edge and its order. Every pin moves with the outline,
+though, and the chip floorplan must place release 3.0 from its own LEF and
+pin files.
+
+Pins are spread evenly over the band between the two rows of banks on the
+west and east edges, and the north pins stand 0.432 um apart around
+``clk_core`` at the middle of the north edge. Positions below are pin
+centres along the edge from the die's origin.
+
+.. list-table:: Outline and pins
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 2.0
+     - Release 3.0
+   * - die
+     - 202.986 x 304.479 um (61,805 um2)
+     - 190.944 x 286.416 um (54,689 um2)
+   * - core
+     - (2.16, 2.16) to (200.826, 301.32) um
+     - (2.16, 2.16) to (188.784, 284.04) um
+   * - west edge, 416 pins on M4
+     - ``port0_valid`` at y = 216.156 um to ``port7_data[31]`` at
+       87.276 um, 0.288 or 0.336 um apart
+     - ``port0_valid`` at y = 198.876 um to ``port7_data[31]`` at
+       87.276 um, 0.240 or 0.288 um apart
+   * - east edge, 314 pins on M4
+     - ``lane0_valid`` at y = 216.108 um to ``lane1_dropped`` at
+       87.324 um, 0.384 or 0.432 um apart
+     - ``lane0_valid`` at y = 198.828 um to ``lane1_dropped`` at
+       87.324 um, 0.336 or 0.384 um apart
+   * - north edge, 119 pins on M5
+     - ``scan_in[0]`` at x = 72.540 um to ``scan_out[15]`` at 123.516 um,
+       0.432 um apart, ``clk_core`` at 101.484 um
+     - ``scan_in[0]`` at x = 66.492 um to ``scan_out[15]`` at 117.468 um,
+       0.432 um apart, ``clk_core`` at 95.436 um
+   * - supply pins on M9
+     - 9 VDD and 10 VSS straps, 1.6 um wide at a pitch of 21.6 um
+     - 9 VDD and 9 VSS straps, 1.6 um wide at a pitch of 21.6 um
+
+The port pins now span 111.6 um of the west edge instead of 128.9 um, and
+the lane pins 111.5 um of the east edge instead of 128.8 um. A decoder or the
+engine that was laid out against release 2.0's pins must move its own pins
+opposite the new positions.
+
+Release 3.0 is the 1.25 GHz grade only. It is signed off at 800 ps, its
+timing views are made at 800 ps, and it must not be used as a die of the
+1.11 GHz bin. The port budgets, the insertion and skew limits, ``clk_apb``,
+the APB budget and scan shift are those of release 2.0 (see 1.25 GHz grade).
+
+Software sees release 2.0's registers, and ``ID`` reads the same value. The
+counters are the grade's split counters. If ``PORT_BURSTS`` holds 0x0000FFFF
+and a burst is counted in core cycle c, a read performed in cycle c + 1
+returns 0x0000FFFF, where the 1.11 GHz part returns 0x00010000, and a read
+from c + 2 on returns 0x00010000 (see Counters in the interface
+specification). The same holds for every counter at a carry out of bit 15.
+
+Release 3.0 is a new set of base layers with a full mask set of its own. Its
+spare clusters stand on a grid derived for its own core, so only the spare
+map of release 3.0 describes them, with the columns of release 2.0's map.
+
+
 Hand-off views
 --------------
 

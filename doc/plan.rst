@@ -1641,6 +1641,368 @@ port 3's enable comes one flop later it fails the ``apb`` and ``drop`` runs,
 while the locked bench alone passes all 12 on that copy.
 
 
+Compact derivative
+------------------
+
+The chip's cost-down revision gives the block a smaller slot of the same
+shape. Release 3.0 fills it with the compact derivative, release 2.0's RTL,
+netlist and timing in an outline of 190.944 x 286.416 um, 11.5% less die area
+than release 2.0's 202.986 x 304.479 um. The floorplan, pin placement, power
+grid, clock tree and spare grid are laid out again for that outline. It is a
+new set of base layers and a new LEF. Releases 1.0 to 2.0 stay as released,
+and make still rebuilds each of them byte for byte.
+
+The derivative keeps the following from release 2.0:
+
+- The RTL and the synthesized netlist. Synthesis in the derivative's flow tree
+  gives release 2.0's netlist byte for byte (sha256 2c6b7e5c for both), so
+  the function is proved by the same equivalence. An RTL change would need a
+  reason from a report and a sequential miter against release 2.0's unit.
+- Every limit of the 1.25 GHz grade, with ``clk_core`` at 800 ps. The
+  sign-off configuration ``signoff/tephra_ebuf_compact.toml`` takes the
+  grade's limits and holds the die to at most 54,700 um2.
+- The shape, 1 wide by 1.5 tall, the pin edges and the pin order
+  (``floorplan/pin_order.csv``). Only the pin positions change.
+
+The derivative is the 1.25 GHz grade only and is signed off at 800 ps alone.
+It is not offered for the 1.11 GHz bin, because its split counters return
+the previous value in a carry cycle where the 1.11 GHz part returns the new
+one (review case C3 of the derivative). Its flow is the grade's, run in a
+tree of its own, and its outline comes from ``floorplan/compact.toml``, which
+``flow/floorplan.py`` and the floorplan check read through ``--settings``.
+Without that option every script keeps the constants of releases 1.0 to 2.0,
+whose floorplan check reads them (review case C5 of the derivative).
+
+The derivative departs from the statement of work's 63% starting utilization
+on purpose. Its outline is the target, and the starting utilization follows
+from it.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is set from release 2.0's netlist as the floorplan counts it.
+The standard cells, with each of the 28,257 flops counted as its scan twin,
+cover 14,542 um2 and the 24 macros 23,174 um2, so 37,716 um2 stand on the
+core at the start. The slot allows a die of at most 54,700 um2, and the
+floorplan stops above 72.5%.
+
+- The die is exactly 1 by 1.5. Both sides are whole multiples of the site
+  width (0.054 um) and of the M4 and M5 pitch (0.048 um), that is of
+  0.432 um, so the width steps by 0.864 um.
+- The core keeps release 1.0's margin of 2.16 um at the west, east and south
+  edges.
+- The north banks stand flush with the core top, and the row count sets the
+  track phase of their pins. An R180 bank's first pin lies 0.060 um below the
+  core top, at 2.16 + 0.27 n - 0.060 um for n rows, and the M4 tracks lie at
+  0.012 + 0.048 k um. Eight rows are 2.16 um, exactly 45 M4 tracks, so the
+  phase repeats every eight rows, and only a count equal to 1108 modulo 8
+  (that is, 4 modulo 8) puts the pins on tracks. With 1040 rows the first pin
+  is at 282.90 um, 5,893.5 tracks from the offset, and the floorplan stops
+  (review case C2 of the derivative).
+- The core takes as many such rows as the die holds with a north margin of
+  at least 2.16 um.
+
+.. list-table:: Outlines near the target
+   :header-rows: 1
+   :widths: 26 14 18 14 14 14
+
+   * - Die
+     - Die area
+     - Core
+     - Rows
+     - At the start
+     - Result
+   * - 190.080 x 285.120 um
+     - 54,196 um2
+     - 185.760 x 279.720 um
+     - 1036
+     - 72.6%
+     - over the ceiling
+   * - 190.944 x 286.416 um
+     - 54,689 um2
+     - 186.624 x 281.880 um
+     - 1044
+     - 71.7%
+     - chosen
+   * - 191.808 x 287.712 um
+     - 55,185 um2
+     - 187.488 x 281.880 um
+     - 1044
+     - 71.4%
+     - over the die limit
+
+The chosen core spans (2.16, 2.16) to (188.784, 284.04) um, 3456 sites by
+1044 rows (52,606 um2), and leaves a north margin of 2.376 um. The
+floorplan's own track check passes on it (run compact-place-1).
+
+Floorplan budget
+~~~~~~~~~~~~~~~~
+
+The banks and descriptor macros keep release 2.0's places in x and their
+orientations. The north row moves down with the core top, and the band
+between the rows becomes 17.3 um shorter. The macros, their keep-outs, the
+pin channels and the row pieces under 14 um block the same 29,960 um2 in both
+layouts, so the whole cut of the core falls on the rows. The figures below
+are the floorplan's own report on the repaired placements
+(``flow/floorplan_report.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Derivative
+   * - core
+     - 198.666 x 299.160 um, 59,433 um2, 1108 rows
+     - 186.624 x 281.880 um, 52,606 um2, 1044 rows
+   * - macros
+     - 23,174 um2
+     - 23,174 um2
+   * - keep-outs, pin channels and short row pieces
+     - 6,786 um2
+     - 6,786 um2
+   * - rows
+     - 29,473 um2 (49.6% of the core)
+     - 22,645 um2 (43.0%), 1,182 pieces of 15.44 to 186.62 um
+   * - band between the bank rows
+     - 129.2 um tall, 24,805 um2 of rows
+     - 111.9 um tall, 20,023 um2 of rows
+   * - rows at the east ends of the bank rows
+     - 4,668 um2, 27.49 um wide
+     - 2,623 um2, 15.44 um wide
+   * - taps and end caps
+     - 4,447 cells, 130 um2
+     - 3,755 cells, 109 um2
+   * - start, cells with scan twins and macros over the core
+     - 63.5%
+     - 71.7%
+   * - start, cells over the rows
+     - 49.3%
+     - 64.2%
+   * - placed and repaired, standard cells with taps and spares over the rows
+     - 15,480 um2, 52.5%
+     - 15,389 um2, 68.0%
+
+The bank rows are 170.12 um long in both layouts, so the region east of the
+last pair shrinks from 28.54 um to 16.50 um. Its rows start after the 1 um
+keep-out and are 15.44 um wide. A row piece under 14 um gets no tap and is
+removed, so these regions are close to their limit.
+
+The band loses 13% of its height, and so 13% of the horizontal tracks that
+the lane buses, the port slices' read and write data and the scheduler's
+request lines use. The first global route decided whether release
+1.0's arrangement of banks still holds (run compact-place-1):
+
+- No gcell edge was short of tracks. 20 edges on M6 ended one track over the
+  derated capacity, all with free tracks (release 2.0: 6 edges).
+- The tightest area, (175.6, 258.8) to (177.8, 261.1) um, asks for 103% of
+  what detailed routing fills. It lies east of port 3's east bank, where the
+  read registers of ports 3 and 7 stand in the east rows and their bank read
+  data cross the bank on M6.
+- A trial that moved the east banks of ports 3 and 7 to the core's east edge,
+  with rows inside their 25.5 um channels, drew the APB and scan logic into
+  those rows and its wires along the north margin. It raised the edges over
+  capacity to 95 (101 tracks) and ended 12 ps worse after routing, +18.9 ps
+  against +30.9 ps.
+
+We keep release 1.0's arrangement.
+
+Pin channels
+~~~~~~~~~~~~
+
+The channel between the two banks of a port stays 9.024 um, 188 tracks of
+M4 and M5, as in release 1.0. We check that width against one bank's pins and
+the tracks.
+
+A bank (``fakeram_256x128``) has 267 signal pins on one long edge: 128 read
+data, 128 write data, eight address bits, two enables and the clock. Each pin
+is a 0.024 um square on M4 with its centre on an M4 track. The pins stand
+0.288 um apart, on every sixth track, in four groups with gaps of 2.592 um,
+and span 83.5 um of the 84 um edge. The macro blocks M1 to M4 over its whole
+area. The two banks of a pair are mirrored, so their pins face each other on
+the same M4 tracks.
+
+No wire can leave the channel on M4, because M4 runs across it into the
+banks. Every wire of a pair therefore turns inside the channel onto a
+vertical track, M5 above the pins or M3 below them, and the two stubs of a
+pin track turn on different tracks so that they never meet. After the turn a
+wire runs along the channel to the band, or climbs to M6, crosses a bank and
+comes down on M5 or M7 over it. The densest cut is the channel's mouth at
+the band.
+
+.. list-table:: One pin channel of 9.024 um
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Count
+   * - wires that turn in the channel (two banks of 267 pins)
+     - 534, two every 0.288 um
+   * - M4 positions on a pin track, for its two stubs
+     - 188
+   * - M5 tracks along the channel
+     - 188, of which the straps block 7 to 14
+   * - M3 tracks along the channel
+     - 251
+   * - M7 tracks over the channel
+     - 141, of which one strap pair blocks about 20
+   * - address, enable, clock and write data wires of both banks
+     - 278
+
+The 278 control and write data wires come from the port slice beside the
+mouth. On M3 and M5 the mouth offers at least 425 free tracks, so these wires
+leave 147 or more for read data, and the other read data bits cross the banks
+on M6, which the macros leave free. The control and write data alone would
+need a channel of about 6 um. A channel of 9.024 um therefore carries both
+pin edges and all their turns, with room in the mouth for more than half of
+the 256 read data bits. In the routed layout of run compact-place-1 the
+fullest mouth, port 4's, is crossed by 205 wires (85 on M5, 79 on M3 and 41 on
+M7), as many as at release 2.0's fullest.
+
+The channel cannot grow much. The east regions are 16.496 um wide, and 15.496
+um of that lies beyond the keep-out, so the four channels together can widen by
+at most 1.496 um, about 0.37 um each, before those rows fall under 14 um and
+lose their taps. In whole tracks that is seven (0.336 um). A channel narrower
+by one track gives the east rows 0.192 um, about 33 um2 over their 170 um of
+height, which is not worth a change to the pin access that release 2.0 has
+proven.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The pin order and the pin sides are release 2.0's. ``flow/floorplan.py``
+places them on the new edges by the same rule:
+
+- West and east pins are spread evenly over the band, north to south in the
+  order of the file, each on the nearest M4 track below its even position.
+  The 416 west pins get 0.269 um each on average, so their steps are 0.240 or
+  0.288 um (five or six tracks). The 314 east pins get 0.356 um, in steps of
+  0.336 or 0.384 um.
+- The 119 north pins stand 0.432 um apart (nine M5 tracks) around
+  ``clk_core``, which is placed on the M5 track nearest below the middle of
+  the north edge, at x = 95.436 um.
+
+Every pin therefore moves. The first and last pin of each edge in both
+layouts are given in the integration notes (Compact derivative), and the pin
+files of release 3.0's hand-off set give every routed position.
+
+Power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is ``flow/pdn.tcl`` unchanged, with the same straps, pitches
+and M9 pins. Fitted to the new core it gives 9 VDD and 9 VSS straps on M9
+over 281.9 um, against release 2.0's 9 VDD and 10 VSS over 299.2 um, and 13
+pairs of M8 straps against 14. The block draws the same
+power (89.3 mW at TT in release 2.0) over 11.5% less core area, so the static
+drop is measured by the derivative's sign-off run and not carried over from
+release 2.0's 0.97% on VDD.
+
+The clock tree is ``flow/cts.tcl`` unchanged. ``clk_core`` enters at the
+north edge and runs as an unbuffered trunk over the north row to the root,
+which stands at the band's north edge below the descriptor macros. The trunk
+is 93.6 um long, against 94.4 um in release 2.0. The root drives one H
+whose four taps stand at the centres of the band's quadrants, and the tree
+builder balances every leaf net below them. The H shrinks with the band,
+from 98.6 x 58.4 um to 92.6 x 49.8 um between its taps.
+
+.. list-table:: Tree of ``clk_core`` at the tree stage, SS
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Derivative (run compact-place-1)
+   * - latency
+     - 284.2 to 305.6 ps
+     - 292.8 to 317.9 ps
+   * - skew
+     - 21.4 ps
+     - 25.1 ps
+   * - levels
+     - 7
+     - 8
+
+The smaller band does not shorten the tree. The derivative's tree has one
+more level and 8 to 12 ps more latency at this stage, still 62 ps and
+35 ps inside the limits of 380 ps and 60 ps. Release 2.0's routed tree
+measured 292.8 ps of insertion and 25.7 ps of skew at sign-off. Our own
+clock script measures the derivative's on its routed layout over every
+register and macro clock pin.
+
+Spare grid
+~~~~~~~~~~
+
+Release 3.0 is a base-layer tape-out and carries spare clusters for later
+metal-only fixes, placed before the tree as in release 2.0. Each cluster is
+ECO 2's row of 13 cells. The lattice is derived for the derivative's core
+and is not release 1.2's:
+
+- Main points stand 20 um apart in x and y and span the core. The first and
+  last column and row lie within half a main pitch (10 um) of the core's
+  edges, so every row position is within 10 um of a main point in x and in y.
+- Dense points sit at the derivative's own endpoints with less than 80 ps of
+  setup slack at SS, on a 10 um lattice as in release 1.2.
+
+Release 1.2's lattice starts 10 um in from the core's lower-left corner. On
+this core its last main column would stand at x = 172.16 um, and a lane cell
+at the east edge would be 26 um of routing from a spare (review case C4 of
+the derivative). The spare check holds the derivative's layout to both rules
+and prints the largest distance from a row position to a main point.
+
+Hold floor
+~~~~~~~~~~
+
+The final repair takes hold at FF up to a floor of 10 ps
+(``FINAL_HOLD_FLOOR``), as in release 2.0, so that sign-off keeps the 5 ps
+that we ask for. The floor is set from both layouts' gaps between the flow's
+own hold figure and sign-off's. Release 2.0 ended its flow at +9.3 ps and
+signed off at +7.6 ps, a gap of 1.7 ps. The derivative's flow ends at
++9.2 ps, so a gap of up to 4.2 ps keeps the floor at 10 ps. A larger gap at
+the derivative's sign-off raises the floor by the difference.
+
+A higher floor costs setup. In the first run the final repair took hold at FF
+from -1.9 ps to +9.2 ps and setup at SS from +30.9 ps to +25.2 ps, where
+release 2.0 went from -5.4 ps to +9.3 ps at no cost in setup.
+
+Gates before detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's placement stage includes the setup repair, and the layout lost
+8.1 ps from there (+39.7 ps) to sign-off (+31.6 ps). The 23 ps that release
+1.0 gained after placement came from a placement without repair, so a
+derivative placed at +5 ps would end near -3 ps, and fuller rows lose more
+(review case C1 of the derivative). The flow therefore stops before detailed
+routing unless the tree stage's gate passes (``flow/stage_gate.py``, written
+to ``build/cts/gate.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Figure
+     - Gate
+     - Release 2.0
+     - Derivative (run compact-place-1)
+   * - WNS at SS after the placement repair
+     - at least +20 ps
+     - +39.7 ps
+     - +27.7 ps
+   * - WNS at SS after the tree and its repair, propagated clocks
+     - at least +10 ps
+     - +24.5 ps
+     - +24.5 ps
+   * - global route of the repaired placement
+     - routes
+     - not run (the layout routed)
+     - routes
+
+The first gate covers more than twice release 2.0's loss to sign-off. The
+second leaves 10 ps at a stage that has no routed wire yet. The first run of
+the derivative passed both and ended its flow at +25.2 ps of setup at SS and
++9.2 ps of hold at FF. Its sign-off figures come from run compact-signoff-1.
+
+
 RTL freeze
 ----------
 
