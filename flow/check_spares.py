@@ -34,9 +34,9 @@ TIED_LOW = {"buf_0": "A", "nor2_0": "A B", "nor2_1": "A B", "aoi22_0": "A1 A2 B1
 FLOP_ROLE = "flop_0"
 
 # GRID
-LATTICE_ORIGIN = (plan.CORE[0] + 10.0, plan.CORE[1] + 10.0)
-LATTICE_PITCH = 10.0
-HALF_PITCH = {"main": 10.0, "dense": 5.0}
+# Lattice point (k, l) stands at the lattice origin + step * (k, l). Main points reach a step, dense points half.
+LIMIT_PS = 80.0                 # an endpoint under this setup slack at SS needs a cluster within half a step
+ENDPOINT_COLUMNS = ["endpoint", "startpoint", "slack_ps"]
 
 CLOCK_PORTS = ("clk_core", "clk_apb")
 NEIGHBOURS = 8                  # functional flops that vote on a spare flop's clock
@@ -172,6 +172,27 @@ def read_def(path, masters):
     if collecting or section is not None:
         raise CannotCheck(f"{path} ends inside its {section or 'NETS'} section")
     return layout
+
+
+def read_pin_places(path):
+    # Place of every pin of the block, for endpoints that are ports.
+    places = {}
+    section = False
+    pin = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not section:
+                section = bool(words) and words[0] == "PINS"
+                continue
+            if words[:2] == ["END", "PINS"]:
+                break
+            if words and words[0] == "-":
+                pin = unescape(words[1])
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "COVER") and pin not in places:
+                    places[pin] = (int(words[index + 2]), int(words[index + 3]))
+    return places
 
 
 # SPARE MAP
@@ -310,6 +331,8 @@ def check_map(layout, masters, spares, spare_map, problems):
 
 def check_clusters(layout, masters, clusters, problems, notes):
     um = 1.0 / layout.scale
+    origin_x, origin_y, step = plan.spare_lattice()
+    reach = {"main": step, "dense": step / 2}
     roles = dict(CLUSTER)
     kinds = collections.Counter()
     gaps = 0
@@ -338,14 +361,14 @@ def check_clusters(layout, masters, clusters, problems, notes):
         column, row = int(cluster[1:3]), int(cluster[5:7])
         kind = "main" if column % 2 == 0 and row % 2 == 0 else "dense"
         kinds[kind] += 1
-        point = (LATTICE_ORIGIN[0] + LATTICE_PITCH * column, LATTICE_ORIGIN[1] + LATTICE_PITCH * row)
+        point = (origin_x + step * column, origin_y + step * row)
         boxes = [box_of(component, masters, layout.scale) for _, component in placed]
         west, south = min(box[0] for box in boxes) * um, min(box[1] for box in boxes) * um
         east, north = max(box[2] for box in boxes) * um, max(box[3] for box in boxes) * um
         away = max(west - point[0], point[0] - east, south - point[1], point[1] - north, 0.0)
-        if away > HALF_PITCH[kind] + 1e-6:
+        if away > reach[kind] + 1e-6:
             problems.append(f"cluster {cluster} stands {away:.2f} um from its {kind} grid point "
-                            f"({point[0]:.2f}, {point[1]:.2f}), more than {HALF_PITCH[kind]:g} um")
+                            f"({point[0]:.2f}, {point[1]:.2f}), more than {reach[kind]:g} um")
     return kinds, gaps
 
 
@@ -529,6 +552,110 @@ def check_flops(layout, masters, clusters, chained, problems, notes):
     return per_clock, max(stubs, default=0.0)
 
 
+# GRID RULES
+def check_span(problems, figures):
+    # The main columns and lines inside the core, the outer ones within a step of the core edges.
+    origin_x, origin_y, step = plan.spare_lattice()
+    for origin, low, high, axis, sides in ((origin_x, plan.CORE[0], plan.CORE[2], "column", ("west", "east")),
+                                           (origin_y, plan.CORE[1], plan.CORE[3], "line", ("south", "north"))):
+        if not low - 1e-6 <= origin <= high:
+            problems.append(f"the first main {axis} at {origin:.3f} um is outside the core, {low:g} to {high:g} um")
+            continue
+        last = origin + 2 * step * math.floor((high - origin) / (2 * step) + 1e-9)
+        figure = (f"main {axis}s {origin:.3f} to {last:.3f} um, {origin - low:.3f} and {high - last:.3f} um from the "
+                  f"{sides[0]} and {sides[1]} core edges")
+        figures.append(figure)
+        if origin - low > step + 1e-6 or high - last > step + 1e-6:
+            problems.append(f"{figure}, more than {step:g} um")
+
+
+def check_row_reach(layout, clusters, problems, figures):
+    # Every site of every row within a step in x and in y of a main point that holds a cluster.
+    um = 1.0 / layout.scale
+    origin_x, origin_y, step = plan.spare_lattice()
+    lines = collections.defaultdict(list)
+    for cluster in clusters:
+        k, l = int(cluster[1:3]), int(cluster[5:7])
+        if k % 2 == 0 and l % 2 == 0:
+            lines[(origin_y + step * l) * layout.scale].append((origin_x + step * k) * layout.scale)
+    if not lines:
+        problems.append("no main point holds a cluster")
+        return
+    height = plan.ROW_HEIGHT * layout.scale
+    worst = (-1.0, None)
+    for _, row_x, row_y, _, sites, site in layout.rows:
+        centre_y = row_y + height / 2
+        nearby = sorted((abs(line_y - centre_y), sorted(xs)) for line_y, xs in lines.items())
+        pointers = [0] * len(nearby)
+        for index in range(sites):
+            x = row_x + (index + 0.5) * site
+            best = math.inf
+            for number, (dy, xs) in enumerate(nearby):
+                if dy >= best:
+                    break
+                pointer = pointers[number]
+                while pointer + 1 < len(xs) and xs[pointer + 1] <= x:
+                    pointer += 1
+                pointers[number] = pointer
+                dx = abs(x - xs[pointer])
+                if pointer + 1 < len(xs):
+                    dx = min(dx, xs[pointer + 1] - x)
+                best = min(best, max(dx, dy))
+            if best > worst[0]:
+                worst = (best, (x, centre_y))
+    distance, (x, y) = worst[0] * um, (value * um for value in worst[1])
+    figure = f"every row position within {distance:.2f} um in x and y of a main cluster, largest at ({x:.3f}, {y:.3f})"
+    figures.append(figure)
+    if distance > step + 1e-6:
+        problems.append(f"the row position ({x:.3f}, {y:.3f}) is {distance:.2f} um in x or y from the nearest main "
+                        f"point with a cluster, more than {step:g} um")
+
+
+def check_endpoint_reach(masters, clusters, listing, problems, figures):
+    # Every endpoint under LIMIT_PS within half a step in x and in y of a point that holds a cluster, main or
+    # dense. The endpoint stands where it was timed, in the placement beside the listing.
+    origin_x, origin_y, step = plan.spare_lattice()
+    timed_def = listing.parent / "placed.def"
+    for path in (listing, timed_def):
+        if not path.is_file():
+            raise CannotCheck(f"missing {path}")
+    entries = list(csv.reader(listing.read_text().splitlines(), delimiter="\t"))
+    if not entries or entries[0] != ENDPOINT_COLUMNS:
+        raise CannotCheck(f"{listing} has not the columns {' '.join(ENDPOINT_COLUMNS)}")
+    timed = read_def(timed_def, masters)
+    instances = {unescape(name): component for name, component in timed.components.items()}
+    pins = read_pin_places(timed_def)
+    points = [(origin_x + step * int(cluster[1:3]), origin_y + step * int(cluster[5:7]), cluster)
+              for cluster in clusters]
+    if not points:
+        raise CannotCheck("the layout has no cluster")
+    um = 1.0 / timed.scale
+    count = 0
+    worst = (-1.0, "")
+    for endpoint, _, slack in entries[1:]:
+        if float(slack) >= LIMIT_PS:
+            continue
+        instance, _, pin = endpoint.rpartition("/")
+        component = instances.get(instance)
+        if component is not None and component[1] is not None:
+            box = box_of(component, masters, timed.scale)
+            x, y = (box[0] + box[2]) / 2 * um, (box[1] + box[3]) / 2 * um
+        elif not instance and pin in pins:
+            x, y = (value * um for value in pins[pin])
+        else:
+            raise CannotCheck(f"the endpoint {endpoint} is neither a placed instance nor a pin of {timed_def}")
+        count += 1
+        distance, cluster = min((max(abs(x - px), abs(y - py)), cluster) for px, py, cluster in points)
+        where = f"{endpoint} ({float(slack):.1f} ps) at ({x:.3f}, {y:.3f})"
+        if distance > worst[0]:
+            worst = (distance, f"{where}, cluster {cluster}")
+        if distance > step / 2 + 1e-6:
+            problems.append(f"endpoint {where} is {distance:.2f} um in x or y from the nearest point with a cluster "
+                            f"({cluster}), more than {step / 2:g} um")
+    figures.append(f"{count} endpoints under {LIMIT_PS:g} ps in {listing}, each within {worst[0]:.2f} um in x and y "
+                   f"of a point with a cluster, largest {worst[1]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", type=Path)
@@ -537,7 +664,12 @@ def main():
     parser.add_argument("--kit", type=Path, default=Path("build/kit"))
     parser.add_argument("--used", type=Path, help="spares that a metal-only change uses, one instance a line "
                         "(first field; # lines and the header 'instance' are skipped)")
+    parser.add_argument("--settings", type=Path, help="settings file of a derivative's outline")
+    parser.add_argument("--grid-rules", type=Path, metavar="ENDPOINTS",
+                        help="also hold the grid to the core and the endpoints of this endpoint_slack.tsv")
     args = parser.parse_args()
+    if args.settings:
+        plan.apply_settings(args.settings)
     map_path = args.map or args.def_file.parent / "spare_map.tsv"
     try:
         for path in (args.def_file, map_path, args.chains, args.kit / "kit.json"):
@@ -583,12 +715,19 @@ def main():
         check_ties(layout, masters, clusters, used, problems)
         check_used(layout, masters, spares, spare_map, used, problems)
         per_clock, stub = check_flops(layout, masters, clusters, chained, problems, notes)
+        figures = []
+        if args.grid_rules:
+            check_span(problems, figures)
+            check_row_reach(layout, clusters, problems, figures)
+            check_endpoint_reach(masters, clusters, args.grid_rules, problems, figures)
     except (CannotCheck, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_spares: FAIL (cannot check: {type(error).__name__}: {error})")
         return 2
 
     for line in notes:
         print(f"NOTE: {line}")
+    for line in figures:
+        print(f"GRID: {line}")
     for line in problems:
         print(f"FAIL: {line}")
     clocks = ", ".join(f"{per_clock[port]} on {port}" for port in CLOCK_PORTS)

@@ -32,8 +32,11 @@ proc pin_point {iterm} {
   return [list $iterm $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-set port [$block findBTerm scan_en]
-set root [$port getNet]
+# A rebuild after placement names the net below the port buffer as the root.
+if {![info exists scan_enable_root]} {
+  set scan_enable_root [[$block findBTerm scan_en] getNet]
+}
+set root $scan_enable_root
 set points {}
 foreach iterm [$root getITerms] {
   if {![$iterm isOutputSignal]} {
