@@ -12,7 +12,8 @@ COMPACT_SPARE_GRID ?= floorplan/compact_spare_grid.tsv
 COMPACT_HOLD_FLOOR ?= 10
 COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_TREE) BUILD=build CHECK_STAGE=final CONFIG=$(COMPACT_CONFIG) \
   PATH_RECORD_final=runs/compact-paths.rst CTS_START=build/place_repair FINAL_HOLD_FLOOR=$(COMPACT_HOLD_FLOOR) \
-  SPARE_GRID=$(COMPACT_SPARE_GRID) FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) ROUTE_GATE=build/cts/gate.txt
+  SPARE_GRID=$(COMPACT_SPARE_GRID) FLOORPLAN_SETTINGS=$(COMPACT_SETTINGS) ROUTE_GATE=build/cts/gate.txt \
+  PLACE_REPAIR_START=build/scan_enable
 
 .PHONY: compact-tree compact-same-netlist compact-check-floorplan compact-gate compact-congestion
 
@@ -55,6 +56,25 @@ compact-check-floorplan: compact-tree
 	$(COMPACT_MAKE) place-repair
 	cd $(COMPACT_TREE) && $(PYTHON) flow/check_floorplan.py build/place_repair/placed.def --chains build/place/scan_chains.json \
 	  --settings $(COMPACT_SETTINGS)
+
+# SCAN ENABLE TREE AFTER PLACEMENT
+# The tree is grouped again by the sinks' places after timing-driven placement and the spares, ahead of the
+# placement repair.
+.PHONY: scan-enable
+scan-enable: $(BUILD)/scan_enable/placed.def
+
+$(BUILD)/scan_enable/inputs.sha256: FORCE $(BUILD)/spares/placed.def
+	@$(STAMP) $@ $(BUILD)/spares/placed.odb $(BUILD)/floorplan/floorplan_data.tcl $(BUILD)/kit/kit.json \
+	  flow/scan_enable_rebuild.tcl flow/scan_enable_tree.tcl constraints/func.sdc \
+	  --value "FLOW_THREADS=$(FLOW_THREADS)" --value "$(PNR_VERSION)"
+
+$(BUILD)/scan_enable/placed.def: $(BUILD)/scan_enable/inputs.sha256
+	rm -f $(BUILD)/scan_enable/placed.odb $(BUILD)/scan_enable/placed.def
+	FLOW_OUT=$(BUILD)/scan_enable FLOW_START=$(BUILD)/spares FLOW_FLOORPLAN=$(BUILD)/floorplan FLOW_THREADS=$(FLOW_THREADS) \
+	  $(RUN) $(PNR_TOOL) -exit flow/scan_enable_rebuild.tcl > $(BUILD)/scan_enable/log.txt 2>&1 \
+	  || (tail -40 $(BUILD)/scan_enable/log.txt; exit 1)
+	@grep -h "^scan_enable\|^worst slack\|^Design area" $(BUILD)/scan_enable/log.txt
+	$(PYTHON) flow/check_no_slvt.py $@ > $(BUILD)/scan_enable/vt_mix.txt || (cat $(BUILD)/scan_enable/vt_mix.txt; exit 1)
 
 # GATE BEFORE DETAILED ROUTING
 # WNS at SS after the placement repair and after the tree with propagated clocks, and a global route of the
@@ -130,3 +150,19 @@ signoff-compact: compact-tree
 	$(COMPACT_MAKE) xcheck SIM_PERIOD_NS=$(GRADE_PERIOD_NS) || { echo "own check xcheck FAILED on the derivative's RTL"; status=1; }; \
 	signoff run $(COMPACT_CONFIG) || status=1; \
 	exit $$status
+
+# SPARE GRID
+# Derived from the floorplan and the endpoints under 80 ps after the placement repair of a run on the committed
+# grid; the file is committed, and a change to it means running the flow again and repeating until it holds.
+.PHONY: compact-spare-grid check-compact-spares
+
+compact-spare-grid: compact-tree
+	$(COMPACT_MAKE) build/place_repair/endpoint_slack.tsv
+	cd $(COMPACT_TREE) && $(PYTHON) flow/derive_spare_grid.py --settings $(COMPACT_SETTINGS) \
+	  --floorplan build/floorplan/floorplan.def --endpoints build/place_repair/endpoint_slack.tsv \
+	  --previous $(COMPACT_SPARE_GRID) --kit build/kit --out $(COMPACT_SPARE_GRID)
+
+# Both grid rules, and the largest distance from a row position to a main cluster.
+check-compact-spares: $(BUILD)/final/spare_map.tsv $(BUILD)/place_repair/endpoint_slack.tsv
+	$(PYTHON) flow/check_spares.py $(BUILD)/final/final.def --map $< --chains $(BUILD)/place/scan_chains.json \
+	  --kit $(BUILD)/kit --settings $(COMPACT_SETTINGS) --grid-rules $(BUILD)/place_repair/endpoint_slack.tsv
