@@ -6,7 +6,7 @@ Release 2.0's netlist in the derivative's outline (190.944 x 286.416 um,
 and pin order, and the grade's flow. The outline comes from
 ``floorplan/compact.toml``. The spare clusters stood on a first lattice of main
 points only, 20 um apart from (5.472, 3.1) um, which spans the core; the
-derivative's own grid came later (run compact-place-3). Commands, each on 8
+derivative's own grid came later (run compact-place-2). Commands, each on 8
 threads::
 
   make compact-same-netlist
