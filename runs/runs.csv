@@ -47,3 +47,6 @@ grade-signoff-2,grade sign-off,31.6,0.0,7.6,0,0,39312,86004,make signoff-grade i
 grade-drc-1,grade DRC draws,,,,,0,,,eight clean draws set before the first (default and seeds 2 to 8); 351 of 651 windows; 98 of the 378 bank-row windows checked (16 after the default draw)
 signoff-10,sign-off,31.6,0.0,7.6,0,0,39312,86004,release 2.0: .ci/run (21.6 min) then make signoff (183 min) from a clean clone of 9678ffd; all five final DEFs equal to the working build's; SIGNOFF PASS for all five configurations (29 30 30 30 and 29 checks); every own check passes on each layout
 release-5,sign-off release,31.6,0.0,7.6,0,0,39312,86004,signoff run --release on tephra_ebuf_1g25.toml on the signoff-10 build: SIGNOFF PASS (29 checks)
+compact-place-1,compact placement,27.7,0.0,,0,,38563,,derivative's first floorplan (1044 rows; 71.7% at the start; 64.2% of the rows) on a first spare lattice; +1.2 ps before the placement repair; +24.5 ps after the tree; 20 gcell edges one track over the derated capacity with free tracks; trial of rows in the channels of ports 3 and 7 not kept (95 edges; -12 ps routed)
+compact-place-2,compact placement,27.8,0.0,,0,,38640,,derivative's own spare grid (84 main and 43 dense clusters) and the scan enable tree grouped again after placement; +28.4 ps after the tree; gate passed; flow's final +25.7 ps setup and +9.4 ps hold at FF
+compact-signoff-1,compact sign-off,33.1,0.0,7.3,0,0,39399,86929,signoff run --record on tephra_ebuf_compact.toml: SIGNOFF PASS (28 checks); die 54689 um2; IR 0.99%; own checks pass: insertion 306.8 ps skew 33.0 ps; 849 pins at the new places; 74.9% routed; 0 SLVT; spare grid rules largest 10.00 um
