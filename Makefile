@@ -57,13 +57,14 @@ $(CHECK_LAYOUT)/layout.png: $(CHECK_DEF) flow/layout_picture.tcl
 
 # The function groups, the grade's part and the derivative's part need no release layout, so they start with the
 # kit and run beside the release chain, each on a thread count of its own and with its own log. All must pass.
-# The derivative's netlist is then held to the grade's.
+# The grade's patched copy, which both layouts read, is made before they start. The derivative's netlist is then
+# held to the grade's.
 CI_SIDE_JOBS := function grade compact
 CI_SIDE_TARGET_function := signoff-function
 CI_SIDE_TARGET_grade := ci-grade
 CI_SIDE_TARGET_compact := ci-compact
 
-ci: kit synth
+ci: kit synth grade-src
 	mkdir -p $(BUILD)/logs
 	status=0; pids=""; \
 	$(foreach job,$(CI_SIDE_JOBS),$(MAKE) --no-print-directory $(CI_SIDE_TARGET_$(job)) > $(BUILD)/logs/ci-$(job).log 2>&1 & \
