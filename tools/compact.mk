@@ -19,7 +19,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_TREE) BUILD=build CHECK
 
 # FLOW TREE
 # The links are absolute, since the build folder may itself be a link.
-compact-tree: $(COMPACT_TREE)/tree.txt
+compact-tree: grade-src $(COMPACT_TREE)/tree.txt
 
 $(COMPACT_TREE)/tree.txt: $(GRADE_SRC)/applied.txt grade/constraints/func.sdc constraints/shift.sdc
 	rm -rf $(COMPACT_TREE) && mkdir -p $(COMPACT_TREE)/constraints $(COMPACT_FLOW)
