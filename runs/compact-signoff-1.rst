@@ -31,12 +31,12 @@ beside it, and ended::
      - Derivative
    * - setup at SS, func
      - 0 ps at 800 ps
-     - +31.6 ps
-     - +33.1 ps
+     - +31.6 ps, lane ready
+     - +33.1 ps, port 3's ``complete_count`` into ``writable``
    * - hold at FF
      - 0 ps (5 ps asked for)
-     - +7.6 ps
-     - +7.3 ps
+     - +7.6 ps, a skid entry bit into a bank's write data
+     - +7.3 ps, a skid entry bit into a bank's write data
    * - hold at SS
      - 0 ps
      - +22.9 ps
