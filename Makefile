@@ -47,7 +47,7 @@ check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/place/placed.def
 
 # LAYOUT PICTURE OF THE CHECKED LAYOUT
-# The README's picture is this file, copied to doc/images/layout.png from a sign-off run's build.
+# The pictures under doc/images are this file, copied from a sign-off run's build of each layout.
 picture: $(CHECK_LAYOUT)/layout.png
 
 $(CHECK_LAYOUT)/layout.png: $(CHECK_DEF) flow/layout_picture.tcl

@@ -499,8 +499,11 @@ SLVT implant layers removed from the technology LEF, or the LEF paths set in
 the KLayout technology). The SLVT views that it removes come with their
 checksums, and every other file with the reason that it is left out.
 ``flow/kit_manifest.py`` fails on a file that no rule accounts for and on an
-installed view that changed after the kit was built. The netlist and the GDS
-hold no SLVT cell.
+installed view that changed after the kit was built. Generated files that
+name the kit folder, such as the KLayout technology with its LEF paths, are
+hashed with that folder's path written as ``$KIT``, so the manifest is the
+same whichever folder the set was built in. The netlist and the GDS hold no
+SLVT cell.
 
 The target ends by reading the set back in a new OpenROAD session
 (``flow/handoff_readback.tcl``), and any miss fails it:

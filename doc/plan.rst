@@ -1896,7 +1896,8 @@ over 281.9 um, against release 2.0's 9 VDD and 10 VSS over 299.2 um, and 13
 pairs of M8 straps against 14. The block draws the same
 power (89.3 mW at TT in release 2.0) over 11.5% less core area, so the static
 drop is measured by the derivative's sign-off run and not carried over from
-release 2.0's 0.97% on VDD.
+release 2.0's 0.97% on VDD. It came to 0.99% (6.95 mV) at 89.5 mW (run
+compact-signoff-1).
 
 The clock tree is ``flow/cts.tcl`` unchanged. ``clk_core`` enters at the
 north edge and runs as an unbuffered trunk over the north row to the root,
@@ -1928,7 +1929,9 @@ more level and 8 to 12 ps more latency at this stage, still 62 ps and
 35 ps inside the limits of 380 ps and 60 ps. Release 2.0's routed tree
 measured 292.8 ps of insertion and 25.7 ps of skew at sign-off. Our own
 clock script measures the derivative's on its routed layout over every
-register and macro clock pin.
+register and macro clock pin: 306.8 ps and 33.0 ps at SS (run
+compact-signoff-1). The longer tree was not traced further, since both
+figures keep more than 25 ps to their limits.
 
 Spare grid
 ~~~~~~~~~~
@@ -1950,6 +1953,32 @@ at the east edge would be 26 um of routing from a spare (review case C4 of
 the derivative). The spare check holds the derivative's layout to both rules
 and prints the largest distance from a row position to a main point.
 
+``flow/derive_spare_grid.py`` writes the grid from the floorplan and the
+endpoint listing after the placement repair. Over the bank rows the only
+rows are the 15.4 um wide ones at the east end, so a lattice centred on the
+core leaves a row start there 12.1 um from a main point with room. The
+generator takes the middle of the longest range of origins that reaches every
+row position, (7.48, 3.1) um, which gives 84 main points with room and 64 on
+the banks and 2 beside queue macros without. Each lattice point nearest an
+endpoint under 80 ps becomes a dense point, and a dense point of the previous
+grid stays while an endpoint there is under 100 ps, because without that
+rule four points near 80 ps moved with their own clusters and successive
+runs swung between two grids. The grid of run compact-place-2 has 84 main
+and 43 dense points, and derived again from that run it gives the same
+points. On its final layout the largest distance from a row position to a
+main cluster is 10.00 um, at the rule's limit.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+The flow groups the scan enable tree by the first placement, before the
+timing-driven placement. In the derivative's fuller rows one leaf's 24 SE
+pins then spread over 137 x 61 um and missed the 320 ps slew limit at SS by
+up to 94 ps. The derivative's flow takes the tree down after the spares and
+groups it again by where the sinks stand, with the same fanouts, before the
+placement repair (``flow/scan_enable_rebuild.tcl``). Its widest leaf then
+spans 104.6 um of half-perimeter (run compact-place-2).
+
 Hold floor
 ~~~~~~~~~~
 
@@ -1959,7 +1988,10 @@ that we ask for. The floor is set from both layouts' gaps between the flow's
 own hold figure and sign-off's. Release 2.0 ended its flow at +9.3 ps and
 signed off at +7.6 ps, a gap of 1.7 ps. The derivative's flow ends at
 +9.2 ps, so a gap of up to 4.2 ps keeps the floor at 10 ps. A larger gap at
-the derivative's sign-off raises the floor by the difference.
+the derivative's sign-off raises the floor by the difference. The first
+layout went from +9.2 ps to +5.9 ps at sign-off, a gap of 3.3 ps, and the
+final layout from +9.4 ps to +7.3 ps, a gap of 2.1 ps (runs compact-place-1
+and compact-signoff-1). The floor stays at 10 ps.
 
 A higher floor costs setup. In the first run the final repair took hold at FF
 from -1.9 ps to +9.2 ps and setup at SS from +30.9 ps to +25.2 ps, where
@@ -2000,7 +2032,9 @@ to ``build/cts/gate.txt``):
 The first gate covers more than twice release 2.0's loss to sign-off. The
 second leaves 10 ps at a stage that has no routed wire yet. The first run of
 the derivative passed both and ended its flow at +25.2 ps of setup at SS and
-+9.2 ps of hold at FF. Its sign-off figures come from run compact-signoff-1.
++9.2 ps of hold at FF. The final layout (run compact-place-2) passed the gate
+with +27.8 ps and +28.4 ps, and signed off with +33.1 ps of setup at SS and
++7.3 ps of hold at FF (run compact-signoff-1).
 
 
 RTL freeze
