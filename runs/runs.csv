@@ -50,3 +50,4 @@ release-5,sign-off release,31.6,0.0,7.6,0,0,39312,86004,signoff run --release on
 compact-place-1,compact placement,27.7,0.0,,0,,38563,,derivative's first floorplan (1044 rows; 71.7% at the start; 64.2% of the rows) on a first spare lattice; +1.2 ps before the placement repair; +24.5 ps after the tree; 20 gcell edges one track over the derated capacity with free tracks; trial of rows in the channels of ports 3 and 7 not kept (95 edges; -12 ps routed)
 compact-place-2,compact placement,27.8,0.0,,0,,38640,,derivative's own spare grid (84 main and 43 dense clusters) and the scan enable tree grouped again after placement; +28.4 ps after the tree; gate passed; flow's final +25.7 ps setup and +9.4 ps hold at FF
 compact-signoff-1,compact sign-off,33.1,0.0,7.3,0,0,39399,86929,signoff run --record on tephra_ebuf_compact.toml: SIGNOFF PASS (28 checks); die 54689 um2; IR 0.99%; own checks pass: insertion 306.8 ps skew 33.0 ps; 849 pins at the new places; 74.9% routed; 0 SLVT; spare grid rules largest 10.00 um
+compact-drc-1,compact DRC draws,,,,,0,,,four clean draws set before the first (default and seeds 2 to 4); 255 of 580 windows; 57 of the 360 bank-row windows and 17 of the 18 windows east of the bank rows checked
