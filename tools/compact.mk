@@ -136,7 +136,7 @@ COMPACT_CI_COMMAND_early = signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)
 # Own checks in the derivative's tree and its sign-off from here. Its hand-off set carries its spare map; its
 # pins and outline are its own, so it is held to the pin order, not to release 1.0's set.
 COMPACT_OWN_CHECKS := $(OWN_CHECKS) check-compact-spares
-COMPACT_HANDOFF_MAKE = $(COMPACT_MAKE) HANDOFF_SPARE_MAP=build/final/spare_map.tsv
+COMPACT_HANDOFF_MAKE = $(COMPACT_MAKE) HANDOFF_SPARE_MAP=build/final/spare_map.tsv HANDOFF_PIN_ORDER=yes
 
 compact-handoff: compact-tree
 	$(COMPACT_HANDOFF_MAKE) handoff

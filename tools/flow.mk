@@ -218,6 +218,8 @@ HANDOFF_INPUTS := flow/handoff_sdc.tcl flow/resolve_sdc.py flow/handoff.tcl flow
 # Layouts with spare cells hand off their map. Every set but release 1.0's is compared with release 1.0's, whose
 # pins and outline they must keep; the grade names that set by its path.
 HANDOFF_SPARE_MAP ?= $(if $(filter eco2 eco3,$(CHECK_STAGE)),$(CHECK_LAYOUT)/spare_map.tsv)
+# A layout with pins at places of its own hands off the pin order file too; the releases' sets stay as they are.
+HANDOFF_PIN_ORDER ?=
 HANDOFF_COMPARE ?= $(if $(filter eco eco2 eco3,$(CHECK_STAGE)),$(BUILD)/handoff)
 
 handoff: $(HANDOFF)/files.sha256
@@ -261,6 +263,7 @@ $(HANDOFF)/files.sha256: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF
 	grep -h "^readback:" $(HANDOFF_WORK)/readback.log || tail -20 $(HANDOFF_WORK)/readback.log
 	grep -q "^readback: PASS" $(HANDOFF_WORK)/readback.log
 	$(if $(HANDOFF_SPARE_MAP),cp $(HANDOFF_SPARE_MAP) $(HANDOFF)/spare_map.tsv)
+	$(if $(HANDOFF_PIN_ORDER),cp floorplan/pin_order.csv $(HANDOFF)/pin_order.csv)
 	$(if $(HANDOFF_COMPARE),$(PYTHON) flow/compare_handoff.py $(HANDOFF_COMPARE) $(HANDOFF))
 	cd $(HANDOFF) && sha256sum $$(ls) > $(abspath $(HANDOFF_WORK))/files.sha256
 	mv $(HANDOFF_WORK)/files.sha256 $(HANDOFF)/files.sha256
