@@ -159,9 +159,24 @@ Hand-off set
 x 286.416 um with 849 signal pins at their new places, Liberty at SS, TT and
 FF, the netlist, SPEF, the resolved SDC of both modes at each corner, the kit
 manifest, the pin files for both neighbours, the Vt mix and the spare map,
-with the read-back above. The kit manifest of this set and one written from
+with the read-back above. The set was built again with the pin order file
+added (9 minutes), and its read-back and pin check passed again. The kit manifest of this set and one written from
 release 1.0's kit folder, ``build/kit``, are the same file (sha256 455cff42):
 two kits of one commit in different folders now give equal manifests.
+
+make signoff-compact
+--------------------
+
+``make signoff-compact``, the derivative's stage of ``make signoff``, then ran
+whole in the working build on the same layout: the hand-off set (up to date),
+the picture, the path record (rewritten with no change), every own check
+above, the four-state check and the sign-off command without ``--record``.
+It took 27.5 minutes with nothing beside it, exited 0, and ended::
+
+  SIGNOFF PASS tephra_ebuf-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check held the figures to those of the run above. That is run
+compact-signoff-2.
 
 Layout
 ------
