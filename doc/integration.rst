@@ -322,8 +322,9 @@ The map has the columns of release 1.2's, without ``use``.
 Compact derivative
 ------------------
 
-Release 3.0 is the block for the chip's cost-down revision, whose slot has
-the same shape as before and 11.5% less area. It has the function, netlist
+The compact derivative, to be released as release 3.0, is the block for the
+chip's cost-down revision, whose slot has the same shape as before and 11.5%
+less area. It has the function, netlist
 and timing of release 2.0 and runs ``clk_core`` at 800 ps. Its pin sides and
 pin order are those of release 2.0 (``floorplan/pin_order.csv``), so each
 neighbour keeps its edge and its order. Every pin moves with the outline,
