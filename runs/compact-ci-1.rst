@@ -1,5 +1,5 @@
-Compact CI 1: CI with the derivative on two clean clones
-========================================================
+Compact CI 1: CI with the derivative on clean clones
+====================================================
 
 CI now runs the function groups of release 1.0, the grade's part and the
 derivative's part beside the release chain, each from the kit, the release
@@ -26,10 +26,14 @@ else on the machine:
    * - b431d85
      - passed, 19.2 min (1,149 s)
      - 7.9 min
+   * - 5466cd2
+     - passed, 21.3 min (1,277 s)
+     - about 9 min
 
-Both commits hold the same code; the second adds only a run record and a
-README line. In both, all six final DEFs came out byte for byte equal to the
-working build's:
+The second commit adds only a run record and a README line to the first.
+The third adds records, documents and the pin order file of the derivative's
+hand-off set, which CI does not build. In all three, all six final DEFs came
+out byte for byte equal to the working build's:
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +58,13 @@ The end of each log::
   cmp build/grade/work/synth/tephra_ebuf.v build/compact/work/synth/tephra_ebuf.v
   check_release_defs: PASS (5 of 5 equal)
 
+A first try on 6862281 stopped after 6 minutes because the disk was full:
+the clones of the earlier runs and of release 2.0 had been left on it, and
+the routers could not write their databases. They were removed and the third
+clone ran on the next commit. A clean clone takes about 13 GB.
+
 The release chain is the longest part, as before. Moving the function groups
 off it let CI carry the derivative and still end 8 to 10 minutes inside the
-30 minutes on these two clones. Release 2.0's clones took 21.4 to 29.5
+30 minutes on these three clones. Release 2.0's clones took 21.4 to 29.5
 minutes with nothing beside them (record release-2.0), so one clone's time
 says little about the next, and the margin stays to be watched.
