@@ -28,7 +28,7 @@ else on the machine:
      - 7.9 min
    * - 5466cd2
      - passed, 21.3 min (1,277 s)
-     - about 9 min
+     - 10.0 min
 
 The second commit adds only a run record and a README line to the first.
 The third adds records, documents and the pin order file of the derivative's
@@ -64,7 +64,7 @@ the routers could not write their databases. They were removed and the third
 clone ran on the next commit. A clean clone takes about 13 GB.
 
 The release chain is the longest part, as before. Moving the function groups
-off it let CI carry the derivative and still end 8 to 10 minutes inside the
+off it let CI carry the derivative and still end 8 to 11 minutes inside the
 30 minutes on these three clones. Release 2.0's clones took 21.4 to 29.5
 minutes with nothing beside them (record release-2.0), so one clone's time
 says little about the next, and the margin stays to be watched.
