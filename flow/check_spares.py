@@ -611,6 +611,32 @@ def check_row_reach(layout, clusters, problems, figures):
                         f"point with a cluster, more than {step:g} um")
 
 
+def endpoint_places(listing, placement, masters, below):
+    # Each endpoint of an endpoint_slack.tsv listing under the slack `below`, with its slack and its place in the
+    # placement that it was timed on, in database units: the centre of its instance, or its pin for a port.
+    entries = list(csv.reader(listing.read_text().splitlines(), delimiter="\t"))
+    if not entries or entries[0] != ENDPOINT_COLUMNS:
+        raise CannotCheck(f"{listing} has not the columns {' '.join(ENDPOINT_COLUMNS)}")
+    timed = read_def(placement, masters)
+    instances = {unescape(name): component for name, component in timed.components.items()}
+    pins = read_pin_places(placement)
+    places = []
+    for endpoint, _, slack in entries[1:]:
+        if float(slack) >= below:
+            continue
+        instance, _, pin = endpoint.rpartition("/")
+        component = instances.get(instance)
+        if component is not None and component[1] is not None:
+            box = box_of(component, masters, timed.scale)
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        elif not instance and pin in pins:
+            x, y = pins[pin]
+        else:
+            raise CannotCheck(f"the endpoint {endpoint} is neither a placed instance nor a pin of {placement}")
+        places.append((endpoint, float(slack), x, y))
+    return places, timed.scale
+
+
 def check_endpoint_reach(masters, clusters, listing, problems, figures):
     # Every endpoint under LIMIT_PS within half a step in x and in y of a point that holds a cluster, main or
     # dense. The endpoint stands where it was timed, in the placement beside the listing.
@@ -619,41 +645,24 @@ def check_endpoint_reach(masters, clusters, listing, problems, figures):
     for path in (listing, timed_def):
         if not path.is_file():
             raise CannotCheck(f"missing {path}")
-    entries = list(csv.reader(listing.read_text().splitlines(), delimiter="\t"))
-    if not entries or entries[0] != ENDPOINT_COLUMNS:
-        raise CannotCheck(f"{listing} has not the columns {' '.join(ENDPOINT_COLUMNS)}")
-    timed = read_def(timed_def, masters)
-    instances = {unescape(name): component for name, component in timed.components.items()}
-    pins = read_pin_places(timed_def)
+    places, scale = endpoint_places(listing, timed_def, masters, LIMIT_PS)
     points = [(origin_x + step * int(cluster[1:3]), origin_y + step * int(cluster[5:7]), cluster)
               for cluster in clusters]
     if not points:
         raise CannotCheck("the layout has no cluster")
-    um = 1.0 / timed.scale
-    count = 0
+    um = 1.0 / scale
     worst = (-1.0, "")
-    for endpoint, _, slack in entries[1:]:
-        if float(slack) >= LIMIT_PS:
-            continue
-        instance, _, pin = endpoint.rpartition("/")
-        component = instances.get(instance)
-        if component is not None and component[1] is not None:
-            box = box_of(component, masters, timed.scale)
-            x, y = (box[0] + box[2]) / 2 * um, (box[1] + box[3]) / 2 * um
-        elif not instance and pin in pins:
-            x, y = (value * um for value in pins[pin])
-        else:
-            raise CannotCheck(f"the endpoint {endpoint} is neither a placed instance nor a pin of {timed_def}")
-        count += 1
+    for endpoint, slack, x, y in places:
+        x, y = x * um, y * um
         distance, cluster = min((max(abs(x - px), abs(y - py)), cluster) for px, py, cluster in points)
-        where = f"{endpoint} ({float(slack):.1f} ps) at ({x:.3f}, {y:.3f})"
+        where = f"{endpoint} ({slack:.1f} ps) at ({x:.3f}, {y:.3f})"
         if distance > worst[0]:
             worst = (distance, f"{where}, cluster {cluster}")
         if distance > step / 2 + 1e-6:
             problems.append(f"endpoint {where} is {distance:.2f} um in x or y from the nearest point with a cluster "
                             f"({cluster}), more than {step / 2:g} um")
-    figures.append(f"{count} endpoints under {LIMIT_PS:g} ps in {listing}, each within {worst[0]:.2f} um in x and y "
-                   f"of a point with a cluster, largest {worst[1]}")
+    figures.append(f"{len(places)} endpoints under {LIMIT_PS:g} ps in {listing}, each within {worst[0]:.2f} um in x "
+                   f"and y of a point with a cluster, largest {worst[1]}")
 
 
 def main():

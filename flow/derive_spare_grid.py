@@ -2,7 +2,6 @@
 import argparse
 import bisect
 import collections
-import csv
 import json
 import math
 import sys
@@ -11,14 +10,12 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import floorplan as plan  # noqa: E402
 from check_floorplan import read_lef  # noqa: E402
-from check_spares import CLUSTER, PORT, CannotCheck, box_of, read_def, read_pin_places, unescape  # noqa: E402
+from check_spares import CLUSTER, LIMIT_PS, PORT, CannotCheck, box_of, endpoint_places, read_def, unescape  # noqa: E402
 
 LATTICE_STEP = 10.0             # um; main points every second step
-LIMIT_PS = 80.0                 # endpoints under this setup slack at SS get a dense point
-KEEP_PS = 100.0                 # and a dense point stays while an endpoint there is under this
+KEEP_PS = 100.0                 # a dense point stays while an endpoint there is under this
 SEARCH_STEP = 0.054             # um, first pass over the origins; the ends of the passing range are then bisected
 GRID_COLUMNS = ["cluster", "kind", "basis"]
-ENDPOINT_COLUMNS = ["endpoint", "startpoint", "slack_ps"]
 
 
 def fail(message):
@@ -195,10 +192,8 @@ def main():
         kit = json.loads((args.kit / "kit.json").read_text())
         masters = read_lef(kit["cell_lef"] + kit["macro_lef"])
         floorplan = read_def(args.floorplan, masters)
-        timed = read_def(placement, masters)
-        with open(args.endpoints) as stream:
-            listing = list(csv.reader(stream, delimiter="\t"))
-    except (OSError, CannotCheck, KeyError) as error:
+        places, _ = endpoint_places(args.endpoints, placement, masters, KEEP_PS)
+    except (OSError, CannotCheck, KeyError, ValueError) as error:
         fail(f"cannot read the inputs: {error}")
     scale = floorplan.scale
     um = 1.0 / scale
@@ -248,25 +243,9 @@ def main():
                 left_out[l].append(k)
 
     # LIMITING ENDPOINTS
-    if not listing or listing[0] != ENDPOINT_COLUMNS:
-        fail(f"{args.endpoints} has not the columns {', '.join(ENDPOINT_COLUMNS)}")
-    instances = {unescape(instance): component for instance, component in timed.components.items()}
-    ports = read_pin_places(placement)
     limiting = collections.defaultdict(list)
     near = collections.defaultdict(list)
-    for endpoint, _, slack in listing[1:]:
-        slack = float(slack)
-        if slack >= KEEP_PS:
-            continue
-        instance, _, pin = endpoint.rpartition("/")
-        component = instances.get(instance)
-        if component is not None and component[1] is not None:
-            box = box_of(component, masters, scale)
-            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        elif not instance and pin in ports:
-            x, y = ports[pin]
-        else:
-            fail(f"the endpoint {endpoint} is neither a placed instance nor a pin of {placement}")
+    for _, slack, x, y in places:
         index = (tcl_round((x - origin[0]) / step), tcl_round((y - origin[1]) / step))
         near[index].append(slack)
         if slack < LIMIT_PS:
