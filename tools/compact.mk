@@ -18,17 +18,10 @@ COMPACT_MAKE = $(MAKE) --no-print-directory -C $(COMPACT_TREE) BUILD=build CHECK
 .PHONY: compact-tree compact-same-netlist compact-check-floorplan compact-gate compact-congestion
 
 # FLOW TREE
-# The links are absolute, since the build folder may itself be a link.
 compact-tree: grade-src $(COMPACT_TREE)/tree.txt
 
 $(COMPACT_TREE)/tree.txt: $(GRADE_SRC)/applied.txt grade/constraints/func.sdc constraints/shift.sdc
-	rm -rf $(COMPACT_TREE) && mkdir -p $(COMPACT_TREE)/constraints $(COMPACT_FLOW)
-	for name in $(GRADE_LINKS); do ln -s $(CURDIR)/$$name $(COMPACT_TREE)/$$name; done
-	ln -s $(abspath $(GRADE_SRC))/rtl $(COMPACT_TREE)/rtl
-	ln -s $(abspath $(GRADE_SRC))/tb $(COMPACT_TREE)/tb
-	ln -s $(abspath $(COMPACT_FLOW)) $(COMPACT_TREE)/build
-	cp grade/constraints/func.sdc constraints/shift.sdc $(COMPACT_TREE)/constraints/
-	ls -l $(COMPACT_TREE) > $@
+	$(call flow_tree,$(COMPACT_TREE),$(COMPACT_FLOW))
 
 # Any stage or own check of the tree: make compact-run-TARGET
 compact-run-%: $(COMPACT_TREE)/tree.txt
@@ -118,8 +111,7 @@ COMPACT_CHECK_MAKE = $(COMPACT_MAKE) CHECK_THREADS=$(COMPACT_CI_THREADS)
 
 ci-compact: compact-tree
 	$(COMPACT_CHECK_MAKE) check-final
-	cd $(COMPACT_TREE) && $(PYTHON) flow/check_floorplan.py build/place_repair/placed.def --chains build/place/scan_chains.json \
-	  --settings $(COMPACT_SETTINGS)
+	$(MAKE) --no-print-directory compact-check-floorplan
 	status=0; pids=""; \
 	$(foreach job,$(COMPACT_CI_JOBS),($(COMPACT_CI_COMMAND_$(job))) > $(BUILD)/logs/compact-$(job).log 2>&1 & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || status=1; done; \

@@ -48,17 +48,22 @@ $(GRADE)/design.json: $(GRADE_SRC)/applied.txt design.json flow/eco_design.py
 	  --sdc grade/constraints/func.sdc
 
 # FLOW TREE
-# The links are absolute, since the build folder may itself be a link.
+# The links are absolute, since the build folder may itself be a link. The derivative's tree is made the same
+# way: $(call flow_tree,TREE,BUILD FOLDER) with the grade's patched copy and constraints.
+define flow_tree
+	rm -rf $(1) && mkdir -p $(1)/constraints $(2)
+	for name in $(GRADE_LINKS); do ln -s $(CURDIR)/$$name $(1)/$$name; done
+	ln -s $(abspath $(GRADE_SRC))/rtl $(1)/rtl
+	ln -s $(abspath $(GRADE_SRC))/tb $(1)/tb
+	ln -s $(abspath $(2)) $(1)/build
+	cp grade/constraints/func.sdc constraints/shift.sdc $(1)/constraints/
+	ls -l $(1) > $(1)/tree.txt
+endef
+
 grade-tree: $(GRADE_TREE)/tree.txt
 
 $(GRADE_TREE)/tree.txt: $(GRADE_SRC)/applied.txt grade/constraints/func.sdc constraints/shift.sdc
-	rm -rf $(GRADE_TREE) && mkdir -p $(GRADE_TREE)/constraints $(GRADE_FLOW)
-	for name in $(GRADE_LINKS); do ln -s $(CURDIR)/$$name $(GRADE_TREE)/$$name; done
-	ln -s $(abspath $(GRADE_SRC))/rtl $(GRADE_TREE)/rtl
-	ln -s $(abspath $(GRADE_SRC))/tb $(GRADE_TREE)/tb
-	ln -s $(abspath $(GRADE_FLOW)) $(GRADE_TREE)/build
-	cp grade/constraints/func.sdc constraints/shift.sdc $(GRADE_TREE)/constraints/
-	ls -l $(GRADE_TREE) > $@
+	$(call flow_tree,$(GRADE_TREE),$(GRADE_FLOW))
 
 # BENCH ON THE GRADE'S COPY
 # The locked bench at the grade's period, with the grade's own checkers beside it. The checkers bind into the
