@@ -21,7 +21,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # At this density some leaves then span 140 um, and their SE pins miss the 320 ps slew limit at SS, so the
 # tree is taken down and grouped again by where its sinks stand now.
 set block [ord::get_db_block]
-set db [ord::get_db]
 set buffers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] scan_en_buffer_*]
 set tree_nets {}
 set root ""
