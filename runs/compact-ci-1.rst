@@ -29,11 +29,15 @@ else on the machine:
    * - 5466cd2
      - passed, 21.3 min (1,277 s)
      - 10.0 min
+   * - d608a47
+     - passed, 18.0 min (1,078 s)
+     - 7.3 min
 
 The second commit adds only a run record and a README line to the first.
 The third adds records, documents and the pin order file of the derivative's
-hand-off set, which CI does not build. In all three, all six final DEFs came
-out byte for byte equal to the working build's:
+hand-off set, which CI does not build. The fourth shares the endpoint reader
+of the spare check and the grid generator, and the flow trees' recipe. In all
+four, all six final DEFs came out byte for byte equal to the working build's:
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +68,7 @@ the routers could not write their databases. They were removed and the third
 clone ran on the next commit. A clean clone takes about 13 GB.
 
 The release chain is the longest part, as before. Moving the function groups
-off it let CI carry the derivative and still end 8 to 11 minutes inside the
-30 minutes on these three clones. Release 2.0's clones took 21.4 to 29.5
+off it let CI carry the derivative and still end 8 to 12 minutes inside the
+30 minutes on these four clones. Release 2.0's clones took 21.4 to 29.5
 minutes with nothing beside them (record release-2.0), so one clone's time
 says little about the next, and the margin stays to be watched.

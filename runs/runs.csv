@@ -51,5 +51,5 @@ compact-place-1,compact placement,27.7,0.0,,0,,38563,,derivative's first floorpl
 compact-place-2,compact placement,27.8,0.0,,0,,38640,,derivative's own spare grid (84 main and 43 dense clusters) and the scan enable tree grouped again after placement; +28.4 ps after the tree; gate passed; flow's final +25.7 ps setup and +9.4 ps hold at FF
 compact-signoff-1,compact sign-off,33.1,0.0,7.3,0,0,39399,86929,signoff run --record on tephra_ebuf_compact.toml: SIGNOFF PASS (28 checks); die 54689 um2; IR 0.99%; own checks pass: insertion 306.8 ps skew 33.0 ps; 849 pins at the new places; 74.9% routed; 0 SLVT; spare grid rules largest 10.00 um
 compact-drc-1,compact DRC draws,,,,,0,,,four clean draws set before the first (default and seeds 2 to 4); 255 of 580 windows; 57 of the 360 bank-row windows and 17 of the 18 windows east of the bank rows checked
-compact-ci-1,CI timing,,,,,,,,.ci/run with the derivative's part on three clean clones with nothing beside: 21.2 min (8f9cac4); 19.2 min (b431d85) and 21.3 min (5466cd2); all six final DEFs equal to the working build's; netlist and release DEF checks pass; one earlier try stopped on a full disk
+compact-ci-1,CI timing,,,,,,,,.ci/run with the derivative's part on four clean clones with nothing beside: 21.2 min (8f9cac4); 19.2 min (b431d85); 21.3 min (5466cd2) and 18.0 min (d608a47); all six final DEFs equal to the working build's; netlist and release DEF checks pass; one earlier try stopped on a full disk
 compact-signoff-2,compact sign-off,33.1,0.0,7.3,0,0,39399,86929,make signoff-compact in the working build (27.5 min): hand-off set; picture; path record unchanged; every own check passes; SIGNOFF PASS (29 checks) with the record check against compact-signoff-1
