@@ -53,3 +53,4 @@ compact-signoff-1,compact sign-off,33.1,0.0,7.3,0,0,39399,86929,signoff run --re
 compact-drc-1,compact DRC draws,,,,,0,,,four clean draws set before the first (default and seeds 2 to 4); 255 of 580 windows; 57 of the 360 bank-row windows and 17 of the 18 windows east of the bank rows checked
 compact-ci-1,CI timing,,,,,,,,.ci/run with the derivative's part on four clean clones with nothing beside: 21.2 min (8f9cac4); 19.2 min (b431d85); 21.3 min (5466cd2) and 18.0 min (d608a47); all six final DEFs equal to the working build's; netlist and release DEF checks pass; one earlier try stopped on a full disk
 compact-signoff-2,compact sign-off,33.1,0.0,7.3,0,0,39399,86929,make signoff-compact in the working build (27.5 min): hand-off set; picture; path record unchanged; every own check passes; SIGNOFF PASS (29 checks) with the record check against compact-signoff-1
+compact-clock-1,clock tree depth,,,,,,,,make compact-run-clock-depth and grade-run-clock-depth: 41.4% of the derivative's clk_core sinks stand one or two cells deeper (below taps 0 and 3); release 2.0 has 99.4% at one depth; trunk to tap 58.2 ps against 73.6 ps

@@ -138,7 +138,7 @@ stage-times:
 	@$(PYTHON) flow/stage_times.py $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final
 
 # ECO ROUND, FINAL DATABASE AND GDS
-.PHONY: final clock-report check-pins check-utilization vt-mix handoff
+.PHONY: final clock-report clock-depth check-pins check-utilization vt-mix handoff
 
 final: $(BUILD)/final/final.gds $(BUILD)/final/final.png
 
@@ -274,6 +274,17 @@ $(HANDOFF)/files.sha256: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF
 clock-report: $(CHECK_DEF) $(CHECK_SPEF) $(BUILD)/timing_views/views.tcl
 	$(PYTHON) flow/clock_report.py $< --spef $(CHECK_SPEF) --out $(CHECK_LAYOUT)/clock --tool $(CLOCK_TIMER) \
 	  --jobs $(FLOW_THREADS)
+
+# A report on the tree, not a check: the depth of every clk_core sink below the trunk's taps, with the
+# arrivals that clock-report wrote last.
+CLOCK_ARRIVALS := $(CHECK_LAYOUT)/clock/pins_SS_func.tsv
+clock-depth: $(CHECK_DEF)
+	test -f $(CLOCK_ARRIVALS) || { echo "clock-depth: $(CLOCK_ARRIVALS) is missing: run make clock-report first"; exit 1; }
+	CLOCK_DEF=$< CLOCK_DEPTH_OUT=$(CHECK_LAYOUT)/clock/branches.tsv \
+	  $(CLOCK_TIMER) -no_init -threads 1 -exit flow/clock_depth.tcl > $(CHECK_LAYOUT)/clock/depth.log 2>&1 \
+	  || { tail -20 $(CHECK_LAYOUT)/clock/depth.log; exit 1; }
+	$(PYTHON) flow/clock_depth.py $(CHECK_LAYOUT)/clock/branches.tsv --arrivals $(CLOCK_ARRIVALS) \
+	  --out $(CHECK_LAYOUT)/clock/depth.txt
 
 # The neighbours' pin files are those of the hand-off set.
 check-pins: $(CHECK_DEF) $(HANDOFF)/files.sha256
