@@ -1930,8 +1930,13 @@ more level and 8 to 12 ps more latency at this stage, still 62 ps and
 measured 292.8 ps of insertion and 25.7 ps of skew at sign-off. Our own
 clock script measures the derivative's on its routed layout over every
 register and macro clock pin: 306.8 ps and 33.0 ps at SS (run
-compact-signoff-1). The longer tree was not traced further, since both
-figures keep more than 25 ps to their limits.
+compact-signoff-1). The trunk itself is shorter: a tap is reached 58.2 ps
+after the root, against 73.6 ps. Below two of the four taps, though, the
+tree builder put one or two more levels of buffers, so 41% of the sinks
+stand deeper than the rest, where in release 2.0 99.4% stand at one depth
+(run compact-clock-1, ``make clock-depth``). Why the builder chose the extra
+levels there was not traced, since both figures keep more than 25 ps to
+their limits.
 
 Spare grid
 ~~~~~~~~~~

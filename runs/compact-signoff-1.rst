@@ -105,7 +105,8 @@ hand-off set is not compared with release 1.0's, whose outline and pin
 places it does not keep. Insertion is 14 ps longer than release 2.0's
 and skew 7 ps larger,
 where the plan expected a shorter tree from the shorter band. The cause was
-not traced. Insertion keeps 73 ps to its limit and skew 27 ps.
+not traced in this run; run compact-clock-1 later traced it to extra buffer
+levels below two of the trunk's four taps. Insertion keeps 73 ps to its limit and skew 27 ps.
 
 The path record of the layout is ``runs/compact-paths.rst``. Its worst setup
 path of each group at SS:
