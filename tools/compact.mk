@@ -127,13 +127,22 @@ COMPACT_CI_COMMAND_early = signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)
 # SIGN-OFF
 # Own checks in the derivative's tree and its sign-off from here. Its hand-off set carries its spare map; its
 # pins and outline are its own, so it is held to the pin order, not to release 1.0's set.
-COMPACT_OWN_CHECKS := $(OWN_CHECKS) check-compact-spares
+# The list is expanded when used: the Makefile sets OWN_CHECKS after it includes this file, so an immediate
+# assignment here left the derivative with the spare check alone.
+COMPACT_OWN_CHECKS = $(OWN_CHECKS) check-compact-spares
 COMPACT_HANDOFF_MAKE = $(COMPACT_MAKE) HANDOFF_SPARE_MAP=build/final/spare_map.tsv HANDOFF_PIN_ORDER=yes
 
 compact-handoff: compact-tree
 	$(COMPACT_HANDOFF_MAKE) handoff
 
-signoff-compact: compact-tree
+# Stops unless the derivative's list holds every own check of the other layouts.
+.PHONY: compact-own-checks
+compact-own-checks:
+	$(if $(and $(strip $(OWN_CHECKS)),$(if $(filter-out $(COMPACT_OWN_CHECKS),$(OWN_CHECKS)),,yes)),,\
+	  $(error the derivative's own checks [$(COMPACT_OWN_CHECKS)] lack some of every layout's [$(OWN_CHECKS)]))
+	@echo "own checks of the derivative: $(COMPACT_OWN_CHECKS)"
+
+signoff-compact: compact-tree compact-own-checks
 	status=0; \
 	$(COMPACT_HANDOFF_MAKE) handoff picture path-report || status=1; \
 	for check in $(COMPACT_OWN_CHECKS); do \
