@@ -322,7 +322,7 @@ The map has the columns of release 1.2's, without ``use``.
 Compact derivative
 ------------------
 
-The compact derivative, to be released as release 3.0, is the block for the
+The compact derivative, release 3.0, is the block for the
 chip's cost-down revision, whose slot has the same shape as before and 11.5%
 less area. It has the function, netlist
 and timing of release 2.0 and runs ``clk_core`` at 800 ps. Its pin sides and

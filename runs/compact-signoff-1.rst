@@ -170,8 +170,12 @@ make signoff-compact
 
 ``make signoff-compact``, the derivative's stage of ``make signoff``, then ran
 whole in the working build on the same layout: the hand-off set (up to date),
-the picture, the path record (rewritten with no change), every own check
-above, the four-state check and the sign-off command without ``--record``.
+the picture, the path record (rewritten with no change), the spare check, the
+four-state check and the sign-off command without ``--record``. It did not
+run the clock, pin, utilization, Vt, scan shift and equivalence checks: its
+list of own checks was read before the Makefile set them, a fault that its
+log shows and that was found only in run signoff-11 and mended in 21dabb2.
+Those checks ran on this layout one by one, as listed above.
 It took 27.5 minutes with nothing beside it, exited 0, and ended::
 
   SIGNOFF PASS tephra_ebuf-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -9,8 +9,8 @@ route-1,routing,49.59,0.0,1.28,0,17,38708,79657,17 router markers at macro abutm
 final-1,ECO and final,49.59,0.0,1.28,0,17,38708,79657,no timing repair needed; clk_core 310.5 ps insertion and 33.1 ps skew at SS
 route-2,routing,38.77,0.0,0.68,0,0,38633,,pair gap 88 nm and descriptor macros 192 nm off their banks; reset pins given an input delay; route check passes
 final-2,ECO and final,32.79,0.0,1.19,0,0,38737,79825,scan-enable tree of 24-pin leaves and 16-leaf trunks (1283 buffers); ECO repaired 2.6 ps of FF hold
-signoff-1,sign-off,39.4,0.0,0.3,,,38708,,FAIL: scan-enable nets named like their buffers stopped the netlist reader (8 checks), record
-signoff-2,sign-off,,,,,,,,void: the layout was rebuilt during the run; showed unlisted APB crossings, SE slew and the bench's scan_out check
+signoff-1,sign-off,39.4,0.0,0.3,,,38708,,"FAIL: scan-enable nets named like their buffers stopped the netlist reader (8 checks), record"
+signoff-2,sign-off,,,,,,,,"void: the layout was rebuilt during the run; showed unlisted APB crossings, SE slew and the bench's scan_out check"
 signoff-3,sign-off,38.1,0.0,1.6,0,0,38737,79825,SIGNOFF PASS on commit 24d08a7; own clock check 303.5 ps insertion and 27.9 ps skew at SS; IR drop 0.97%
 signoff-4,sign-off,38.1,0.0,1.6,0,0,38737,79825,make signoff from a clean clone of db2eb8d: own checks pass and SIGNOFF PASS (29 checks); figures equal signoff-3
 drc-1,sign-off drc draws,,,,,0,,,seeds 2 to 9 of the drc group on the final-2 layout: all clean; 359 of 651 windows checked over nine draws
@@ -42,7 +42,7 @@ grade-place-2,grade placement,-43.6,-216.2,,,,,,grade RTL as first written (spli
 grade-place-3,grade placement,39.7,0.0,20.8,,,38654,,frozen grade RTL; -92.7 ps before the repair (weak drivers on a queue stamp select); 67209 cells after synthesis; 126 spare clusters
 grade-bench-1,grade benches,,,,,,,,locked bench 12 of 12 at 0.8 ns (320.00 Gb/s) with the enable checker; unit bench and skid proof pass; each fails on its wrong copies
 grade-signoff-1,grade sign-off,31.6,0.0,7.6,0,0,39312,86004,signoff run --record on tephra_ebuf_1g25.toml: SIGNOFF PASS (28 checks); own checks pass: insertion 292.8 ps skew 25.7 ps; LEF pins equal release 1.0's; 66.1% routed; 0 SLVT
-grade-mutants-1,grade mutants,,,,,,,,default draw 28/30 (one equivalent) and 20/20, seed 2 28/30 and 17/20, seed 3 27/30 and 20/20; lines 98.2% branches 97.5%; default survivors killed by the unit bench and by the proof; seed 2's survivors in the changed skid and bank control proved (101 through release 1.2's proof and the pair miter; 96 by the grade's bank miter)
+grade-mutants-1,grade mutants,,,,,,,,"default draw 28/30 (one equivalent) and 20/20, seed 2 28/30 and 17/20, seed 3 27/30 and 20/20; lines 98.2% branches 97.5%; default survivors killed by the unit bench and by the proof; seed 2's survivors in the changed skid and bank control proved (101 through release 1.2's proof and the pair miter; 96 by the grade's bank miter)"
 grade-signoff-2,grade sign-off,31.6,0.0,7.6,0,0,39312,86004,make signoff-grade in the working build (60 min): own checks pass; SIGNOFF PASS (29 checks) with the record check against grade-signoff-1
 grade-drc-1,grade DRC draws,,,,,0,,,eight clean draws set before the first (default and seeds 2 to 8); 351 of 651 windows; 98 of the 378 bank-row windows checked (16 after the default draw)
 signoff-10,sign-off,31.6,0.0,7.6,0,0,39312,86004,release 2.0: .ci/run (21.6 min) then make signoff (183 min) from a clean clone of 9678ffd; all five final DEFs equal to the working build's; SIGNOFF PASS for all five configurations (29 30 30 30 and 29 checks); every own check passes on each layout
@@ -52,5 +52,8 @@ compact-place-2,compact placement,27.8,0.0,,0,,38640,,derivative's own spare gri
 compact-signoff-1,compact sign-off,33.1,0.0,7.3,0,0,39399,86929,signoff run --record on tephra_ebuf_compact.toml: SIGNOFF PASS (28 checks); die 54689 um2; IR 0.99%; own checks pass: insertion 306.8 ps skew 33.0 ps; 849 pins at the new places; 74.9% routed; 0 SLVT; spare grid rules largest 10.00 um
 compact-drc-1,compact DRC draws,,,,,0,,,four clean draws set before the first (default and seeds 2 to 4); 255 of 580 windows; 57 of the 360 bank-row windows and 17 of the 18 windows east of the bank rows checked
 compact-ci-1,CI timing,,,,,,,,.ci/run with the derivative's part on four clean clones with nothing beside: 21.2 min (8f9cac4); 19.2 min (b431d85); 21.3 min (5466cd2) and 18.0 min (d608a47); all six final DEFs equal to the working build's; netlist and release DEF checks pass; one earlier try stopped on a full disk
-compact-signoff-2,compact sign-off,33.1,0.0,7.3,0,0,39399,86929,make signoff-compact in the working build (27.5 min): hand-off set; picture; path record unchanged; every own check passes; SIGNOFF PASS (29 checks) with the record check against compact-signoff-1
+compact-signoff-2,compact sign-off,33.1,0.0,7.3,0,0,39399,86929,make signoff-compact in the working build (27.5 min): hand-off set; picture; path record unchanged; the spare and four-state checks pass (the other own checks were left out by a fault in its list; mended in 21dabb2); SIGNOFF PASS (29 checks) with the record check against compact-signoff-1
 compact-clock-1,clock tree depth,,,,,,,,make compact-run-clock-depth and grade-run-clock-depth: 41.4% of the derivative's clk_core sinks stand one or two cells deeper (below taps 0 and 3); release 2.0 has 99.4% at one depth; trunk to tap 58.2 ps against 73.6 ps
+signoff-11,make signoff (release 3.0),33.1,0.0,7.3,0,0,39399,86929,clean clone of 2ecf778 with an empty HOME and build: .ci/run passed in 18.9 min with all six final DEFs equal; make signoff exit 0 in 258 min; SIGNOFF PASS on all six layouts; the first five layouts' own-check and sign-off lines equal signoff-10's; the derivative's stage ran only the spare check of its own checks (list mended in 21dabb2)
+signoff-12,make signoff-compact (release 3.0),33.1,0.0,7.3,0,0,39399,86929,the derivative's stage of make signoff again at 21dabb2 in the release clone (34 min; exit 0): every own check passes (insertion 306.8 ps skew 33.0 ps; 849 pins; 74.9%; 86929 instances; 0 SLVT; scan shift 16 chains; equivalence exit 0; spares); xcheck clean; SIGNOFF PASS (29 checks) with the record check against compact-signoff-1
+release-6,release bars (release 3.0),33.1,0.0,7.3,0,0,39399,86929,signoff run signoff/tephra_ebuf_compact.toml --release on the clean clone of 2ecf778 (20 min): SIGNOFF PASS (29 checks) and nothing open; figures equal compact-signoff-1; hand-off set equal to the working build's but for SPEF and GDS dates; kit manifest equal (455cff42)
