@@ -72,14 +72,14 @@ ci: kit synth grade-src
 	$(MAKE) --no-print-directory ci-release || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for job in $(CI_SIDE_JOBS); do echo "== ci-$$job"; cat $(BUILD)/logs/ci-$$job.log; done; \
-	$(MAKE) --no-print-directory compact-same-netlist check-release-defs || status=1; \
+	$(MAKE) --no-print-directory compact-same-netlist check-release-defs compact-own-checks || status=1; \
 	exit $$status
 
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 to 2.0, as make rebuilds them, against the checksums of their release records.
+# The final DEFs of releases 1.0 to 3.0, as make rebuilds them, against the checksums of their release records.
 RELEASE_DEFS := runs/release-1.rst=$(BUILD)/final/final.def runs/release-1.1.rst=$(ECO)/final/final.def \
   runs/release-1.2.rst=$(ECO2)/final/final.def runs/release-1.3.rst=$(ECO3)/final/final.def \
-  runs/release-2.0.rst=$(GRADE_FLOW)/final/final.def
+  runs/release-2.0.rst=$(GRADE_FLOW)/final/final.def runs/release-3.0.rst=$(COMPACT_FLOW)/final/final.def
 
 .PHONY: check-release-defs
 check-release-defs:
