@@ -49,18 +49,21 @@ records::
 make signoff
 ------------
 
-``make signoff`` took 258 minutes (15,502 s) and ended with exit 0. From its
-start to each layout's sign-off report, the stages of release 1.0, ECO 1,
-ECO 2, ECO 3, release 2.0 (``signoff-grade``) and the derivative
-(``signoff-compact``) took 32, 42, 46, 49, 48 and 41 minutes, each with its
-hand-off set, picture, path record and own checks. Release 2.0's run
-signoff-10 took 183 minutes for the first five; the machine ran slower this
-time, and no stage's work differs.
+``make signoff`` took 258 minutes (15,502 s) and ended with exit 0. By the
+times of the sign-off reports, each counted from the end of the stage
+before, the stages of release 1.0, ECO 1, ECO 2, ECO 3, release 2.0
+(``signoff-grade``) and the derivative (``signoff-compact``) took 32, 42, 46,
+49, 48 and 41 minutes, each with its hand-off set, picture, path record and
+own checks. The first five took 217 minutes, against 183 in release 2.0's
+run signoff-10, with the same output lines; the cause of the longer time was
+not traced.
 
 For the first five layouts, the lines of the own checks and of sign-off (166
 lines, from the hand-off read-back to each ``SIGNOFF PASS``) are equal, line
-by line, to those of run signoff-10. Every path record was rewritten with no
-change. It ended::
+by line, to those of run signoff-10. Every path record was rewritten, and
+the eight slack figures that each stage printed for it are those of the
+committed record; the files themselves were not compared before the clone
+was removed. It ended::
 
   SIGNOFF PASS tephra_ebuf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS tephra_ebuf-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
@@ -71,8 +74,7 @@ change. It ended::
   check_release_defs: PASS (5 of 5 equal)
 
 The derivative's stage built its hand-off set with the pin check and the Vt
-check on the set's files, its picture, its path record (rewritten with no
-change), the spare check with both grid rules, the four-state check and its
+check on the set's files, its picture, its path record, the spare check with both grid rules, the four-state check and its
 sign-off, whose record check held the figures to run compact-signoff-1::
 
   check_pins: PASS (849 signal pins, 314 on the east, 119 on the north, 416 on the west, 3 pin files in build/handoff, 849 routed)
@@ -108,7 +110,8 @@ assignment put back it stopped::
 In the same clone, at 21dabb2, ``make signoff-compact`` then ran the
 derivative's stage again with nothing beside it (run signoff-12). The hand-off
 set was up to date and kept; the picture and the path record were written
-again (the record with no change); every own check of the list ran and
+again (the record's eight printed slacks those of the committed record);
+every own check of the list ran and
 passed, then the four-state check and the sign-off command::
 
   own checks of the derivative: clock-report check-pins check-utilization vt-mix scan-shift equivalence check-compact-spares
