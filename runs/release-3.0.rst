@@ -134,11 +134,11 @@ passed, then the four-state check and the sign-off command::
 The clock columns are the sinks (the macro pins among them), the macro
 pins, the earliest arrival, the insertion, the skew, and the largest slew at
 a sink and in the tree, in ps; the shift rows, left out here, equal the func
-rows. The
-netlist holds 8,749 LVT and 74,401 RVT cells and no SLVT, and the GDS no
+rows. The netlist holds 8,749 LVT and 74,401 RVT cells and no SLVT, and the GDS no
 SLVT implant. Equivalence took 20 seconds (mode replace, with scan held
-off). These are the figures of run compact-signoff-1. The stage took
-34 minutes (2,058 s) and exited 0; its record check held the figures to run compact-signoff-1. It ran at 21dabb2 on the clone's build folder, not on an
+off). These are the figures of run compact-signoff-1. The stage took 34
+minutes (2,058 s) and exited 0; its record check held the figures to run
+compact-signoff-1. It ran at 21dabb2 on the clone's build folder, not on an
 empty one: the stages before it are redone only when their inputs' content
 changes, and none changed between 2ecf778 and 21dabb2.
 
@@ -146,7 +146,8 @@ Release bars
 ------------
 
 The release bars on the derivative's configuration took 20 minutes (1,197 s)
-on the clone's build at 2ecf778 and ended::
+on the clone's build at 2ecf778; of its 34 lines of checks, these and its
+verdict::
 
   PASS  slack        36 of 36 items passed, 248 s
   PASS  lvs          7 of 7 items passed, 289 s
