@@ -46,6 +46,12 @@ records::
 
   check_release_defs: PASS (5 of 5 equal)
 
+After the release, ``make check-release-defs`` also holds release 3.0's final
+DEF to this record, and CI runs ``compact-own-checks``. ``.ci/run`` on a clean
+clone of 3c15826, with nothing beside it, passed in 17.4 minutes (1,046 s),
+with the same six final DEFs, ``check_release_defs: PASS (6 of 6 equal)`` and
+the derivative's full list of own checks.
+
 make signoff
 ------------
 
