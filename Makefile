@@ -8,6 +8,9 @@ ECO2_CONFIG := signoff/tephra_ebuf_eco2.toml
 ECO3_CONFIG := signoff/tephra_ebuf_eco3.toml
 PYTHON ?= python3
 
+# Own checks of every layout. Set before the included files, which build their own lists from it.
+OWN_CHECKS := clock-report check-pins check-utilization vt-mix scan-shift equivalence
+
 .PHONY: all ci ci-release ci-grade ci-compact signoff-compact compact-handoff signoff-grade grade-handoff ci-eco ci-eco2 ci-eco3 ci-eco-checks check-spares model model-test cases signoff-function early check-floorplan signoff signoff-stage picture
 
 all: place
@@ -186,9 +189,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	$(MAKE) --no-print-directory check-release-defs || status=1; \
 	exit $$status
-
-# Own checks of every layout
-OWN_CHECKS := clock-report check-pins check-utilization vt-mix scan-shift equivalence
 
 # The grade's own checks run in its tree, and its sign-off from here. Its hand-off set carries its spare map and
 # is compared with release 1.0's, which the loop above builds first.

@@ -127,8 +127,8 @@ COMPACT_CI_COMMAND_early = signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)
 # SIGN-OFF
 # Own checks in the derivative's tree and its sign-off from here. Its hand-off set carries its spare map; its
 # pins and outline are its own, so it is held to the pin order, not to release 1.0's set.
-# The list is expanded when used: the Makefile sets OWN_CHECKS after it includes this file, so an immediate
-# assignment here left the derivative with the spare check alone.
+# The Makefile sets OWN_CHECKS before it includes this file; when it was set after, this list held the spare
+# check alone, which compact-own-checks below now stops on.
 COMPACT_OWN_CHECKS = $(OWN_CHECKS) check-compact-spares
 COMPACT_HANDOFF_MAKE = $(COMPACT_MAKE) HANDOFF_SPARE_MAP=build/final/spare_map.tsv HANDOFF_PIN_ORDER=yes
 
@@ -138,7 +138,8 @@ compact-handoff: compact-tree
 # Stops unless the derivative's list holds every own check of the other layouts.
 .PHONY: compact-own-checks
 compact-own-checks:
-	$(if $(and $(strip $(OWN_CHECKS)),$(if $(filter-out $(COMPACT_OWN_CHECKS),$(OWN_CHECKS)),,yes)),,\
+	$(if $(strip $(OWN_CHECKS)),,$(error OWN_CHECKS, the own checks of every layout, is empty here))
+	$(if $(filter-out $(COMPACT_OWN_CHECKS),$(OWN_CHECKS)),\
 	  $(error the derivative's own checks [$(COMPACT_OWN_CHECKS)] lack some of every layout's [$(OWN_CHECKS)]))
 	@echo "own checks of the derivative: $(COMPACT_OWN_CHECKS)"
 
