@@ -295,7 +295,8 @@ Order
 - Among the segments ready to be replayed, the block grants the one that
   closed first (see Contention and ordering). When a segment becomes ready
   depends on the write side's timing, so a checker compares each port's line
-  stream on its own. The lane that a segment takes is free.
+  stream on its own. The lane that a segment takes follows Contention and
+  ordering.
 - A segment granted to a lane that may not start it (ready low in the
   previous cycle, with lines in flight), and not yet started there, can move
   to the other lane. It is still sent exactly once. A started segment stays
@@ -404,8 +405,9 @@ Each reset is synchronized in every domain that it resets, in assertion as in
 release, through two flops. Counting as edge 1 the first rising edge of the
 receiving clock that samples the pin at its new level, the domain is in reset
 from edge 3 after the pin falls and leaves it at edge 3 after the pin rises.
-A pin that changes within a flop's setup and hold window may be seen one edge
-later.
+Outputs change at edge 3, so edge 3 after the pin falls still samples the
+values of the cycle before. A pin that changes within a flop's setup and hold
+window may be seen one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +443,7 @@ Core reset alone
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-- ``apb_pready`` and ``apb_pslverr`` are 0 from edge 3 after ``rst_apb_n``
+- ``apb_pready`` and ``apb_pslverr`` are 0 after edge 3 after ``rst_apb_n``
   falls until the APB side leaves reset, and no transfer is accepted in that
   time. In the two cycles before edge 3 a transfer whose result has already
   crossed back can still complete, with ``pslverr`` as the core half decided.
@@ -575,7 +577,9 @@ Contention and ordering
      - Outcome
    * - two or more ports close segments in one cycle
      - they take the same close stamp, and among equal stamps the lower port
-       is granted first
+       is granted first. A segment ended by its ``eob`` word or cut at 512
+       bytes closes in the core cycle after the port pins sample that word,
+       and one ended by a lost end word in the cycle in which they sample it
    * - heads of different ports
      - the earlier close stamp is granted first. The close counter advances
        once per cycle in which any port closes a segment, and it holds while
