@@ -92,7 +92,7 @@ reason = "four-phase APB handshake: the request level into clk_core and the ackn
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write", "u_apb_bridge.held_write_data"]
-reason = "held by the APB side from before the request rises until the acknowledge has fallen; the core half uses them only in the cycle that the synchronized request starts"
+reason = "loaded on the clk_apb edge at which the request rises and held until the acknowledge has fallen; the core half reads them only after the request has passed its two-flop synchronizer, in the cycle that the synchronized request starts"
 
 [[crossing]]
 scheme = "qualified"
