@@ -279,14 +279,27 @@ def port_counters(bursts, drops=None):
 # replayed, so it stands for a port whose replay is held, by a stalled lane or by both lanes
 # low.
 
+@dataclass
+class SkidEntry:
+    bank: int
+    line: int
+    owner: int                      # segment that took the entry
+    ends: int = 0                   # segments whose last line the entry holds
+
+
 class PortStore:
     """One port's bank pair, skid and descriptor queue with no line replayed.
 
     Segments open in the bank with more free lines, pack at word granularity, and
-    pass their lines through the skid. A line that meets a full skid drops its
-    burst, as does a normal segment close with one queue entry left. The first
-    `taken` segments to close are granted at once and hold no queue entry. Returns
-    the number of segments queued before the drop for every dropped burst.
+    pass their lines through the skid, which holds one bank line per entry. A line
+    that a waiting entry of its bank other than the oldest already holds updates
+    that entry, and any other line takes a free entry. Each bank writes its own
+    entries in order once they lie within bank_lines. A line that meets a full
+    skid drops its burst, also one that would only update an entry, as does a
+    normal segment close with one queue entry left. A drop frees only the entries
+    that the dropped segment took. The first `taken` segments to close are granted
+    at once and hold no queue entry. Returns the number of segments queued before
+    the drop for every dropped burst.
     """
 
     def __init__(self, bank_lines=256, skid_lines=8, queue_depth=64, taken=0):
@@ -297,24 +310,47 @@ class PortStore:
         self.position = [0, 0]          # next free word of each bank
         self.serial = 0                 # segment that owns a skid entry
         self.previous_bank = 1
-        self.skid = []
+        self.skid = []                  # SkidEntry, oldest first
+        self.complete = [0, 0]          # segments whose last line each bank has written
         self.queued = 0
         self.marker_overflow = 0
 
     def free_lines(self, bank):
         return self.bank_lines - -(-self.position[bank] // 4)
 
+    def waiting(self, bank):
+        return [entry for entry in self.skid if entry.bank == bank]
+
     def drain(self):
-        while self.skid and self.skid[0][1] < self.bank_lines:
-            self.skid.pop(0)
+        for bank in (0, 1):
+            for entry in self.waiting(bank):
+                if entry.line >= self.bank_lines:
+                    break
+                self.skid.remove(entry)
+                self.complete[bank] += entry.ends
 
     def push_line(self, bank, line):
         self.drain()
         if len(self.skid) >= self.skid_lines:
             return False
-        self.skid.append((bank, line, self.serial))
+
+        # The bank may write its oldest entry in this very cycle, so a line for that entry takes a
+        # new one behind it.
+        for entry in self.waiting(bank)[1:]:
+            if entry.line == line:
+                return True
+
+        self.skid.append(SkidEntry(bank, line, self.serial))
         self.drain()
         return True
+
+    def end_segment(self):
+        line = (self.position[self.bank] - 1) // 4
+        holders = [entry for entry in self.waiting(self.bank) if entry.line == line]
+        if holders:
+            holders[-1].ends += 1
+        else:
+            self.complete[self.bank] += 1
 
     def run(self, words, closes=()):
         """Drops of the stream, with the port disables of the close rule at the close points."""
@@ -364,7 +400,7 @@ class PortStore:
 
     def drop(self, drops, burst):
         drops[burst] = self.segments
-        self.skid = [entry for entry in self.skid if entry[2] != self.serial]
+        self.skid = [entry for entry in self.skid if entry.owner != self.serial]
         self.position[self.bank] = self.start
         self.count = 0
         if self.segments:
@@ -397,6 +433,7 @@ class PortStore:
                 return False
         if self.queued >= self.queue_depth - 1:
             return False
+        self.end_segment()
         self.queued += 1
         self.segments += 1
         self.count = 0

@@ -324,6 +324,61 @@ class HeldPort(unittest.TestCase):
         self.assertEqual(sorted(drops), list(range(63, 81)))
 
 
+def full_banks():
+    # Sixteen 512-byte segments, alternating, leave both banks at exactly 256 lines.
+    return burst_words(2048)
+
+
+def skid_lines(store):
+    return [(entry.bank, entry.line, entry.ends) for entry in store.skid]
+
+
+class SharedSkid(unittest.TestCase):
+    def test_shared_line_takes_one_entry(self):
+        # The singles alternate between the banks. Line 256 of each bank takes its oldest entry and
+        # one more behind it, and every later line takes one entry, so the 19th single drops.
+        store = model.PortStore()
+        drops = store.run(full_banks() + one_word_bursts(30))
+        self.assertEqual(sorted(drops), list(range(19, 31)))
+
+        store = model.PortStore()
+        store.run(full_banks() + one_word_bursts(8))
+        self.assertEqual(skid_lines(store), [(0, 256, 1), (1, 256, 1), (0, 256, 3), (1, 256, 3)])
+
+    def test_short_segments_share_entries(self):
+        # One-word and three-word bursts take 8 entries for the lines of the first ten.
+        words = full_banks()
+        for size in (1, 3) * 10:
+            words += burst_words(size)
+        drops = model.PortStore().run(words)
+        self.assertEqual(sorted(drops), list(range(11, 21)))
+
+    def test_blocked_bank_does_not_hold_the_other(self):
+        # Bank 0 leaves 7 lines of the third burst waiting past its 36 lines, while the
+        # fourth burst fits the 4 lines that bank 1 has left. The third burst is not complete.
+        store = model.PortStore(bank_lines=36)
+        words = burst_words(128) + burst_words(128) + burst_words(44) + burst_words(16)
+        self.assertEqual(store.run(words), {})
+        self.assertEqual([entry.line for entry in store.skid], list(range(36, 43)))
+        self.assertEqual(store.complete, [1, 2])
+
+    def test_oldest_entry_not_updated(self):
+        # With 5 entries, singles 5 to 8 update the line 256 entries behind each bank's oldest, and
+        # the ninth single's line 257 fills the skid. Updating the oldest as well would let 17 pass.
+        drops = model.PortStore(skid_lines=5).run(full_banks() + one_word_bursts(30))
+        self.assertEqual(sorted(drops), list(range(10, 31)))
+
+    def test_drop_keeps_updated_entry(self):
+        # The 30-word burst updates the third single's entry, takes four more and drops. Its four
+        # are freed, and the third single's entry stays with its end count for the sixth to raise.
+        store = model.PortStore()
+        words = full_banks() + one_word_bursts(4) + burst_words(30) + one_word_bursts(2)
+        self.assertEqual(store.run(words), {5: 0})
+        self.assertEqual(len(store.skid), 4)
+        self.assertEqual(skid_lines(store), [(0, 256, 1), (1, 256, 1), (0, 256, 2), (1, 256, 2)])
+        self.assertEqual(store.complete, [8, 8])
+
+
 class LaneReplay(unittest.TestCase):
     def run_replay(self, segments, ready, rule, until=400):
         return model.Replay(segments, ready, rule).run(until)

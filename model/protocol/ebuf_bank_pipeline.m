@@ -2,20 +2,21 @@
 const
   LINE_WORDS: 2;
   BANK_LINES: 4;
-  SKID_LINES: 2;
-  QUEUE_DEPTH: 3;
+  SKID_LINES: 3;
+  QUEUE_DEPTH: 4;
   SEGMENT_WORDS: 3;
   BURSTS: 4;
   BURST_WORDS: 5;
   TAGS: 8;
-  ADDRESSES: 8;     -- line address with one lap bit
-  POSITIONS: 16;    -- word position with one lap bit
+  ADDRESSES: 16;    -- line address, four laps of the bank
+  POSITIONS: 32;    -- word position, four laps of the bank
 
 -- RULE SWITCHES
 -- run.sh sets one of these to 0 and expects a counterexample.
 const
   C1_RULE: 1;
   R1_RULE: 1;
+  OLDEST_GUARD: 1;  -- a line never updates the skid's oldest entry
 
 -- TYPES
 type
@@ -29,6 +30,7 @@ type
   skid_pointer_t: 0..2 * SKID_LINES - 1;
   skid_count_t: 0..SKID_LINES;
   queue_count_t: 0..QUEUE_DEPTH;
+  ends_t: 0..LINE_WORDS;
 
   word_t: record
     tag: tag_t;
@@ -40,9 +42,8 @@ type
   skid_entry_t: record
     data: line_t;
     address: address_t;
-    tag: tag_t;
-    first: boolean;   -- first line of its segment
-    last: boolean;    -- last line of its segment
+    tag: tag_t;       -- segment that took the entry
+    ends: ends_t;     -- segments whose last line it holds
   end;
 
   descriptor_t: record
@@ -65,8 +66,7 @@ var
   segment_open: boolean;
   segment_tag: tag_t;
   segment_words: 0..SEGMENT_WORDS;
-  segment_first_pending: boolean;
-  segment_pushed: 0..SKID_LINES;   -- lines the open segment put into the skid, saturating
+  segment_pushed: 0..SKID_LINES;   -- skid entries the open segment took, saturating
   next_tag: 0..TAGS;
   allocation: position_t;    -- next free word
   bank_end: position_t;      -- end of the last closed segment
@@ -85,6 +85,7 @@ var
   read_valid: boolean;
   read_address: address_t;
   read_data: line_t;
+  complete_count: 0..TAGS;   -- queued segments whose last line is in the bank
 
   -- descriptor queue
   queue: array [0..QUEUE_DEPTH - 1] of descriptor_t;
@@ -97,7 +98,6 @@ var
 
   -- observation only
   first_written: array [tag_t] of boolean;
-  last_written: array [tag_t] of boolean;
 
 -- HELPERS
 function skid_count(): skid_count_t;
@@ -141,8 +141,59 @@ function head_ready(): boolean;
 begin
   if in_flight | queue_count = 0 then return false; end;
   if queue[0].marker then return true; end;
-  if C1_RULE = 1 & !last_written[queue[0].tag] then return false; end;
+  if C1_RULE = 1 & complete_count = 0 then return false; end;
   return holds_line(line_of(queue[0].start));
+end;
+
+function written(segment: descriptor_t): boolean;
+var position: position_t;
+    slot: slot_t;
+begin
+  for i: index_t do
+    if i < segment.length then
+      position := (segment.start + i) % POSITIONS;
+      slot := line_of(position) % BANK_LINES;
+      if isundefined(bank_address[slot]) then return false; end;
+      if bank_address[slot] != line_of(position) then return false; end;
+      if isundefined(bank[slot][position % LINE_WORDS].tag) then return false; end;
+      if bank[slot][position % LINE_WORDS].tag != segment.tag
+         | bank[slot][position % LINE_WORDS].index != i then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function written_segments(): queue_count_t;
+var count: queue_count_t;
+begin
+  count := 0;
+  for i: 0..QUEUE_DEPTH - 1 do
+    if i < queue_count then
+      if !queue[i].marker then
+        if written(queue[i]) then count := count + 1; end;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- The open segment's words in a skid entry that an older segment took
+function open_segment_updated(): boolean;
+begin
+  for i: 0..2 * SKID_LINES - 1 do
+    if (i + 2 * SKID_LINES - skid_read) % (2 * SKID_LINES) < skid_count() then
+      if skid[i % SKID_LINES].tag != segment_tag then
+        for w: offset_t do
+          if !isundefined(skid[i % SKID_LINES].data[w].tag) then
+            if skid[i % SKID_LINES].data[w].tag = segment_tag then return true; end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 -- Drop words that no segment can read any more, so that equal states merge.
@@ -199,7 +250,6 @@ begin
   if !segment_open then
     undefine segment_tag;
     segment_words := 0;
-    segment_first_pending := false;
     segment_pushed := 0;
   end;
   if !in_burst then
@@ -306,6 +356,7 @@ begin
   end;
   cover segment_pushed > 0 & removed = 0 "rollback after lines reached the bank";
   cover removed > 0 & removed < skid_count() "rollback keeps older lines";
+  cover open_segment_updated() "rollback keeps an entry that the segment updated";
   skid_write := (skid_write + 2 * SKID_LINES - removed) % (2 * SKID_LINES);
 
   allocation := bank_end;
@@ -335,7 +386,6 @@ begin
   burst_queued := false;
   segment_open := false;
   segment_words := 0;
-  segment_first_pending := false;
   next_tag := 0;
   allocation := 0;
   bank_end := 0;
@@ -350,6 +400,7 @@ begin
   read_valid := false;
   undefine read_address;
   undefine read_data;
+  complete_count := 0;
   undefine queue;
   queue_count := 0;
   in_flight := false;
@@ -357,7 +408,6 @@ begin
   replay_line := 0;
   for t: tag_t do
     first_written[t] := false;
-    last_written[t] := false;
   end;
   undefine segment_tag;
   segment_pushed := 0;
@@ -377,6 +427,7 @@ ruleset input: 0..4; lane: 0..1 do
   var flight_at_start: boolean;
       request_at_start: boolean;
       skid_full_at_start: boolean;
+      oldest_at_start: skid_pointer_t;
       queue_count_at_start: queue_count_t;
       port_busy: boolean;
       entry: skid_entry_t;
@@ -384,10 +435,14 @@ ruleset input: 0..4; lane: 0..1 do
       line_full: boolean;
       closing: boolean;
       head_line: address_t;
+      address: address_t;
+      updated: boolean;
+      target: 0..SKID_LINES - 1;
   begin
     flight_at_start := in_flight;
     request_at_start := head_ready();
     skid_full_at_start := skid_count() = SKID_LINES;
+    oldest_at_start := skid_read;
     queue_count_at_start := queue_count;
     port_busy := false;
 
@@ -414,8 +469,13 @@ ruleset input: 0..4; lane: 0..1 do
       if line_free(entry.address) then
         bank[entry.address % BANK_LINES] := entry.data;
         bank_address[entry.address % BANK_LINES] := entry.address;
-        if entry.first then first_written[entry.tag] := true; end;
-        if entry.last then last_written[entry.tag] := true; end;
+        for w: offset_t do
+          if !isundefined(entry.data[w].tag) then
+            if entry.data[w].index = 0 then first_written[entry.data[w].tag] := true; end;
+          end;
+        end;
+        cover entry.ends > 1 "one write completes more than one segment";
+        complete_count := complete_count + entry.ends;
         if R1_RULE = 1 & holds_line(entry.address) then
           cover true "write clears the read register";
           read_valid := false;
@@ -429,6 +489,10 @@ ruleset input: 0..4; lane: 0..1 do
       replay := queue[0];
       replay_line := 0;
       in_flight := true;
+      -- With C1_RULE at 0 a segment can be granted before its end is counted.
+      if !replay.marker & complete_count > 0 then
+        complete_count := complete_count - 1;
+      end;
       pop_descriptor();
     end;
 
@@ -453,7 +517,6 @@ ruleset input: 0..4; lane: 0..1 do
           segment_tag := next_tag;
           next_tag := next_tag + 1;
           segment_words := 0;
-          segment_first_pending := true;
           segment_pushed := 0;
           if allocation % LINE_WORDS = 0 then
             undefine assembly;
@@ -477,14 +540,38 @@ ruleset input: 0..4; lane: 0..1 do
           drop_burst(end_of_burst);
         else
           if line_full | closing then
-            skid[skid_write % SKID_LINES].data := assembly;
-            skid[skid_write % SKID_LINES].address := line_of((allocation + POSITIONS - 1) % POSITIONS);
-            skid[skid_write % SKID_LINES].tag := segment_tag;
-            skid[skid_write % SKID_LINES].first := segment_first_pending;
-            skid[skid_write % SKID_LINES].last := closing;
-            skid_write := (skid_write + 1) % (2 * SKID_LINES);
-            if segment_pushed < SKID_LINES then segment_pushed := segment_pushed + 1; end;
-            segment_first_pending := false;
+            address := line_of((allocation + POSITIONS - 1) % POSITIONS);
+
+            -- The bank may write the entry that was oldest at the cycle's start in this cycle, so a
+            -- line for it takes a new entry. Without the guard an update of that entry can be lost.
+            updated := false;
+            for i: 0..2 * SKID_LINES - 1 do
+              if (i + 2 * SKID_LINES - oldest_at_start) % (2 * SKID_LINES)
+                   < (skid_write + 2 * SKID_LINES - oldest_at_start) % (2 * SKID_LINES)
+                 & (OLDEST_GUARD = 0 | i != oldest_at_start) then
+                if skid[i % SKID_LINES].address = address then
+                  updated := true;
+                  target := i % SKID_LINES;
+                end;
+              end;
+            end;
+            cover !updated & oldest_at_start != skid_write
+                  & skid[oldest_at_start % SKID_LINES].address = address
+              "line for the oldest entry takes a new one";
+
+            if updated then
+              cover true "line updates a waiting entry";
+              cover closing "update ends a segment";
+              skid[target].data := assembly;
+              if closing then skid[target].ends := skid[target].ends + 1; end;
+            else
+              skid[skid_write % SKID_LINES].data := assembly;
+              skid[skid_write % SKID_LINES].address := address;
+              skid[skid_write % SKID_LINES].tag := segment_tag;
+              skid[skid_write % SKID_LINES].ends := closing ? 1 : 0;
+              skid_write := (skid_write + 1) % (2 * SKID_LINES);
+              if segment_pushed < SKID_LINES then segment_pushed := segment_pushed + 1; end;
+            end;
             if line_full then undefine assembly; end;
           end;
 
@@ -527,6 +614,9 @@ invariant "open segment starts at the bank end"
 invariant "live words fit bank, skid and assembly line"
   (allocation + POSITIONS - replayed) % POSITIONS
     <= (BANK_LINES + SKID_LINES + 1) * LINE_WORDS;
+
+invariant "completion count equals the queued segments written whole"
+  C1_RULE = 0 | complete_count = written_segments();
 
 invariant "reserved entry is never taken by a segment"
   in_burst & burst_queued & !dropping -> queue_count < QUEUE_DEPTH;

@@ -114,6 +114,9 @@ check ebuf_messages fail WAITING_ENGINE=1 'deadlock'
 check ebuf_messages pass 'START_RULE=1 WAITING_ENGINE=1'
 check ebuf_messages pass START_RULE=1
 
+# SKID UPDATE RULE
+check ebuf_bank_pipeline fail OLDEST_GUARD=0 'completion count equals the queued segments written whole'
+
 if [[ $failures -gt 0 ]]; then
   echo "model: $failures check(s) failed"
   exit 1
