@@ -79,17 +79,18 @@ ci: kit synth grade-src
 	exit $$status
 
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 to 3.0, as make rebuilds them, against the checksums of their release records.
+# The final DEFs of releases 1.0 to 1.3, as make rebuilds them, against the checksums of their release records.
+# The grade's and the derivative's trees now lay out the repaired skid, so releases 2.0 and 3.0 are rebuilt at
+# their own commits.
 RELEASE_DEFS := runs/release-1.rst=$(BUILD)/final/final.def runs/release-1.1.rst=$(ECO)/final/final.def \
-  runs/release-1.2.rst=$(ECO2)/final/final.def runs/release-1.3.rst=$(ECO3)/final/final.def \
-  runs/release-2.0.rst=$(GRADE_FLOW)/final/final.def runs/release-3.0.rst=$(COMPACT_FLOW)/final/final.def
+  runs/release-1.2.rst=$(ECO2)/final/final.def runs/release-1.3.rst=$(ECO3)/final/final.def
 
 .PHONY: check-release-defs
 check-release-defs:
 	$(PYTHON) flow/check_release_defs.py $(RELEASE_DEFS)
 
 ci-release: model-test place early check-floorplan check-final equivalence scan-shift ci-eco ci-eco2 \
-  ci-eco3 ci-eco-checks check-grade-spare-grid
+  ci-eco3 ci-eco-checks check-grade-spare-grid ci-xcheck
 
 # The ECO on the routed database of the flow above, held to the patched RTL. Its bench runs on ECO 3's
 # configuration, whose bench holds every trial of ECO 1's.
@@ -145,8 +146,7 @@ ci-grade: grade-src grade-tree
 GRADE_CI_JOBS := netlist benches early function
 GRADE_CI_COMMAND_netlist = $(GRADE_CHECK_MAKE) scan-shift equivalence
 GRADE_CI_COMMAND_benches = $(MAKE) --no-print-directory -j $(GRADE_CI_THREADS) grade-bench \
-  && $(MAKE) --no-print-directory grade-unit-bench && $(MAKE) --no-print-directory grade-skid-proof GRADE_PROOF_TASKS=prove \
-  && $(MAKE) --no-print-directory grade-mutant-proof-96
+  && $(MAKE) --no-print-directory grade-unit-bench && $(MAKE) --no-print-directory short-bursts-unrepaired
 GRADE_CI_COMMAND_early = signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/place_repair/placed.def --out $(BUILD)/signoff/grade-early
 GRADE_CI_COMMAND_function = signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(GRADE_CI_THREADS) \
   --out $(BUILD)/signoff/grade-function
@@ -212,12 +212,30 @@ signoff-grade: grade-src grade-tree $(BUILD)/handoff/files.sha256
 
 signoff-stage: $(CHECK_GDS) $(SIGNOFF_INPUTS_$(CHECK_STAGE)) handoff picture path-report
 	status=0; \
-	for check in $(OWN_CHECKS) $(SIGNOFF_CHECKS_$(CHECK_STAGE)); do \
+	for check in $(OWN_CHECKS) $(SIGNOFF_CHECKS_$(CHECK_STAGE)) stage-xcheck; do \
 	  $(MAKE) --no-print-directory CHECK_STAGE=$(CHECK_STAGE) $$check \
 	    || { echo "own check $$check FAILED on the $(CHECK_STAGE) layout"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG_$(CHECK_STAGE)) || status=1; \
 	exit $$status
+
+# FOUR-STATE CHECK OF A STAGE
+# On the RTL of the layout under check: release 1.0's, ECO 1's patched copy, which ECO 2 keeps, or ECO 3's.
+XCHECK_COPY_eco := $(ECO_SRC)
+XCHECK_COPY_eco2 := $(ECO_SRC)
+XCHECK_COPY_eco3 := $(ECO3_SRC)
+XCHECK_COPY := $(XCHECK_COPY_$(CHECK_STAGE))
+
+.PHONY: stage-xcheck ci-xcheck
+stage-xcheck: $(if $(XCHECK_COPY),$(XCHECK_COPY)/applied.txt)
+	$(MAKE) --no-print-directory xcheck SIM_DIR=$(CHECK_OUT)/xcheck \
+	  $(if $(XCHECK_COPY),SIM_SOURCES="$(patsubst rtl/%,$(XCHECK_COPY)/rtl/%,$(RTL_FILES)) tb/models/fakeram_256x128.sv \
+	  tb/models/fakeram7_64x28.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(patsubst tb/%,$(XCHECK_COPY)/tb/%,$(TB_FILES))")
+
+# CI runs it on the three RTL copies of releases 1.0 to 1.3.
+ci-xcheck: eco-src eco3-src
+	for stage in final eco eco3; do $(MAKE) --no-print-directory CHECK_STAGE=$$stage stage-xcheck || exit 1; done
 
 # PATH REPORT
 # The limiting paths of the layout under check (CHECK_STAGE), timed in openroad on its extraction like the

@@ -325,10 +325,17 @@ Drops
 A burst is dropped when one of its lines finds the port's skid full, or when
 one of its segments closes while only one descriptor entry of the port is
 free. Every descriptor closed and not yet granted holds an entry. The skid
-holds ``SKID_LINES`` = 8 lines and rides out the longest replay of a bank at
-21.7 Gb/s. A burst that arrives at one word per cycle while its bank replays
+holds ``SKID_LINES`` = 8 bank lines. Lines for a bank line that is already
+waiting share its entry, and each bank's lines drain on their own, so the
+skid rides out the longest replay of a bank at 21.7 Gb/s whatever the burst
+lengths. A burst that arrives at one word per cycle while its bank replays
 a long segment can fill it, so such a burst may drop even with ready high.
 The outcome at the lanes depends on what of the burst is already queued.
+
+In releases 1.0 to 1.3, 2.0 and 3.0 every segment's partial last line takes
+an entry of its own, and the skid drains in one order for both banks. Short
+bursts can then fill it well below 21.7 Gb/s while their bank is replayed:
+one-word bursts every second cycle lose about one burst in four.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +595,9 @@ Contention and ordering
        age
    * - a read and a skid write on one bank
      - the read goes first, and the line waits in the skid. The skid drains at
-       most one line per cycle
+       most one line per cycle. From release 2.1 the other bank's lines keep
+       draining meanwhile, and when both banks can take a line, bank 0 takes
+       it
    * - a skid write to the line held in a read register
      - the write goes to the bank and clears the register's valid bit. The
        line is read again if the segment's reads have not started, also after

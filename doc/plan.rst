@@ -245,12 +245,33 @@ Skid and bank port
 ~~~~~~~~~~~~~~~~~~
 
 Every completed line (full, or the partial last line of a segment) enters the
-port's skid with its bank, line address and a last-of-segment tag. The skid
-counts as full when it holds ``SKID_LINES`` entries at the start of a cycle,
-even if its head drains to the bank in that cycle. The bank's single port
-serves a replay read first, then the head-line read, then the skid head, at
-most one line per cycle. The skid head is written only over a line that holds
-no unread word, so at most 255 lines past the oldest line still to be read.
+port's skid with its bank and line address. From release 2.1 the skid holds
+``SKID_LINES`` entries, each a bank line waiting for its bank, with the number
+of segments that end in it. A line for a bank line that a waiting entry
+already holds updates that entry, its data and its end count, so short
+segments that share a bank line take one entry between them. The bank's
+oldest entry is the exception, because the bank may write it in that very
+cycle. A line for it takes a new entry, and the two reach the bank in order.
+The skid counts as full when every entry holds a line at the start of a
+cycle, even if one drains in that cycle, and a line that meets a full skid
+drops its burst, also one that would only update an entry.
+
+Each bank writes its own oldest entry, so the lines of one bank never wait
+behind those of the other. A bank's single port serves a replay read first,
+then the head-line read, then the skid. At most one line leaves the skid per
+cycle, bank 0 first. Bank 1 also waits in a cycle in which bank 0 has a line
+ready but reads its head line instead, so that the write data follow from
+flops. A line is written only over a line that holds no unread word, so at
+most 255 lines past the oldest line still to be read. A bank counts a segment
+as complete when the entry that holds its last line is written, by the
+entry's end count.
+
+Releases 1.0 to 1.3, 2.0 and 3.0 have a single FIFO of ``SKID_LINES`` lines
+for both banks, in which every segment's partial last line takes an entry of
+its own and each entry carries a last-of-segment tag. Its head waits while
+its bank is read, and the other bank's lines wait behind it. Short bursts
+therefore fill it far below the port rate while their bank is replayed (see
+Skid depth).
 
 A bank line counts as used while it holds a word not yet read. The used lines
 run from the oldest unread word to the assembler's allocation pointer, so they
@@ -274,12 +295,15 @@ closing marker. The reserve counts every descriptor committed and not yet
 granted, including those still in the two descriptor stages in front of the
 queue. On a drop the open segment's lines are discarded in two places:
 
-- the skid's write pointer steps back by the open segment's lines still in the
-  skid, which are always its youngest entries,
+- the skid frees the entries that the open segment took, which are the
+  youngest of its bank. An older segment's entry that the open segment
+  updated stays, since the words added to it lie past that segment's end and
+  a later segment rewrites them. In the FIFO of the earlier releases the
+  write pointer steps back by the open segment's lines still in the skid,
 - the bank's allocation pointer returns to the segment's first word, which
   covers the lines already written to the bank.
 
-A write pointer saved at the segment's first line would not do for the skid.
+A write pointer saved at the segment's first line would not do for the FIFO.
 It underflows when that line has already drained to the bank, and it aliases
 once a segment has pushed more than twice the skid depth (33 lines against 16
 at a depth of 8). The bank pipeline model found this.
@@ -496,19 +520,35 @@ Sizes and margins
 Skid depth
 ~~~~~~~~~~
 
-A port at 21.7 Gb/s brings one 128-bit line every 128 / 21.7 = 5.90 ns, which
-is 6.55 cycles of ``clk_core``. The longest replay reads 33 bank lines (a
-512-byte segment that starts past the first word of a line), and the bank port
-is busy for those 33 cycles. In a 33-cycle window, up to floor(33 / 6.55) + 1
-= 6 lines can arrive, so 6 lines is the smallest skid that rides out one
-replay at the port rate.
+A port at 21.7 Gb/s brings one word every 32 / 21.7 = 1.47 ns, which is 0.61
+words per cycle of ``clk_core`` at 1.11 GHz and 0.54 at 1.25 GHz, and a full
+128-bit line every 6.55 or 7.37 cycles. The longest replay reads 33 bank
+lines (a 512-byte segment that starts past the first word of a line), with
+its head-line read ahead of it, and the bank port is busy for those 33
+cycles. We size the skid of release 2.1 for the lines that wait in one such
+window:
 
-``SKID_LINES`` is planned at 8, which rides out 8 x 6.55 = 52 cycles at the
-port rate. At the interface's peak of one word per cycle a line comes every
-4 cycles, so 8 lines last 32 cycles, one short of the longest replay. A port
-that sends at that peak through a whole replay of the bank it is writing
-drops the burst. The skid only stalls while its own bank is read, and the
-replay and the open segment are usually in different banks of the pair.
+- Lines of the other bank leave the skid as they come, one per cycle, since
+  the bank being replayed writes nothing. At most one of them waits.
+- Words of the replayed bank that arrive in the window touch at most
+  ceil(n / 4) + 1 bank lines for n words, and n is at most 33 x 0.61 = 20 at
+  1.11 GHz (18 at 1.25 GHz), so at most 6 lines. Short segments that share a
+  line update its entry, so the burst length does not matter.
+- The bank's oldest entry, which a line never updates, can add one more.
+
+That is 8 entries at most, so ``SKID_LINES`` = 8 rides out the longest
+replay of a bank at 21.7 Gb/s whatever the burst lengths. At the interface's
+peak of one word per cycle a line comes every 4 cycles, and a port that sends
+at that peak through a whole replay of the bank it is writing can still drop
+its burst.
+
+The FIFO of the earlier releases holds the same 8 lines but meets this only
+for full lines. Every short segment's partial last line takes an entry, and
+lines of the bank that is not read wait behind the replayed bank's head, so
+one-word bursts every second cycle fill it in 16 cycles of a replay. The
+bench run ``short_bursts`` drops 9 of 40 such bursts on releases 1.3 and 2.0
+and none on release 2.1 (run skid-bench-1). No depth in the allowed 2 to 12
+covers one-word bursts in that skid.
 
 The depth is set within 2 to 12 to come nearest 80,000 placed instances.
 Each line of depth costs about 1,100 flops over the eight ports, and its cost
@@ -2041,6 +2081,129 @@ the derivative passed both and ended its flow at +25.2 ps of setup at SS and
 with +27.8 ps and +28.4 ps, and signed off with +33.1 ps of setup at SS and
 +7.3 ps of hold at FF (run compact-signoff-1).
 
+
+Repaired write skid
+-------------------
+
+Releases 2.1 and 3.1 are releases 2.0 and 3.0 with the write skid of Skid and
+bank port, whose lines for one bank line share an entry and whose banks
+drain on their own. The patch ``grade/skid_rtl.patch`` on the grade's copy
+changes the skid, the bank control, the port slice that wires them and the
+assembler, which no longer marks a segment's first line. Nothing else of the
+function changes. Both layouts are laid out anew from the patched RTL, on
+release 2.0's flow and on the derivative's, with the same outlines, pins and
+pin order.
+
+Skid structure
+~~~~~~~~~~~~~~
+
+- Each entry has a valid flop, an open flop (taken by the open segment), and
+  gated flops for its bank, line address, end count and data. A new line
+  takes the free entry with the lowest index.
+- The order of the entries is kept in one flop for each pair, 28 at a depth
+  of 8, set when the pair's first entry entered first. Each bank's oldest
+  entry is a one-hot set of flops. From these flops alone the skid finds the
+  entry behind each bank's oldest, so the late write only selects the next
+  oldest, as release 2.0's registered head does.
+- A pushed line is compared with every waiting entry of its bank except the
+  oldest. Bank lines of one bank only move forward, so at most one entry
+  matches, which a bench assertion checks in every cycle.
+- A rollback frees every open entry. The open segment's entries are the
+  youngest of its bank, so a bank whose oldest goes with them is left empty.
+- Each bank control keeps ``writable`` in a flop, from the three candidate
+  lines of its next oldest entry (its oldest, the entry behind it and the
+  pushed line), as in release 2.0. It counts completion by the end count of
+  the entry written.
+
+The write data to both macros come from one 8-to-1 multiplexer of entries.
+In the first layout its select followed bank 0's write, and the limiting
+path ran from bank 0's completion count through the head-line read and the
+write into the select of 128 bits, at +16.7 ps at the end of the flow (run
+skid-grade-1). Bank 1 now waits whenever bank 0 has a line ready, also in a
+cycle in which bank 0 reads its head line and writes nothing, so the select
+follows flops that come before the head-line read. The flow then ended at
++40.5 ps (run skid-grade-2). A cycle lost that way comes at most once per
+segment of bank 0.
+
+Cells and utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 800 ps gives 72,814 cells with 28,697 registers, against
+67,209 and 28,257 for release 2.0. Each port gains 55 flops and about 645
+other cells. The standard cells with their scan flops grow from 14,542 to
+15,211 um2. A synthesis of the skid alone puts 34 um2 of a port's 75 um2 into
+the order flops and the search for each bank's next oldest entry, and 23 um2
+into the comparison of the pushed line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Utilization at the start
+     - Release 2.0 and 3.0
+     - Release 2.1 and 3.1
+   * - grade, ceiling 65%
+     - 63.5%
+     - 64.6%
+   * - derivative
+     - 71.7%, ceiling 72.5%
+     - 73.0%, ceiling 73.5%
+
+The derivative's outline is the chip's slot, and the next outline that the
+rows and the track phase allow (191.808 x 287.712 um, 55,185 um2) is over the
+slot's 54,700 um2. We raise its ceiling to 73.5% instead, which keeps half a
+point over the repaired netlist, as 72.5% did over release 2.0's. The
+repaired derivative passed the gates before detailed routing with +46.0 ps
+after the placement repair and +24.7 ps after the tree, and its global route
+routed (run skid-compact-1).
+
+Spare grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's grid left 32 endpoints under 80 ps more than 5 um from a
+cluster on the repaired netlist. Grids derived from one run alone then swung
+from run to run, to 39, 27 and 22 dense points, and one of those runs failed
+the gate after the tree at +6.8 ps. ``make compact-spare-grid`` now keeps
+every dense point of the grid that the run was made on. From release 3.0's
+grid the next grid had 58 dense points, and the one after 59, which the last
+run gives again byte for byte: 143 clusters, 84 main and 59 dense (run
+skid-compact-1).
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 stands on release 1.2's base layers, so its repair would have to
+be a metal-only change on release 1.2's spare cells. It does not fit. Per
+port the repaired skid needs 55 more flops and about 645 more gates, that is
+440 flops and about 5,200 gates over the eight ports, against the 66 spare
+flops and 834 free spare gates of release 1.2's 85 clusters (ECO 3 took 16 of
+its 850 gates). The clusters also stand one to a 20 um grid point, not in the
+port slices, where the skid's flops and their 128-bit multiplexer sit.
+
+A repair of the 1.11 GHz part needs new base layers. Release 2.1 carries the
+repaired function on release 1.3's outline, pins and pin order, and its
+timing at 800 ps covers 900.9 ps, but its counters are the grade's split
+ones and it is signed off against the grade's limits only. A base-layer
+revision of release 1.3 would lay out release 1.3's RTL with the repaired
+skid in release 1.0's flow and sign it off against the 1.11 GHz limits. We
+have built neither for the 1.11 GHz part, so release 1.3 keeps the fault,
+which the README lists.
+
+Verification of the repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench run ``short_bursts`` (``grade/skid_tb.patch``) sends short bursts
+  from one port through a replay of its own bank, five fixed streams and
+  random ones, at or below 21.7 Gb/s, and fails on any lost burst. CI holds
+  it to fail on release 1.3's and release 2.0's RTL
+  (``short-bursts-unrepaired``) and runs it on release 2.1's with the rest of
+  the bench.
+- The locked bench's twelve runs and the grade's enable-copy checker pass on
+  the repaired RTL unchanged, and the reference model and the bank pipeline
+  model follow the repaired skid.
+- Release 2.0's proof that its skid and bank controls equal release 1.3's,
+  and the proof of its mutant survivor 96, hold for release 2.0 only. They
+  run at its commit, 21dabb2, and not on release 2.1.
 
 RTL freeze
 ----------

@@ -1,0 +1,75 @@
+Skid bench 1: short bursts through a replay of their own bank
+==============================================================
+
+The interface specification says that the skid rides out the longest replay
+of a bank at 21.7 Gb/s. Releases 1.3 and 2.0 meet that only for full lines.
+The bench run ``short_bursts`` (``grade/skid_tb.patch`` on the bench of ECO 3)
+holds both lanes low until ports 6 and 7 each have a one-word burst on a
+lane, then sends on port 0 a 128-word burst R, two idle cycles, a 129-word
+burst F and, 30 cycles later, 40 short bursts. Twenty cycles after the first
+of them the lane that holds port 6's burst raises ready. It moves that line
+and replays R (33 bank reads) and then F's first segment while the short
+bursts arrive. The run judges that no burst is lost, that ``PORT_DROPS``
+reads 0 and ``PORT_BURSTS`` 42, and the lines by the bench's scoreboard. It
+also checks that port 0's replay starts while the stream still runs.
+
+Five streams run from a core reset each. At 800 ps the two streams that
+would exceed 21.7 Gb/s at 1.11 GHz's spacing are widened to the same rate.
+
+.. list-table:: Bursts lost of 40
+   :header-rows: 1
+
+   * - Stream
+     - Release 1.3 at 900.9 ps
+     - Release 2.0 at 800 ps
+     - Release 2.1 at 800 ps and 900.9 ps
+   * - 1 word every 2 cycles (17.8 and 20.0 Gb/s)
+     - 9
+     - 9
+     - 0
+   * - 1 word every 3 cycles (11.8 and 13.3 Gb/s)
+     - 4
+     - 4
+     - 0
+   * - 2 words every 4 cycles (17.8 and 20.0 Gb/s)
+     - 2
+     - 2
+     - 0
+   * - 3 words every 5 cycles (21.3 Gb/s), every 6 at 800 ps (20.0 Gb/s)
+     - 1
+     - 1
+     - 0
+   * - 4 words every 7 cycles (20.3 Gb/s), every 8 at 800 ps (20.0 Gb/s)
+     - 0
+     - 0
+     - 0
+
+The last stream loses nothing on the unrepaired RTL with this set-up, so it
+does not tell the two apart. Moving the ready rise on release 1.3 gave 2
+lost bursts at a rise of 7 to 9 cycles and none elsewhere between 0 and 40.
+The counts of the first two streams move with the rise time (8 to 10 and 2
+to 4 for rises of 18 to 22 cycles).
+
+On release 1.3 and 2.0 the run ends with ``BENCH FAIL: 4 errors in test
+short_bursts``, for example::
+
+  BENCH ERROR at 981760, cycle 1091: short bursts, 1-word bursts every 2 cycles (17.8 Gb/s): port 0 dropped 9 of 40 bursts during the replay (PORT_DROPS 9, PORT_BURSTS 33 of 42)
+
+On release 2.1 it passes at both periods::
+
+  short bursts: bursts dropped of 40 in streams 1 to 5: 0 0 0 0 0
+  BENCH PASS
+
+``make short-bursts-unrepaired`` repeats the two failing runs in CI and fails
+when the run passes on either unrepaired copy. Given release 2.1's RTL as
+release 2.0's it stopped with "the run does not fail on release 2.0's RTL".
+The twelve runs of the locked bench and the grade's enable-copy checker pass
+on release 2.1's RTL at 800 ps, and the four-state run finds no unknown
+control output.
+
+The simulator runs the new run in about 2 s on one thread (21,390 cycles at
+800 ps). Verilator builds the whole bench with it and gives the same counts.
+
+What the run does not see: how full the skid gets, so a repair with no
+margin left passes; other ports, the other bank layout after reset and other
+lanes. It does not check latency or grant order during the stream.
