@@ -156,13 +156,15 @@ signoff-compact: compact-tree compact-own-checks
 # SPARE GRID
 # Derived from the floorplan and the endpoints under 80 ps after the placement repair of a run on the committed
 # grid; the file is committed, and a change to it means running the flow again and repeating until it holds.
+# Every dense point of the committed grid is kept, because grids derived from one run alone swung from run to
+# run after a netlist change, while kept points let the grid only grow until a run adds none.
 .PHONY: compact-spare-grid check-compact-spares
 
 compact-spare-grid: compact-tree
 	$(COMPACT_MAKE) build/place_repair/endpoint_slack.tsv
 	cd $(COMPACT_TREE) && $(PYTHON) flow/derive_spare_grid.py --settings $(COMPACT_SETTINGS) \
 	  --floorplan build/floorplan/floorplan.def --endpoints build/place_repair/endpoint_slack.tsv \
-	  --previous $(COMPACT_SPARE_GRID) --kit build/kit --out $(COMPACT_SPARE_GRID)
+	  --previous $(COMPACT_SPARE_GRID) --keep-previous --kit build/kit --out $(COMPACT_SPARE_GRID)
 
 # Both grid rules, and the largest distance from a row position to a main cluster.
 check-compact-spares: $(BUILD)/final/spare_map.tsv $(BUILD)/place_repair/endpoint_slack.tsv

@@ -6,7 +6,9 @@ GRADE_SRC := $(GRADE)/src
 GRADE_TREE := $(GRADE)/tree
 GRADE_FLOW := $(GRADE)/work
 GRADE_RTL_PATCH ?= grade/rtl.patch
-GRADE_PATCHES := $(ECO3_PATCHES) $(GRADE_RTL_PATCH)
+GRADE_SKID_PATCHES := grade/skid_rtl.patch grade/skid_tb.patch
+GRADE_BENCH_RUNS := +test=short_bursts
+GRADE_PATCHES := $(ECO3_PATCHES) $(GRADE_RTL_PATCH) $(GRADE_SKID_PATCHES)
 GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_TB_FILES := $(patsubst tb/%,$(GRADE_SRC)/tb/%,$(TB_FILES))
 GRADE_BENCH_FILES := $(sort $(wildcard grade/tb/*_check.sv))
@@ -45,7 +47,7 @@ $(GRADE_SRC)/applied.txt: $(GRADE)/src.sha256
 
 $(GRADE)/design.json: $(GRADE_SRC)/applied.txt design.json flow/eco_design.py
 	$(PYTHON) flow/eco_design.py design.json --source $(GRADE_SRC) --out $@ --period clk_core=$(GRADE_PERIOD_NS) \
-	  --sdc grade/constraints/func.sdc
+	  --sdc grade/constraints/func.sdc $(addprefix --bench-run ,$(GRADE_BENCH_RUNS))
 
 # FLOW TREE
 # The links are absolute, since the build folder may itself be a link. The derivative's tree is made the same
@@ -70,8 +72,37 @@ $(GRADE_TREE)/tree.txt: $(GRADE_SRC)/applied.txt grade/constraints/func.sdc cons
 # design, which sign-off's bench may not do, so they run here only.
 grade-bench: $(GRADE_SRC)/applied.txt
 	$(MAKE) --no-print-directory bench SIM_DIR=$(GRADE)/sim SIM_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	  SIM_RUNS="$(SIM_RUNS) $(patsubst +test=%,%,$(GRADE_BENCH_RUNS))" \
 	  SIM_SOURCES="$(GRADE_RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv \
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(GRADE_TB_FILES) $(GRADE_BENCH_FILES)"
+
+# SHORT BURSTS ON THE UNREPAIRED RTL
+# The bench's short-burst run must fail on release 1.3's RTL and on release 2.0's, which drop such bursts
+# while their bank is replayed. Each copy is made afresh with the run's patch on top.
+UNREPAIRED := $(GRADE)/unrepaired
+UNREPAIRED_RELEASES := 1.3 2.0
+UNREPAIRED_PATCHES_1.3 := $(ECO3_PATCHES) grade/skid_tb.patch
+UNREPAIRED_PATCHES_2.0 := $(ECO3_PATCHES) $(GRADE_RTL_PATCH) grade/skid_tb.patch
+UNREPAIRED_PERIOD_1.3 := $(SIM_PERIOD_NS)
+UNREPAIRED_PERIOD_2.0 := $(GRADE_PERIOD_NS)
+
+.PHONY: short-bursts-unrepaired
+
+short-bursts-unrepaired:
+	$(foreach release,$(UNREPAIRED_RELEASES),\
+	  rm -rf $(UNREPAIRED)/$(release) && mkdir -p $(UNREPAIRED)/$(release) && cp -r rtl tb $(UNREPAIRED)/$(release)/; \
+	  for patch in $(UNREPAIRED_PATCHES_$(release)); do \
+	    patch -s -p1 --no-backup-if-mismatch -d $(UNREPAIRED)/$(release) < $$patch || exit 1; \
+	  done; \
+	  $(MAKE) --no-print-directory bench SIM_DIR=$(UNREPAIRED)/$(release)/sim SIM_RUNS=short_bursts \
+	    SIM_PERIOD_NS=$(UNREPAIRED_PERIOD_$(release)) SIM_SOURCES="$(patsubst rtl/%,$(UNREPAIRED)/$(release)/rtl/%,$(RTL_FILES)) \
+	    tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv \
+	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    $(patsubst tb/%,$(UNREPAIRED)/$(release)/tb/%,$(TB_FILES))" > $(UNREPAIRED)/$(release)/bench.txt 2>&1 || true; \
+	  grep -q "^FAIL short_bursts" $(UNREPAIRED)/$(release)/sim/short_bursts.result \
+	    || { echo "short-bursts-unrepaired: the run does not fail on release $(release)'s RTL"; exit 1; }; \
+	  echo "short-bursts-unrepaired: release $(release) fails as it must:"; \
+	  grep -E "BENCH (ERROR|FAIL)" $(UNREPAIRED)/$(release)/sim/short_bursts.log | head -n 8 | cut -c 1-200;)
 
 # LAYOUT STAGES
 grade-synth: $(GRADE_TREE)/tree.txt
