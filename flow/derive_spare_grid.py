@@ -182,6 +182,8 @@ def main():
     parser.add_argument("--endpoints", type=Path, required=True, help="endpoint_slack.tsv of a placement")
     parser.add_argument("--placement", type=Path, help="DEF that the endpoints were timed on; default: beside them")
     parser.add_argument("--previous", type=Path, help="the grid that the run was made on")
+    parser.add_argument("--keep-previous", action="store_true",
+                        help="keep every dense point of the previous grid that has room, whatever its endpoints")
     parser.add_argument("--kit", type=Path, default=Path("build/kit"))
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
@@ -267,9 +269,13 @@ def main():
                 previous.add((int(cluster[1:3]), int(cluster[5:7])))
     dense = {}
     missing = []
-    for (k, l) in sorted(set(limiting) | (previous & set(near)), key=lambda index: (index[1], index[0])):
-        slacks = limiting.get((k, l)) or near[(k, l)]
-        basis = f"{len(slacks)} endpoint{'s' if len(slacks) > 1 else ''} from {min(slacks):.1f} ps"
+    kept = previous if args.keep_previous else previous & set(near)
+    for (k, l) in sorted(set(limiting) | kept, key=lambda index: (index[1], index[0])):
+        slacks = limiting.get((k, l)) or near.get((k, l))
+        if slacks:
+            basis = f"{len(slacks)} endpoint{'s' if len(slacks) > 1 else ''} from {min(slacks):.1f} ps"
+        else:
+            basis = f"no endpoint under {KEEP_PS:g} ps"
         if (k, l) not in limiting:
             basis = f"kept, {basis}"
         if k % 2 == 0 and l % 2 == 0:
