@@ -250,21 +250,32 @@ port's skid with its bank and line address. From release 2.1 the skid holds
 of segments that end in it. A line for a bank line that a waiting entry
 already holds updates that entry, its data and its end count, so short
 segments that share a bank line take one entry between them. The bank's
-oldest entry is the exception, because the bank may write it in that very
-cycle. A line for it takes a new entry, and the two reach the bank in order.
-The skid counts as full when every entry holds a line at the start of a
-cycle, even if one drains in that cycle, and a line that meets a full skid
-drops its burst, also one that would only update an entry.
+oldest entry is updated only in a cycle in which a replay read takes the
+bank's port, because in any other cycle the bank may write it. Otherwise a
+line for it takes a new entry, the two reach the bank in order, and later
+lines for that bank line update the younger one. The skid counts as full
+when every entry holds a line at the start of a cycle, even if one drains in
+that cycle, and a line that meets a full skid drops its burst, also one that
+would only update an entry.
 
-Each bank writes its own oldest entry, so the lines of one bank never wait
-behind those of the other. A bank's single port serves a replay read first,
-then the head-line read, then the skid. At most one line leaves the skid per
-cycle, bank 0 first. Bank 1 also waits in a cycle in which bank 0 has a line
-ready but reads its head line instead, so that the write data follow from
-flops. A line is written only over a line that holds no unread word, so at
-most 255 lines past the oldest line still to be read. A bank counts a segment
-as complete when the entry that holds its last line is written, by the
-entry's end count.
+A full line enters the skid when the next word of its segment arrives, and a
+segment's last line, full or partial, enters in the cycle in which the
+segment's descriptor is queued. A segment that drops at its close therefore
+pushes no line and adds no end count, and every queued segment's end is
+counted in exactly one entry.
+
+Each bank writes its own oldest entry, so the replay of one bank never holds
+the lines of the other. A bank's single port serves a replay read first, then
+the head-line read, then the skid. At most one line leaves the skid per
+cycle. A bank has a line ready when its oldest entry lies in its write window
+and no replay read takes its port. Bank 1 writes only when bank 0 has no line
+ready, also in a cycle in which bank 0 reads its head line instead of
+writing, so that the write data follow from flops. Bank 1's lines can
+therefore wait while bank 0 writes a backlog after its replay. The write
+window reaches from the line of the oldest unread word, which a shared line
+may still hold, to 255 lines past it. A bank counts a segment as complete
+when the entry that holds its last line is written, by the entry's end
+count, one cycle after the write.
 
 Releases 1.0 to 1.3, 2.0 and 3.0 have a single FIFO of ``SKID_LINES`` lines
 for both banks, in which every segment's partial last line takes an entry of
@@ -280,7 +291,8 @@ include the open segment and its lines still in the skid. An empty bank shows
 banks choose the bank of a new segment and are shown in ``PORT_STATUS``.
 
 A write to a line held in a read register clears that register's valid bit,
-so a shared line is never replayed stale. The bank then reads the line again
+also in the cycle in which the register loads that line, so a shared line is
+never replayed stale. The bank then reads the line again
 as long as the segment's reads have not started, which can be after its
 grant. Once the reads have started, the replay keeps the copy it holds. That
 copy still has the segment's own words, because a rewrite of a shared line
@@ -381,8 +393,9 @@ Read side and scheduler
 The bank named by a port's head descriptor requests when three things hold:
 
 - every line of the head segment has been written from the skid into the bank
-  (a segment counts as complete one cycle after its tagged last line is
-  written),
+  (a segment counts as complete one cycle after the write of the skid entry
+  that holds its last line, which carries the segment in its end count from
+  release 2.1 and in a last-of-segment tag before),
 - the segment's first line is valid in the bank's read register,
 - the port has no segment in flight.
 
@@ -525,22 +538,31 @@ words per cycle of ``clk_core`` at 1.11 GHz and 0.54 at 1.25 GHz, and a full
 128-bit line every 6.55 or 7.37 cycles. The longest replay reads 33 bank
 lines (a 512-byte segment that starts past the first word of a line), with
 its head-line read ahead of it, and the bank port is busy for those 33
-cycles. We size the skid of release 2.1 for the lines that wait in one such
-window:
+cycles. We size the skid of release 2.1 by the entries that can be held at
+the start of a cycle in which a line arrives, since a line that finds all
+``SKID_LINES`` held drops its burst:
 
-- Lines of the other bank leave the skid as they come, one per cycle, since
-  the bank being replayed writes nothing. At most one of them waits.
 - Words of the replayed bank that arrive in the window touch at most
-  ceil(n / 4) + 1 bank lines for n words, and n is at most 33 x 0.61 = 20 at
-  1.11 GHz (18 at 1.25 GHz), so at most 6 lines. Short segments that share a
-  line update its entry, so the burst length does not matter.
-- The bank's oldest entry, which a line never updates, can add one more.
+  ceil((n + 3) / 4) bank lines for n words. A stream at 21.7 Gb/s brings at
+  most 21 words in the window at 1.11 GHz (bursts of 3 words every 5 cycles)
+  and 19 at 1.25 GHz, so at most 6 lines. Short segments that share a line
+  update its entry, also the bank's oldest while the replay reads, so the
+  burst length does not matter.
+- Lines of the other bank leave the skid as they come, one per cycle, since
+  the replayed bank writes nothing. One of them waits at most, or two in a
+  cycle in which that bank reads its head line again after a write to it.
 
-That is 8 entries at most, so ``SKID_LINES`` = 8 rides out the longest
-replay of a bank at 21.7 Gb/s whatever the burst lengths. At the interface's
-peak of one word per cycle a line comes every 4 cycles, and a port that sends
-at that peak through a whole replay of the bank it is writing can still drop
-its burst.
+That is 7 entries held at an arrival, one less than ``SKID_LINES`` = 8, so the
+skid rides out the longest replay of a bank at 21.7 Gb/s whatever the burst
+lengths. The count leaves one corner open at 1.11 GHz: six lines of the
+replayed bank need 18 of its words, and two waiting lines of the other bank
+with a further arrival need three more, which 21 words allow at 1.11 GHz but
+not the 19 of 1.25 GHz. A review search over the plan's rules before the
+oldest entry could be updated found at most 7 entries held at an arrival at
+1.25 GHz and a drop at 1.11 GHz (review case S1). At the interface's peak of
+one word per cycle a line comes every 4 cycles, and a port that sends at that
+peak through a whole replay of the bank it is writing can still drop its
+burst.
 
 The FIFO of the earlier releases holds the same 8 lines but meets this only
 for full lines. Every short segment's partial last line takes an entry, and
@@ -1470,8 +1492,8 @@ repair therefore takes hold at FF up to a floor above zero
 keep a floor of 0, so their final databases do not change.
 
 The sizes derived earlier hold with more room. At 800 ps a port's 21.7 Gb/s
-brings one line every 7.37 cycles, so a replay of 33 cycles meets at most 5
-lines, and 8 lines of skid ride out 59 cycles at the port rate. The lanes move
+brings one full line every 7.37 cycles, so a replay of 33 cycles meets at
+most 5 full lines (Skid depth gives the count for short bursts). The lanes move
 2 x 128 x 1.25 = 320 Gb/s against 173.6 Gb/s, so they keep up while lines
 are on average at least 54% full. The reset lengths are counted in edges and
 stay as they are. For ``rst_apb_n`` the bound becomes
@@ -2105,9 +2127,11 @@ Skid structure
   entry is a one-hot set of flops. From these flops alone the skid finds the
   entry behind each bank's oldest, so the late write only selects the next
   oldest, as release 2.0's registered head does.
-- A pushed line is compared with every waiting entry of its bank except the
-  oldest. Bank lines of one bank only move forward, so at most one entry
-  matches, which a bench assertion checks in every cycle.
+- A pushed line is compared with every entry of its bank. The bank's oldest
+  counts only while the bank's replay read takes the port (a flop and the
+  lane's registered step), and a younger copy of the same line wins over it.
+  Bank lines of one bank only move forward, so at most one entry behind the
+  oldest matches, which an assertion checks in every cycle.
 - A rollback frees every open entry. The open segment's entries are the
   youngest of its bank, so a bank whose oldest goes with them is left empty.
 - Each bank control keeps ``writable`` in a flop, from the three candidate
@@ -2122,8 +2146,8 @@ write into the select of 128 bits, at +16.7 ps at the end of the flow (run
 skid-grade-1). Bank 1 now waits whenever bank 0 has a line ready, also in a
 cycle in which bank 0 reads its head line and writes nothing, so the select
 follows flops that come before the head-line read. The flow then ended at
-+40.5 ps (run skid-grade-2). A cycle lost that way comes at most once per
-segment of bank 0.
++40.5 ps (run skid-grade-2). A cycle lost that way comes only with a
+head-line read of bank 0.
 
 Cells and utilization
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2151,8 +2175,9 @@ into the comparison of the pushed line.
 
 The derivative's outline is the chip's slot, and the next outline that the
 rows and the track phase allow (191.808 x 287.712 um, 55,185 um2) is over the
-slot's 54,700 um2. We raise its ceiling to 73.5% instead, which keeps half a
-point over the repaired netlist, as 72.5% did over release 2.0's. The
+slot's 54,700 um2. We raise its ceiling to 73.5% instead. That keeps half a
+point over the repaired netlist, where 72.5% kept 0.8 points over release
+2.0's, and the half point still covers a netlist change of 260 um2. The
 repaired derivative passed the gates before detailed routing with +46.0 ps
 after the placement repair and +24.7 ps after the tree, and its global route
 routed (run skid-compact-1).
@@ -2177,8 +2202,9 @@ be a metal-only change on release 1.2's spare cells. It does not fit. Per
 port the repaired skid needs 55 more flops and about 645 more gates, that is
 440 flops and about 5,200 gates over the eight ports, against the 66 spare
 flops and 834 free spare gates of release 1.2's 85 clusters (ECO 3 took 16 of
-its 850 gates). The clusters also stand one to a 20 um grid point, not in the
-port slices, where the skid's flops and their 128-bit multiplexer sit.
+its 850 gates). The clusters also stand on a 20 um grid across the die, with
+at most a few of them near each port's skid, while the repair's logic sits
+with the skid's flops and their 128-bit multiplexer.
 
 A repair of the 1.11 GHz part needs new base layers. Release 2.1 carries the
 repaired function on release 1.3's outline, pins and pin order, and its
@@ -2193,8 +2219,8 @@ Verification of the repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The bench run ``short_bursts`` (``grade/skid_tb.patch``) sends short bursts
-  from one port through a replay of its own bank, five fixed streams and
-  random ones, at or below 21.7 Gb/s, and fails on any lost burst. CI holds
+  from one port through a replay of its own bank, five fixed streams and 24
+  random trials, at or below 21.7 Gb/s, and fails on any lost burst. CI holds
   it to fail on release 1.3's and release 2.0's RTL
   (``short-bursts-unrepaired``) and runs it on release 2.1's with the rest of
   the bench.

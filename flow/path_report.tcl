@@ -68,8 +68,10 @@ report_group port_inputs -from $port_inputs
 report_group bank_read -from $bank_read
 report_group bank_read -to $crossbar
 report_group bank_read -from $crossbar
-report_group scheduler -from $scheduler
-report_group scheduler -to $scheduler
+# The scheduler's own queries leave out the register file and APB ends, whose paths go to the apb group,
+# so that its worst paths are not all taken by them.
+report_group scheduler -from $scheduler -to [concat $scheduler $crossbar $bank_read $other $other_outputs]
+report_group scheduler -from [concat $scheduler $crossbar $bank_read $other $other_inputs] -to $scheduler
 report_group lane_ports -from $lane_ready
 report_group lane_ports -to $lane_outputs
 report_group apb -from [concat $apb $apb_inputs]
