@@ -758,3 +758,81 @@ specification).
        (``make check-release-defs``) before release 3.0.
      - CI on every landing, and ``make check-release-defs`` with the CI time
        in the record of release 3.0 (run release-3.0)
+
+Repaired write skid
+-------------------
+
+Releases 2.1 and 3.1 change the write skid, so the plan's skid sections were
+reviewed again from the statement of work, the plan and the interface
+specification alone. The reviewer worked the cases through the plan's rules
+and searched them with small models of those rules. Each row gives the fix
+now in the specification (see Skid and bank port, Drops, Skid depth and
+Repaired write skid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high at 1.11 GHz, medium at 1.25 GHz
+     - The depth was counted as entries held, but a line that finds all 8
+       held drops. At 1.11 GHz a stream of 21 words in 33 cycles (21.5 Gb/s)
+       during a replay of its bank doubles the shared line of the bank's
+       oldest entry, fills six more lines and puts one line in the other
+       bank, and the next line finds 8 held.
+     - The bank's oldest entry takes updates while a replay read holds its
+       port, and a younger copy of the line wins. The plan counts entries
+       held at an arrival (7) and states the corner that the count leaves
+       open at 1.11 GHz. The releases with the repaired skid run at 1.25 GHz.
+     - ``short_bursts``, with 24 random trials (run skid-bench-1); the
+       review's search at 1.25 GHz found at most 7 held at an arrival
+   * - S2
+     - high
+     - A one-word segment that updates an older entry and then drops on the
+       queue's reserve would leave its end count in the entry, so a later
+       segment counts as complete before its lines are written.
+     - No fault in the design: a segment's last line enters the skid only in
+       the cycle in which its descriptor is queued, so a segment that drops
+       at its close pushes nothing. The plan now says so.
+     - ``drop`` and ``queue_full``, and the reference model's test that a
+       drop keeps an updated entry with its end count
+   * - S3
+     - high
+     - A segment whose last line is full and already written would carry its
+       end in no entry when a lost end word or a disable closes it, and its
+       bank would never request.
+     - No fault in the design: a full line enters the skid only when the next
+       word of its segment arrives, so every segment's last line enters at
+       its close. The plan now says so.
+     - no run singles out a lost end word or a disable exactly at a line
+       boundary; the bank pipeline model ends segments at and inside a line
+       at every length of its size
+   * - S4
+     - medium
+     - "The lines of one bank never wait behind those of the other" is false
+       while bank 0 writes a backlog after its replay, and the interface's
+       "bank 0 takes it" disagreed with the plan's wait of bank 1 in a cycle
+       of bank 0's head-line read.
+     - Both documents say when bank 1 waits, and define a line ready.
+     - ``short_bursts``, whose random trials replay either bank
+   * - S5
+     - medium
+     - The raised ceiling of the derivative was said to keep the same margin
+       as before, but 72.5% kept 0.8 points over release 2.0's start, not
+       half a point.
+     - The sentence gives both margins.
+     - the floorplan's own check (run skid-compact-1)
+   * - S6
+     - low
+     - Unclear wording: a line ready, the write window (a shared line is
+       rewritten while it holds unread words), a skid write on the edge at
+       which the read register loads that line, the read side's tagged last
+       line, the interface's oldest-entry exception, "8 lines ride out 59
+       cycles" at 800 ps, and where the spare clusters stand.
+     - Each sentence says what holds, in the plan or the interface.
+     - no test; wording only

@@ -326,9 +326,10 @@ A burst is dropped when one of its lines finds the port's skid full, or when
 one of its segments closes while only one descriptor entry of the port is
 free. Every descriptor closed and not yet granted holds an entry. The skid
 holds ``SKID_LINES`` = 8 bank lines. Lines for a bank line that is already
-waiting share its entry, and each bank's lines drain on their own, so the
-skid rides out the longest replay of a bank at 21.7 Gb/s whatever the burst
-lengths. A burst that arrives at one word per cycle while its bank replays
+waiting share its entry, except the bank's oldest entry outside a replay read
+of that bank, and the replay of one bank does not hold the other bank's
+lines, so the skid rides out the longest replay of a bank at 21.7 Gb/s
+whatever the burst lengths. A burst that arrives at one word per cycle while its bank replays
 a long segment can fill it, so such a burst may drop even with ready high.
 The outcome at the lanes depends on what of the burst is already queued.
 
@@ -596,8 +597,9 @@ Contention and ordering
    * - a read and a skid write on one bank
      - the read goes first, and the line waits in the skid. The skid drains at
        most one line per cycle. From release 2.1 the other bank's lines keep
-       draining meanwhile, and when both banks can take a line, bank 0 takes
-       it
+       draining meanwhile. Bank 1 takes a line only in a cycle in which bank
+       0 has none ready (its oldest line in its write window and no replay
+       read), also when bank 0 reads its head line in that cycle instead
    * - a skid write to the line held in a read register
      - the write goes to the bank and clears the register's valid bit. The
        line is read again if the segment's reads have not started, also after

@@ -2147,15 +2147,17 @@ skid-grade-1). Bank 1 now waits whenever bank 0 has a line ready, also in a
 cycle in which bank 0 reads its head line and writes nothing, so the select
 follows flops that come before the head-line read. The flow then ended at
 +40.5 ps (run skid-grade-2). A cycle lost that way comes only with a
-head-line read of bank 0.
+head-line read of bank 0. With the update of the oldest entry during replay
+reads the flow ended at +24.9 ps, limited by lane 1's ready input as in
+release 2.0 (run skid-grade-3).
 
 Cells and utilization
 ~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis at 800 ps gives 72,814 cells with 28,697 registers, against
-67,209 and 28,257 for release 2.0. Each port gains 55 flops and about 645
+Synthesis at 800 ps gives 72,871 cells with 28,697 registers, against
+67,209 and 28,257 for release 2.0. Each port gains 55 flops and about 650
 other cells. The standard cells with their scan flops grow from 14,542 to
-15,211 um2. A synthesis of the skid alone puts 34 um2 of a port's 75 um2 into
+15,221 um2. A synthesis of the skid alone puts 34 um2 of a port's 75 um2 into
 the order flops and the search for each bank's next oldest entry, and 23 um2
 into the comparison of the pushed line.
 
@@ -2178,9 +2180,9 @@ rows and the track phase allow (191.808 x 287.712 um, 55,185 um2) is over the
 slot's 54,700 um2. We raise its ceiling to 73.5% instead. That keeps half a
 point over the repaired netlist, where 72.5% kept 0.8 points over release
 2.0's, and the half point still covers a netlist change of 260 um2. The
-repaired derivative passed the gates before detailed routing with +46.0 ps
-after the placement repair and +24.7 ps after the tree, and its global route
-routed (run skid-compact-1).
+repaired derivative passed the gates before detailed routing with +27.9 ps
+after the placement repair and +27.1 ps after the tree, and its global route
+routed (run skid-compact-2).
 
 Spare grid of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2188,18 +2190,21 @@ Spare grid of the derivative
 Release 3.0's grid left 32 endpoints under 80 ps more than 5 um from a
 cluster on the repaired netlist. Grids derived from one run alone then swung
 from run to run, to 39, 27 and 22 dense points, and one of those runs failed
-the gate after the tree at +6.8 ps. ``make compact-spare-grid`` now keeps
-every dense point of the grid that the run was made on. From release 3.0's
-grid the next grid had 58 dense points, and the one after 59, which the last
-run gives again byte for byte: 143 clusters, 84 main and 59 dense (run
-skid-compact-1).
+the gate after the tree at +6.8 ps (run skid-compact-1). ``make
+compact-spare-grid`` now keeps every dense point of the grid that the run was
+made on, so the grid only grows until a run adds no point. On the final RTL
+it grew from 59 to 70, 79, 83 and 95 dense points, the runs leaving 41, 26,
+65 and 0 endpoints out of reach, and the last run gives the same points
+again: 179 clusters, 84 main and 95 dense, with 2,327 cells against release
+3.0's 1,651 (run skid-compact-2). The number of endpoints under 80 ps moved
+between 131 and 426 from run to run, where release 3.0 had 206.
 
 Release 1.3
 ~~~~~~~~~~~
 
 Release 1.3 stands on release 1.2's base layers, so its repair would have to
 be a metal-only change on release 1.2's spare cells. It does not fit. Per
-port the repaired skid needs 55 more flops and about 645 more gates, that is
+port the repaired skid needs 55 more flops and about 650 more gates, that is
 440 flops and about 5,200 gates over the eight ports, against the 66 spare
 flops and 834 free spare gates of release 1.2's 85 clusters (ECO 3 took 16 of
 its 850 gates). The clusters also stand on a 20 um grid across the die, with

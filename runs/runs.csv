@@ -57,3 +57,10 @@ compact-clock-1,clock tree depth,,,,,,,,make compact-run-clock-depth and grade-r
 signoff-11,make signoff (release 3.0),33.1,0.0,7.3,0,0,39399,86929,clean clone of 2ecf778 with an empty HOME and build: .ci/run passed in 18.9 min with all six final DEFs equal; make signoff exit 0 in 258 min; SIGNOFF PASS on all six layouts; the first five layouts' own-check and sign-off lines equal signoff-10's; the derivative's stage ran only the spare check of its own checks (list mended in 21dabb2)
 signoff-12,make signoff-compact (release 3.0),33.1,0.0,7.3,0,0,39399,86929,the derivative's stage of make signoff again at 21dabb2 in the release clone (34 min; exit 0): every own check passes (insertion 306.8 ps skew 33.0 ps; 849 pins; 74.9%; 86929 instances; 0 SLVT; scan shift 16 chains; equivalence exit 0; spares); xcheck clean; SIGNOFF PASS (29 checks) with the record check against compact-signoff-1
 release-6,release bars (release 3.0),33.1,0.0,7.3,0,0,39399,86929,signoff run signoff/tephra_ebuf_compact.toml --release on the clean clone of 2ecf778 (20 min): SIGNOFF PASS (29 checks) and nothing open; figures equal compact-signoff-1; hand-off set equal to the working build's but for SPEF and GDS dates; kit manifest equal (455cff42)
+skid-bench-1,bench (short_bursts),,,,,,,,bench run short_bursts: 9 4 2 1 0 of 40 bursts lost on releases 1.3 (900.9 ps) and 2.0 (800 ps); none on release 2.1 at both periods; short-bursts-unrepaired fails when the run passes on an unrepaired copy
+skid-grade-1,"grade flow, final repair (release 2.1)",16.7,0.0,9.6,,0,,,"first repaired skid; limited by complete_count through the head-line read into the write data select (wd_in); 72,608 cells at synthesis; route check 0 router markers"
+skid-grade-2,"grade flow, final repair (release 2.1)",40.5,0.0,7.2,,0,,,"write data select from bank 0's ready line; 72,814 cells at synthesis; route check 0 router markers"
+skid-grade-3,"grade flow, final repair (release 2.1)",24.9,0.0,9.5,,0,,,"oldest entry updated during replay reads (review case S1); limited by lane1_ready as in release 2.0; 72,871 cells at synthesis; route check 0 router markers"
+skid-compact-1,"derivative flow, final repair (release 3.1)",19.8,0.0,9.8,,0,,,"ceiling 73.5% for the 73.0% start; spare grids derived alone swung (39 27 22 dense); with every earlier point kept 58 then 59 dense, stable; 72,814 cells at synthesis; route check 0 router markers"
+skid-compact-2,"derivative flow, final repair (release 3.1)",24.1,0.0,9.8,,0,,,"final RTL: spare grid 59 70 79 83 95 dense with every point kept; 179 clusters and 2327 spare cells, stable; one tree gate miss at +9.0 ps on the first grid"
+xcheck-1,four-state check of each stage,,,,,,,,stage-xcheck on release 1.0's RTL and the ECO 1 and ECO 3 copies: no unknown control output; fails on a copy whose line_valid keeps its value in reset
