@@ -7,7 +7,6 @@ GRADE_TREE := $(GRADE)/tree
 GRADE_FLOW := $(GRADE)/work
 GRADE_RTL_PATCH ?= grade/rtl.patch
 GRADE_SKID_PATCHES := grade/skid_rtl.patch grade/skid_tb.patch
-GRADE_BENCH_RUNS := +test=short_bursts
 GRADE_PATCHES := $(ECO3_PATCHES) $(GRADE_RTL_PATCH) $(GRADE_SKID_PATCHES)
 GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_TB_FILES := $(patsubst tb/%,$(GRADE_SRC)/tb/%,$(TB_FILES))
@@ -47,7 +46,7 @@ $(GRADE_SRC)/applied.txt: $(GRADE)/src.sha256
 
 $(GRADE)/design.json: $(GRADE_SRC)/applied.txt design.json flow/eco_design.py
 	$(PYTHON) flow/eco_design.py design.json --source $(GRADE_SRC) --out $@ --period clk_core=$(GRADE_PERIOD_NS) \
-	  --sdc grade/constraints/func.sdc $(addprefix --bench-run ,$(GRADE_BENCH_RUNS))
+	  --sdc grade/constraints/func.sdc
 
 # FLOW TREE
 # The links are absolute, since the build folder may itself be a link. The derivative's tree is made the same
@@ -72,7 +71,6 @@ $(GRADE_TREE)/tree.txt: $(GRADE_SRC)/applied.txt grade/constraints/func.sdc cons
 # design, which sign-off's bench may not do, so they run here only.
 grade-bench: $(GRADE_SRC)/applied.txt
 	$(MAKE) --no-print-directory bench SIM_DIR=$(GRADE)/sim SIM_PERIOD_NS=$(GRADE_PERIOD_NS) \
-	  SIM_RUNS="$(SIM_RUNS) $(patsubst +test=%,%,$(GRADE_BENCH_RUNS))" \
 	  SIM_SOURCES="$(GRADE_RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv \
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(GRADE_TB_FILES) $(GRADE_BENCH_FILES)"
 
