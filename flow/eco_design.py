@@ -11,7 +11,6 @@ parser.add_argument("--source", type=Path, required=True, help="folder holding t
 parser.add_argument("--out", type=Path, required=True)
 parser.add_argument("--period", action="append", default=[], help="CLOCK=NS, a clock period of its own")
 parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints in place of the frozen ones")
-parser.add_argument("--bench-run", action="append", default=[], help="plusargs of a bench run that the patch adds")
 args = parser.parse_args()
 
 design = json.loads(args.design.read_text())
@@ -33,11 +32,6 @@ for setting in args.period:
     if not clocks:
         raise SystemExit(f"eco_design: no clock {name}")
     clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
-
-for run in args.bench_run:
-    if run in design["bench"]["plusargs"]:
-        raise SystemExit(f"eco_design: the bench already has the run {run}")
-    design["bench"]["plusargs"].append(run)
 
 if args.sdc:
     design["flow"]["sdc"] = args.sdc
