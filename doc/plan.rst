@@ -2223,12 +2223,15 @@ which the README lists.
 Verification of the repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The bench run ``short_bursts`` (``grade/skid_tb.patch``) sends short bursts
-  from one port through a replay of its own bank, five fixed streams and 24
-  random trials, at or below 21.7 Gb/s, and fails on any lost burst. CI holds
-  it to fail on release 1.3's and release 2.0's RTL
-  (``short-bursts-unrepaired``) and runs it on release 2.1's with the rest of
-  the bench.
+- The short-burst part of the bench (``grade/skid_tb.patch``) sends short
+  bursts from one port through a replay of its own bank, five fixed streams
+  and 24 random trials that test each port three times, at or below
+  21.7 Gb/s, and fails on any lost burst. Sign-off takes at most twelve bench
+  runs, so the part runs inside ``shared_lines``, with seed 1 unless the run
+  is given another, and alone as ``+test=short_bursts``. CI holds the
+  standalone run to fail on release 1.3's and release 2.0's RTL
+  (``short-bursts-unrepaired``), and sign-off runs ``shared_lines`` on
+  release 2.1's.
 - The locked bench's twelve runs and the grade's enable-copy checker pass on
   the repaired RTL unchanged, and the reference model and the bank pipeline
   model follow the repaired skid.

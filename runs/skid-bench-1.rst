@@ -70,6 +70,51 @@ control output.
 The simulator runs the new run in about 2 s on one thread (21,390 cycles at
 800 ps). Verilator builds the whole bench with it and gives the same counts.
 
+Random trials and their place in the bench
+------------------------------------------
+
+The fixed streams judge one port, one bank layout and one ready rise, and
+the last stream does not tell the releases apart. The run therefore adds 24
+random trials, each from a core reset, which draw the port under test (each
+port three times), two plug ports, the lane, R's length (64 to 128 words),
+whether F's first segment lands in R's bank, the lead, the ready rise, the
+burst lengths (1 to 4 words, or mixed) and a spacing within 21.7 Gb/s at the
+run's period. A miss prints the trial's values and ``+seed=S +short_trial=K``,
+which repeats it alone. Sign-off takes at most twelve bench runs and the
+bench has twelve, so the whole part also runs inside ``shared_lines`` after
+its skid drain trials, with seed 1 unless the run is given ``+seed``.
+
+.. list-table:: Trials that lose bursts, of 24 (seed 1)
+   :header-rows: 1
+
+   * - Copy
+     - 800 ps
+     - 900.9 ps
+   * - release 2.0
+     - 3 (ports 3 and 4)
+     - 5 (ports 3, 4 and 5)
+   * - release 2.1
+     - 0
+     - 0
+
+With 48 trials on port 0 only, the unrepaired copy lost bursts in 6 to 19
+trials per seed over seeds 1 to 5, and the repaired copy in none over seeds 1
+to 15 at both periods. Release 2.1 passes with seeds 1 to 5 at both periods.
+Inside ``shared_lines`` on release 2.0 six of the 24 trials lose bursts and
+the run fails; its own traffic and skid drain trials still pass. The run
+takes about 100,000 cycles and 9 s, against 44,715 cycles before, under the
+bench's watchdog of 150,000. Verilator builds the bench and passes
+``shared_lines`` at 900.9 ps in 96,781 cycles.
+
+Hand-made mutations of the repaired skid, in a single port: dropping the
+search for the next oldest entry (``& ~|ahead``) was caught on five of seven
+ports at seed 1 and on the others with seeds 2 to 5; forcing ``waiting`` to
+1 in that search was caught on all seven, where the trials on port 0 alone
+caught neither. Writing 1 in place of 0 in the order update was caught by
+neither: the wrong order occurred, but the lines it moved were written
+before any replay read them, and the skid never held more than 4 entries in
+these trials.
+
 What the run does not see: how full the skid gets, so a repair with no
-margin left passes; other ports, the other bank layout after reset and other
-lanes. It does not check latency or grant order during the stream.
+margin left passes; a bank's ring wrapping or filling; ready falling during
+a replay. It does not check latency or grant order during the stream.
