@@ -18,19 +18,19 @@ tephra_ebuf,wire_length_um,885630
 tephra_ebuf-1g25,bench_close_to_line_cycles,16
 tephra_ebuf-1g25,bench_cycles,20641
 tephra_ebuf-1g25,bench_lane_gbps,320
-tephra_ebuf-1g25,cell_area_um2,16008.2
+tephra_ebuf-1g25,cell_area_um2,16707.8
 tephra_ebuf-1g25,core_area_um2,59432.9
 tephra_ebuf-1g25,die_area_um2,61805
 tephra_ebuf-1g25,excepted_endpoints,448
 tephra_ebuf-1g25,exceptions,18
-tephra_ebuf-1g25,hold_slack_ns,0.007619
+tephra_ebuf-1g25,hold_slack_ns,0.007094
 tephra_ebuf-1g25,max_delays_ns,10.8
 tephra_ebuf-1g25,period_ns,0.8
-tephra_ebuf-1g25,power_mw,89.321
-tephra_ebuf-1g25,setup_slack_ns,0.031551
-tephra_ebuf-1g25,synth_cells,67185
-tephra_ebuf-1g25,timed_endpoints,120141
-tephra_ebuf-1g25,wire_length_um,907340
+tephra_ebuf-1g25,power_mw,89.6533
+tephra_ebuf-1g25,setup_slack_ns,0.026935
+tephra_ebuf-1g25,synth_cells,72847
+tephra_ebuf-1g25,timed_endpoints,121901
+tephra_ebuf-1g25,wire_length_um,935577
 tephra_ebuf-compact,bench_close_to_line_cycles,16
 tephra_ebuf-compact,bench_cycles,20641
 tephra_ebuf-compact,bench_lane_gbps,320
