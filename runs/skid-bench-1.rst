@@ -115,6 +115,15 @@ neither: the wrong order occurred, but the lines it moved were written
 before any replay read them, and the skid never held more than 4 entries in
 these trials.
 
+Sixteen backlog trials follow (commit a754ced). Each replays bank 0 or bank
+1 of a drawn port while three to six one-word bursts and then a 16- to
+24-word burst at one word per cycle arrive for that bank, at most 6 of its
+lines. They pass on release 2.1 at 800 ps and 900.9 ps with seeds 1 to 3, two
+of them lose a burst on release 2.0, and ``shared_lines`` takes 9.7 s. A
+stuck term in the search for bank 1's next oldest entry of one port, which
+the earlier trials missed, leaves that bank's lines undrained there; the
+order-update mutants of one port still pass (run skid-mutants-1).
+
 What the run does not see: how full the skid gets, so a repair with no
 margin left passes; a bank's ring wrapping or filling; ready falling during
 a replay. It does not check latency or grant order during the stream.

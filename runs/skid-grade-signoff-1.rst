@@ -67,8 +67,8 @@ one in the register file's high half of a drop counter, which needs 65,536
 drops. Of these, the window survivors delay a write by a cycle unless the
 bank's write window is nearly full, and the order survivors reorder lines
 that the trials write before any replay reads them. The backlog trials of
-commit a754ced catch the port 5 survivor (run skid-bench-1). The bar stands
-as pending in ``signoff/pending``.
+commit a754ced catch the port 5 survivor, which brings the check to 83.3%
+(run skid-mutants-1). The bar stands as pending in ``signoff/pending``.
 
 The path report's scheduler group found no path at FF in the first run,
 because its queries' best paths all ended in the register file and went to
