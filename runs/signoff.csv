@@ -34,7 +34,7 @@ tephra_ebuf-1g25,wire_length_um,935577
 tephra_ebuf-compact,bench_close_to_line_cycles,16
 tephra_ebuf-compact,bench_cycles,20641
 tephra_ebuf-compact,bench_lane_gbps,320
-tephra_ebuf-compact,cell_area_um2,16115.7
+tephra_ebuf-compact,cell_area_um2,16862.4
 tephra_ebuf-compact,core_area_um2,52605.6
 tephra_ebuf-compact,die_area_um2,54689.4
 tephra_ebuf-compact,excepted_endpoints,448
@@ -44,9 +44,9 @@ tephra_ebuf-compact,max_delays_ns,10.8
 tephra_ebuf-compact,period_ns,0.8
 tephra_ebuf-compact,power_mw,89.4854
 tephra_ebuf-compact,setup_slack_ns,0.033086
-tephra_ebuf-compact,synth_cells,67185
+tephra_ebuf-compact,synth_cells,72847
 tephra_ebuf-compact,timed_endpoints,120141
-tephra_ebuf-compact,wire_length_um,874056
+tephra_ebuf-compact,wire_length_um,884707
 tephra_ebuf-eco1,bench_close_to_line_cycles,16
 tephra_ebuf-eco1,bench_cycles,19926
 tephra_ebuf-eco1,bench_lane_gbps,284.16

@@ -24,8 +24,10 @@ The whole run failed ``design`` (13 bench runs, at most 12), ``mutants`` and
 ``bench``, ``coverage`` and ``gatesim`` and failed ``mutants`` at 80% (24 of
 30), with the same survivors as release 2.1 (run skid-grade-signoff-1). The
 record failed on the netlist's cells and area, which the repair moved; the
-derivative's figures in ``runs/signoff.csv`` are renewed by a recording run
-of the groups that give them.
+derivative's figures in ``runs/signoff.csv`` were renewed by ``signoff run
+signoff/tephra_ebuf_compact.toml --only size,placement,routing,record
+--record`` (7 minutes; the three groups passed again): 72,847 cells, 16,862
+um2 of cells and 884,707 um of wire.
 
 .. list-table::
    :header-rows: 1
