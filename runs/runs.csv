@@ -67,3 +67,4 @@ xcheck-1,four-state check of each stage,,,,,,,,stage-xcheck on release 1.0's RTL
 skid-grade-signoff-1,make signoff-grade steps with --record (release 2.1),26.9,0.0,7.1,,0,,87887,"working build; every own check passes (insertion 298.2 ps skew 25.4 ps; 849 pins; 67.3%; scan shift; equivalence; spares; xcheck); SIGNOFF FAIL: 27 passed, mutants 80% (24 of 30) against 85%; IR 0.97%; 89.7 mW; record renewed"
 skid-compact-signoff-1,make signoff-compact (release 3.1),35.5,0.0,7.4,,0,,89475,"working build; every own check passes (insertion 304.6 ps skew 37.8 ps; 76.3%; 179 spare clusters); the whole run failed design (13 bench runs), mutants and record; design, bench, coverage and gatesim pass again on the bench with the short-burst part in shared_lines; mutants 80% (24 of 30)"
 skid-mutants-1,"signoff --only bench,mutants (release 2.1)",,,,,,,,"bench of a754ced with 16 backlog trials: mutants 83.3% (25 of 30) against 85%; survivors 22 28 (order update, port 4), 24 29 99 (write window candidates), 1 (drop counter high half)"
+skid-ci-1,CI on a clean clone (bec831f),,,,,,,,.ci/run with an empty HOME and the lock beside it: exit 0 in 1404 s (23.4 min); final DEFs of releases 1.0 to 1.3 equal their records; release 2.1 10be418c and release 3.1 66a30c80 equal the working build; short-bursts-unrepaired fails on releases 1.3 and 2.0 as it must; xcheck on three copies
