@@ -5,7 +5,6 @@ ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 TB_FILES := $(sort $(wildcard tb/*.sv))
-ECO_TB_FILES := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(TB_FILES))
 
 .PHONY: eco-src eco-synth eco-bench
 
@@ -29,8 +28,7 @@ $(ECO)/design.json: $(ECO_SRC)/applied.txt design.json flow/eco_design.py
 # BENCH ON THE PATCHED COPY
 eco-bench: $(ECO_SRC)/applied.txt
 	$(MAKE) --no-print-directory bench SIM_DIR=$(ECO)/sim \
-	  SIM_SOURCES="$(ECO_RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv \
-	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO_TB_FILES)"
+	  SIM_SOURCES="$(call copy_sim_sources,$(ECO_SRC))"
 
 # SYNTHESIS OF THE PATCHED COPY
 # The frozen synthesis script and settings; this netlist is the reference of the ECO's equivalence check.

@@ -4,7 +4,6 @@ ECO3 := $(BUILD)/eco3
 ECO3_SRC := $(ECO3)/src
 ECO3_PATCHES := $(ECO_PATCHES) eco/eco3/rtl.patch eco/eco3/tb.patch
 ECO3_RTL_FILES := $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(RTL_FILES))
-ECO3_TB_FILES := $(patsubst tb/%,$(ECO3_SRC)/tb/%,$(TB_FILES))
 
 .PHONY: eco3-src eco3-synth eco3-bench
 
@@ -28,8 +27,7 @@ $(ECO3)/design.json: $(ECO3_SRC)/applied.txt design.json flow/eco_design.py
 # BENCH ON THE PATCHED COPY
 eco3-bench: $(ECO3_SRC)/applied.txt
 	$(MAKE) --no-print-directory bench SIM_DIR=$(ECO3)/sim \
-	  SIM_SOURCES="$(ECO3_RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv \
-	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO3_TB_FILES)"
+	  SIM_SOURCES="$(call copy_sim_sources,$(ECO3_SRC))"
 
 # SYNTHESIS OF THE PATCHED COPY
 # The reference of ECO 3's equivalence check.

@@ -8,8 +8,6 @@ GRADE_FLOW := $(GRADE)/work
 GRADE_RTL_PATCH ?= grade/rtl.patch
 GRADE_SKID_PATCHES := grade/skid_rtl.patch grade/skid_tb.patch
 GRADE_PATCHES := $(ECO3_PATCHES) $(GRADE_RTL_PATCH) $(GRADE_SKID_PATCHES)
-GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
-GRADE_TB_FILES := $(patsubst tb/%,$(GRADE_SRC)/tb/%,$(TB_FILES))
 GRADE_BENCH_FILES := $(sort $(wildcard grade/tb/*_check.sv))
 GRADE_CONFIG := signoff/tephra_ebuf_1g25.toml
 GRADE_PERIOD_NS := 0.8
@@ -71,8 +69,7 @@ $(GRADE_TREE)/tree.txt: $(GRADE_SRC)/applied.txt grade/constraints/func.sdc cons
 # design, which sign-off's bench may not do, so they run here only.
 grade-bench: $(GRADE_SRC)/applied.txt
 	$(MAKE) --no-print-directory bench SIM_DIR=$(GRADE)/sim SIM_PERIOD_NS=$(GRADE_PERIOD_NS) \
-	  SIM_SOURCES="$(GRADE_RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv \
-	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(GRADE_TB_FILES) $(GRADE_BENCH_FILES)"
+	  SIM_SOURCES="$(call copy_sim_sources,$(GRADE_SRC)) $(GRADE_BENCH_FILES)"
 
 # SHORT BURSTS ON THE UNREPAIRED RTL
 # The bench's short-burst run must fail on release 1.3's RTL and on release 2.0's, which drop such bursts
@@ -93,10 +90,8 @@ short-bursts-unrepaired:
 	    patch -s -p1 --no-backup-if-mismatch -d $(UNREPAIRED)/$(release) < $$patch || exit 1; \
 	  done; \
 	  $(MAKE) --no-print-directory bench SIM_DIR=$(UNREPAIRED)/$(release)/sim SIM_RUNS=short_bursts \
-	    SIM_PERIOD_NS=$(UNREPAIRED_PERIOD_$(release)) SIM_SOURCES="$(patsubst rtl/%,$(UNREPAIRED)/$(release)/rtl/%,$(RTL_FILES)) \
-	    tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv \
-	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	    $(patsubst tb/%,$(UNREPAIRED)/$(release)/tb/%,$(TB_FILES))" > $(UNREPAIRED)/$(release)/bench.txt 2>&1 || true; \
+	    SIM_PERIOD_NS=$(UNREPAIRED_PERIOD_$(release)) SIM_SOURCES="$(call copy_sim_sources,$(UNREPAIRED)/$(release))" \
+	    > $(UNREPAIRED)/$(release)/bench.txt 2>&1 || true; \
 	  grep -q "^FAIL short_bursts" $(UNREPAIRED)/$(release)/sim/short_bursts.result \
 	    || { echo "short-bursts-unrepaired: the run does not fail on release $(release)'s RTL"; exit 1; }; \
 	  echo "short-bursts-unrepaired: release $(release) fails as it must:"; \

@@ -10,8 +10,12 @@ SIM_PLUSARGS_random := +seed=1
 SIM_XCHECK_RUN := latency
 
 # The ICG cell model is read where the kit keeps it.
-SIM_SOURCES = $(sort $(wildcard rtl/*.sv)) tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(sort $(wildcard tb/*.sv))
+SIM_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_SOURCES = $(sort $(wildcard rtl/*.sv)) $(SIM_MODELS) $(sort $(wildcard tb/*.sv))
+
+# Sources of a patched copy in folder $(1): its RTL and bench files with the same models.
+copy_sim_sources = $(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)) $(SIM_MODELS) $(patsubst tb/%,$(1)/tb/%,$(TB_FILES))
 
 SIM_COMMAND = $(SIM_TOOL) sim -f $(SIM_DIR)/files.f --top tephra_ebuf_tb --seed $(SIM_SEED) \
   --threads 1 --build-threads $(SIM_THREADS)
