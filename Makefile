@@ -229,9 +229,7 @@ XCHECK_COPY := $(XCHECK_COPY_$(CHECK_STAGE))
 .PHONY: stage-xcheck ci-xcheck
 stage-xcheck: $(if $(XCHECK_COPY),$(XCHECK_COPY)/applied.txt)
 	$(MAKE) --no-print-directory xcheck SIM_DIR=$(CHECK_OUT)/xcheck \
-	  $(if $(XCHECK_COPY),SIM_SOURCES="$(patsubst rtl/%,$(XCHECK_COPY)/rtl/%,$(RTL_FILES)) tb/models/fakeram_256x128.sv \
-	  tb/models/fakeram7_64x28.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(patsubst tb/%,$(XCHECK_COPY)/tb/%,$(TB_FILES))")
+	  $(if $(XCHECK_COPY),SIM_SOURCES="$(call copy_sim_sources,$(XCHECK_COPY))")
 
 # CI runs it on the three RTL copies of releases 1.0 to 1.3.
 ci-xcheck: eco-src eco3-src
