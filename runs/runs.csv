@@ -68,3 +68,5 @@ skid-grade-signoff-1,make signoff-grade steps with --record (release 2.1),26.9,0
 skid-compact-signoff-1,make signoff-compact (release 3.1),35.5,0.0,7.4,,0,,89475,"working build; every own check passes (insertion 304.6 ps skew 37.8 ps; 76.3%; 179 spare clusters); the whole run failed design (13 bench runs), mutants and record; design, bench, coverage and gatesim pass again on the bench with the short-burst part in shared_lines; mutants 80% (24 of 30)"
 skid-mutants-1,"signoff --only bench,mutants (release 2.1)",,,,,,,,"bench of a754ced with 16 backlog trials: mutants 83.3% (25 of 30) against 85%; survivors 22 28 (order update, port 4), 24 29 99 (write window candidates), 1 (drop counter high half)"
 skid-ci-1,CI on a clean clone (bec831f),,,,,,,,.ci/run with an empty HOME and the lock beside it: exit 0 in 1404 s (23.4 min); final DEFs of releases 1.0 to 1.3 equal their records; release 2.1 10be418c and release 3.1 66a30c80 equal the working build; short-bursts-unrepaired fails on releases 1.3 and 2.0 as it must; xcheck on three copies
+carry-bench-1,bench drop run with the counter carry trial (release 2.1),,,,,,,,"every port drops 65,600 one-word bursts with its queue full: PORT_DROPS 65607 on every port; passes at 0.8 and 0.9009 ns (166,002 and 162,580 cycles, 11.4 s and 12.9 s); fails on a copy whose port 0 drop_high never sets bit 0 (71 read against 65607)"
+carry-mutants-1,"signoff --only bench,mutants (release 2.1)",,,,,,,,"bench of b8aba10: mutants 86.7% (26 of 30) against 85%, control 95%; survivor 1 caught by the drop run; SIGNOFF FAIL only for the pending row with nothing under it, removed at 5ab8fd1; survivors 22 28 24 29 and 99 (control)"
