@@ -70,3 +70,4 @@ skid-mutants-1,"signoff --only bench,mutants (release 2.1)",,,,,,,,"bench of a75
 skid-ci-1,CI on a clean clone (bec831f),,,,,,,,.ci/run with an empty HOME and the lock beside it: exit 0 in 1404 s (23.4 min); final DEFs of releases 1.0 to 1.3 equal their records; release 2.1 10be418c and release 3.1 66a30c80 equal the working build; short-bursts-unrepaired fails on releases 1.3 and 2.0 as it must; xcheck on three copies
 carry-bench-1,bench drop run with the counter carry trial (release 2.1),,,,,,,,"every port drops 65,600 one-word bursts with its queue full: PORT_DROPS 65607 on every port; passes at 0.8 and 0.9009 ns (166,002 and 162,580 cycles, 11.4 s and 12.9 s); fails on a copy whose port 0 drop_high never sets bit 0 (71 read against 65607)"
 carry-mutants-1,"signoff --only bench,mutants (release 2.1)",,,,,,,,"bench of b8aba10: mutants 86.7% (26 of 30) against 85%, control 95%; survivor 1 caught by the drop run; SIGNOFF FAIL only for the pending row with nothing under it, removed at 5ab8fd1; survivors 22 28 24 29 and 99 (control)"
+clean-signoff-1,make signoff on a clean clone (releases 1.0 to 1.3 at 87291af; 2.1 and 3.1 at 5ab8fd1),,,,,,,,"empty build folder; own checks and xcheck in every stage; SIGNOFF PASS on all six layouts (28 or 29 groups); setup +38.1 ps on 1.0 to 1.3, +26.9 ps on 2.1, +35.5 ps on 3.1; mutants 100% on 1.0 to 1.3, 86.7% on 2.1 and 3.1; check-release-defs 4 of 4; DEFs of 2.1 and 3.1 10be418c and 66a30c80; 171 + 98 minutes"
