@@ -95,7 +95,7 @@ short-bursts-unrepaired:
 	  grep -q "^FAIL short_bursts" $(UNREPAIRED)/$(release)/sim/short_bursts.result \
 	    || { echo "short-bursts-unrepaired: the run does not fail on release $(release)'s RTL"; exit 1; }; \
 	  echo "short-bursts-unrepaired: release $(release) fails as it must:"; \
-	  grep -E "BENCH (ERROR|FAIL)" $(UNREPAIRED)/$(release)/sim/short_bursts.log | head -n 8 | cut -c 1-200;)
+	  grep -m 8 -E "BENCH (ERROR|FAIL)" $(UNREPAIRED)/$(release)/sim/short_bursts.log | cut -c 1-200;)
 
 # LAYOUT STAGES
 grade-synth: $(GRADE_TREE)/tree.txt
