@@ -318,6 +318,14 @@ The two lanes then move 284.16 Gb/s at 1.11 GHz and 320 Gb/s at 1.25 GHz. A
 lane takes at most one new segment every two cycles, so one-line segments and
 markers move at most every other cycle on a lane.
 
+A port has one segment in flight at a time. The first line of its next
+segment moves at the earliest 11 cycles after the last line of the one
+before, so a port sends a segment of n lines at most every 10 + n cycles, one
+every 11 cycles for one-line segments. Segments that close faster wait in the
+port's descriptor queue, and a sustained stream of them fills it, after which
+bursts are dropped (Drops). A port keeps up with 21.7 Gb/s when its segments
+carry about 30 bytes or more on average.
+
 
 Drops
 -----
