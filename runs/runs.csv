@@ -71,3 +71,4 @@ skid-ci-1,CI on a clean clone (bec831f),,,,,,,,.ci/run with an empty HOME and th
 carry-bench-1,bench drop run with the counter carry trial (release 2.1),,,,,,,,"every port drops 65,600 one-word bursts with its queue full: PORT_DROPS 65607 on every port; passes at 0.8 and 0.9009 ns (166,002 and 162,580 cycles, 11.4 s and 12.9 s); fails on a copy whose port 0 drop_high never sets bit 0 (71 read against 65607)"
 carry-mutants-1,"signoff --only bench,mutants (release 2.1)",,,,,,,,"bench of b8aba10: mutants 86.7% (26 of 30) against 85%, control 95%; survivor 1 caught by the drop run; SIGNOFF FAIL only for the pending row with nothing under it, removed at 5ab8fd1; survivors 22 28 24 29 and 99 (control)"
 clean-signoff-1,make signoff on a clean clone (releases 1.0 to 1.3 at 87291af; 2.1 and 3.1 at 5ab8fd1),,,,,,,,"empty build folder; own checks and xcheck in every stage; SIGNOFF PASS on all six layouts (28 or 29 groups); setup +38.1 ps on 1.0 to 1.3, +26.9 ps on 2.1, +35.5 ps on 3.1; mutants 100% on 1.0 to 1.3, 86.7% on 2.1 and 3.1; check-release-defs 4 of 4; DEFs of 2.1 and 3.1 10be418c and 66a30c80; 171 + 98 minutes"
+edge-bench-1,bench shared_lines with the window edge trials (release 2.1),,,,,,,,"trial with seven bank 0 lines outside the write window in the skid and a burst resumed behind them, two resume cycles a port: passes at 0.8 and 0.9009 ns (138,977 and 133,713 cycles); kills mutants 99 22 28 on the sign-off's mutated netlist and as hand-made mutations; 24 and 29 only move an internal write by a cycle and no pin shows them"
