@@ -79,11 +79,11 @@ ci: kit synth grade-src
 	exit $$status
 
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 to 1.3, as make rebuilds them, against the checksums of their release records.
-# The grade's and the derivative's trees now lay out the repaired skid, so releases 2.0 and 3.0 are rebuilt at
-# their own commits.
+# The final DEFs of releases 1.0 to 1.3, 2.1 and 3.1, as make rebuilds them, against the checksums of their
+# release records. Releases 2.0 and 3.0 are rebuilt at their own commits.
 RELEASE_DEFS := runs/release-1.rst=$(BUILD)/final/final.def runs/release-1.1.rst=$(ECO)/final/final.def \
-  runs/release-1.2.rst=$(ECO2)/final/final.def runs/release-1.3.rst=$(ECO3)/final/final.def
+  runs/release-1.2.rst=$(ECO2)/final/final.def runs/release-1.3.rst=$(ECO3)/final/final.def \
+  runs/release-2.1.rst=$(GRADE_FLOW)/final/final.def runs/release-3.1.rst=$(COMPACT_FLOW)/final/final.def
 
 .PHONY: check-release-defs
 check-release-defs:

@@ -14,7 +14,9 @@ pending row would fail.
 
 Each stage built its layout, its hand-off set and path record, and ran the
 own checks, the four-state check on its own RTL and then the sign-off
-command.
+command. The locked limits were not beside the clone, so every sign-off's
+``lock`` group read N/A. ``signoff lock`` passed once they were put beside
+it (record release-2.1).
 
 .. list-table::
    :header-rows: 1
@@ -85,4 +87,5 @@ equal the working build's, and both sign-offs passed their record groups.
 ``check-release-defs`` passed with 4 of 4 release DEFs equal to their
 records. The steps took 171 minutes for releases 1.0 to 1.3 and 98 minutes
 for the grade, the derivative and the DEF check. The release bars of releases
-2.1 and 3.1 have not run.
+2.1 and 3.1 ran later on the same build (records release-2.1 and
+release-3.1).

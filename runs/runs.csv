@@ -72,3 +72,5 @@ carry-bench-1,bench drop run with the counter carry trial (release 2.1),,,,,,,,"
 carry-mutants-1,"signoff --only bench,mutants (release 2.1)",,,,,,,,"bench of b8aba10: mutants 86.7% (26 of 30) against 85%, control 95%; survivor 1 caught by the drop run; SIGNOFF FAIL only for the pending row with nothing under it, removed at 5ab8fd1; survivors 22 28 24 29 and 99 (control)"
 clean-signoff-1,make signoff on a clean clone (releases 1.0 to 1.3 at 87291af; 2.1 and 3.1 at 5ab8fd1),,,,,,,,"empty build folder; own checks and xcheck in every stage; SIGNOFF PASS on all six layouts (28 or 29 groups); setup +38.1 ps on 1.0 to 1.3, +26.9 ps on 2.1, +35.5 ps on 3.1; mutants 100% on 1.0 to 1.3, 86.7% on 2.1 and 3.1; check-release-defs 4 of 4; DEFs of 2.1 and 3.1 10be418c and 66a30c80; 171 + 98 minutes"
 edge-bench-1,bench shared_lines with the window edge trials (release 2.1),,,,,,,,"trial with seven bank 0 lines outside the write window in the skid and a burst resumed behind them, two resume cycles a port: passes at 0.8 and 0.9009 ns (138,977 and 133,713 cycles); kills mutants 99 22 28 on the sign-off's mutated netlist and as hand-made mutations; 24 and 29 only move an internal write by a cycle and no pin shows them"
+release-2.1,release bars (release 2.1),26.9,0.0,7.1,0,0,40011,92358,"signoff run signoff/tephra_ebuf_1g25.toml --release on the clean clone of clean-signoff-1: at 26de881 SIGNOFF PASS (28 checks; lock N/A, no limits beside the clone; mutants 86.7%); at 79aa9d8 with the window edge trials and the limits beside it SIGNOFF PASS (29 checks), mutants 93.3% and 100%, nothing open (29 min); signoff lock LOCK PASS; final DEF 10be418c"
+release-3.1,release bars (release 3.1),35.5,0.0,7.4,0,0,40146,93254,"signoff run signoff/tephra_ebuf_compact.toml --release on the same clone: at 26de881 SIGNOFF PASS (28 checks; lock N/A; mutants 86.7%); at 79aa9d8 SIGNOFF PASS (29 checks), mutants 93.3% and 100%, nothing open (31 min); final DEF 66a30c80; pin files equal to release 3.0's"
