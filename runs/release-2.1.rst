@@ -22,7 +22,9 @@ derivative's trees, and the release bars ran again::
 
 Between 5ab8fd1 and 79aa9d8 the grade's inputs changed only in the bench
 patch. The other commits change a CI target's printing, documents and
-records. Nothing else ran beside the release bars.
+records. The rest of the two stages of ``make signoff`` (hand-off sets, own
+checks on the layouts) was not run again at 79aa9d8, because none of it
+reads the bench. Nothing else ran beside the release bars.
 
 The locked limits were not beside the clone during ``make signoff`` and the
 release bars at 26de881, so their ``lock`` group read N/A ("there is no
@@ -35,12 +37,18 @@ at 79aa9d8. No locked file changed after 87291af.
 CI
 --
 
-``.ci/run`` on a clean clone of b0c91e0 with an empty HOME passed in 24.8
-minutes (1,487 s). It rebuilt the final DEFs of releases 1.0 to 1.3 against
-their records (``check_release_defs: PASS (4 of 4 equal)``), the grade's flow
-at full size through the final repair, and showed the short-burst run fail
-on the RTL of releases 1.3 and 2.0. Since this release, ``make
-check-release-defs`` also holds release 2.1's final DEF to this record.
+``.ci/run`` on a clean clone of 429ca30, the commit that adds this record,
+with an empty HOME, passed in 30.8 minutes (1,847 s). It rebuilt the final
+DEFs of releases 1.0 to 1.3, 2.1 and 3.1 and held them to their records::
+
+  PASS  build/grade/work/final/final.def sha256 10be418c3ef8f68b, runs/release-2.1.rst gives 10be418c
+  PASS  build/compact/work/final/final.def sha256 66a30c80d61a93ad, runs/release-3.1.rst gives 66a30c80
+  check_release_defs: PASS (6 of 6 equal)
+
+It also held the derivative's synthesized netlist to the grade's (both
+cbde71e2), ran the grade's bench with the window edge trials, and showed
+the short-burst run fail on the RTL of releases 1.3 and 2.0. On b0c91e0,
+before the bench change, it had passed in 24.8 minutes.
 
 make signoff
 ------------

@@ -74,3 +74,4 @@ clean-signoff-1,make signoff on a clean clone (releases 1.0 to 1.3 at 87291af; 2
 edge-bench-1,bench shared_lines with the window edge trials (release 2.1),,,,,,,,"trial with seven bank 0 lines outside the write window in the skid and a burst resumed behind them, two resume cycles a port: passes at 0.8 and 0.9009 ns (138,977 and 133,713 cycles); kills mutants 99 22 28 on the sign-off's mutated netlist and as hand-made mutations; 24 and 29 only move an internal write by a cycle and no pin shows them"
 release-2.1,release bars (release 2.1),26.9,0.0,7.1,0,0,40011,92358,"signoff run signoff/tephra_ebuf_1g25.toml --release on the clean clone of clean-signoff-1: at 26de881 SIGNOFF PASS (28 checks; lock N/A, no limits beside the clone; mutants 86.7%); at 79aa9d8 with the window edge trials and the limits beside it SIGNOFF PASS (29 checks), mutants 93.3% and 100%, nothing open (29 min); signoff lock LOCK PASS; final DEF 10be418c"
 release-3.1,release bars (release 3.1),35.5,0.0,7.4,0,0,40146,93254,"signoff run signoff/tephra_ebuf_compact.toml --release on the same clone: at 26de881 SIGNOFF PASS (28 checks; lock N/A; mutants 86.7%); at 79aa9d8 SIGNOFF PASS (29 checks), mutants 93.3% and 100%, nothing open (31 min); final DEF 66a30c80; pin files equal to release 3.0's"
+release-ci-2.1,CI on a clean clone (429ca30),,,,,,,,".ci/run with an empty HOME: exit 0 in 1847 s (30.8 min); final DEFs of releases 1.0 to 1.3, 2.1 (10be418c) and 3.1 (66a30c80) equal their records, 6 of 6; derivative's netlist equal to the grade's (cbde71e2); short-bursts-unrepaired fails on 1.3 and 2.0 as it must"
