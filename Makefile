@@ -28,6 +28,7 @@ include tools/grade.mk
 include tools/grade_unit.mk
 include tools/grade_formal.mk
 include tools/compact.mk
+include tools/rev.mk
 
 # REFERENCE MODEL AND PROTOCOL MODELS
 model-test:
@@ -58,14 +59,15 @@ $(CHECK_LAYOUT)/layout.png: $(CHECK_DEF) flow/layout_picture.tcl
 	  openroad -no_init -threads 1 -exit flow/layout_picture.tcl > $(@D)/layout_picture.log 2>&1 \
 	  || (tail -20 $(@D)/layout_picture.log; exit 1)
 
-# The function groups, the grade's part and the derivative's part need no release layout, so they start with the
-# kit and run beside the release chain, each on a thread count of its own and with its own log. All must pass.
-# The grade's patched copy, which both layouts read, is made before they start. The derivative's netlist is then
-# held to the grade's.
-CI_SIDE_JOBS := function grade compact
+# The function groups, the grade's part, the derivative's part and the 1.11 GHz revision's part need no release
+# layout, so they start with the kit and run beside the release chain, each on a thread count of its own and with
+# its own log. All must pass. The grade's patched copy, which the grade's and the derivative's layouts read, is
+# made before they start. The derivative's netlist is then held to the grade's.
+CI_SIDE_JOBS := function grade compact rev
 CI_SIDE_TARGET_function := signoff-function
 CI_SIDE_TARGET_grade := ci-grade
 CI_SIDE_TARGET_compact := ci-compact
+CI_SIDE_TARGET_rev := ci-rev
 
 ci: kit synth grade-src
 	mkdir -p $(BUILD)/logs
@@ -79,11 +81,12 @@ ci: kit synth grade-src
 	exit $$status
 
 # RELEASED LAYOUTS
-# The final DEFs of releases 1.0 to 1.3, 2.1 and 3.1, as make rebuilds them, against the checksums of their
+# The final DEFs of releases 1.0 to 1.4, 2.1 and 3.1, as make rebuilds them, against the checksums of their
 # release records. Releases 2.0 and 3.0 are rebuilt at their own commits.
 RELEASE_DEFS := runs/release-1.rst=$(BUILD)/final/final.def runs/release-1.1.rst=$(ECO)/final/final.def \
   runs/release-1.2.rst=$(ECO2)/final/final.def runs/release-1.3.rst=$(ECO3)/final/final.def \
-  runs/release-2.1.rst=$(GRADE_FLOW)/final/final.def runs/release-3.1.rst=$(COMPACT_FLOW)/final/final.def
+  runs/release-1.4.rst=$(REV_FLOW)/final/final.def runs/release-2.1.rst=$(GRADE_FLOW)/final/final.def \
+  runs/release-3.1.rst=$(COMPACT_FLOW)/final/final.def
 
 .PHONY: check-release-defs
 check-release-defs:
@@ -187,6 +190,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-rev || status=1; \
 	$(MAKE) --no-print-directory check-release-defs || status=1; \
 	exit $$status
 

@@ -48,14 +48,16 @@ $(GRADE)/design.json: $(GRADE_SRC)/applied.txt design.json flow/eco_design.py
 
 # FLOW TREE
 # The links are absolute, since the build folder may itself be a link. The derivative's tree is made the same
-# way: $(call flow_tree,TREE,BUILD FOLDER) with the grade's patched copy and constraints.
+# way: $(call flow_tree,TREE,BUILD FOLDER) with the grade's patched copy and constraints. The 1.11 GHz
+# revision passes its own copy and functional constraints as the third and fourth arguments.
 define flow_tree
 	rm -rf $(1) && mkdir -p $(1)/constraints $(2)
 	for name in $(GRADE_LINKS); do ln -s $(CURDIR)/$$name $(1)/$$name; done
-	ln -s $(abspath $(GRADE_SRC))/rtl $(1)/rtl
-	ln -s $(abspath $(GRADE_SRC))/tb $(1)/tb
+	ln -s $(abspath $(or $(3),$(GRADE_SRC)))/rtl $(1)/rtl
+	ln -s $(abspath $(or $(3),$(GRADE_SRC)))/tb $(1)/tb
 	ln -s $(abspath $(2)) $(1)/build
-	cp grade/constraints/func.sdc constraints/shift.sdc $(1)/constraints/
+	cp $(or $(4),grade/constraints/func.sdc) $(1)/constraints/func.sdc
+	cp constraints/shift.sdc $(1)/constraints/
 	ls -l $(1) > $(1)/tree.txt
 endef
 
@@ -73,10 +75,11 @@ grade-bench: $(GRADE_SRC)/applied.txt
 
 # SHORT BURSTS ON THE UNREPAIRED RTL
 # The bench's short-burst run must fail on release 1.3's RTL and on release 2.0's, which drop such bursts
-# while their bank is replayed. Each copy is made afresh with the run's patch on top.
+# while their bank is replayed. Each copy is made afresh with the run's patch on top; release 1.3's runs with the
+# 1.11 GHz revision's streams at 900.9 ps.
 UNREPAIRED := $(GRADE)/unrepaired
 UNREPAIRED_RELEASES := 1.3 2.0
-UNREPAIRED_PATCHES_1.3 := $(ECO3_PATCHES) grade/skid_tb.patch
+UNREPAIRED_PATCHES_1.3 := $(ECO3_PATCHES) grade/skid_tb.patch rev/skid_tb.patch
 UNREPAIRED_PATCHES_2.0 := $(ECO3_PATCHES) $(GRADE_RTL_PATCH) grade/skid_tb.patch
 UNREPAIRED_PERIOD_1.3 := $(SIM_PERIOD_NS)
 UNREPAIRED_PERIOD_2.0 := $(GRADE_PERIOD_NS)
