@@ -112,6 +112,7 @@ RATE_SEARCH := $(REV)/rate_search
 RATE_SEARCH_COPY ?= $(REV_SRC)
 RATE_SEARCH_JOBS ?= 12
 RATE_SEARCH_LISTS ?= single mixed front
+RATE_SEARCH_EVERY ?= 1
 
 .PHONY: rate-search
 rate-search: $(if $(filter $(REV_SRC),$(RATE_SEARCH_COPY)),$(REV_SRC)/applied.txt)
@@ -124,4 +125,4 @@ rate-search: $(if $(filter $(REV_SRC),$(RATE_SEARCH_COPY)),$(REV_SRC)/applied.tx
 	  $(patsubst rtl/%,$(RATE_SEARCH)/rtl/%,$(RTL_FILES)) $(SIM_MODELS) $(RATE_SEARCH)/tb/tephra_ebuf_tb.sv \
 	  > $(RATE_SEARCH)/build.log 2>&1 || { tail -20 $(RATE_SEARCH)/build.log; exit 1; }
 	$(PYTHON) tools/rate_search.py --bench $(RATE_SEARCH)/obj/bench --out $(RATE_SEARCH) --jobs $(RATE_SEARCH_JOBS) \
-	  --lists $(RATE_SEARCH_LISTS) | tee $(RATE_SEARCH)/summary.txt
+	  --lists $(RATE_SEARCH_LISTS) --every $(RATE_SEARCH_EVERY) | tee $(RATE_SEARCH)/summary.txt
