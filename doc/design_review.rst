@@ -786,11 +786,17 @@ Repaired write skid).
        oldest entry, fills six more lines and puts one line in the other
        bank, and the next line finds 8 held.
      - The bank's oldest entry takes updates while a replay read holds its
-       port, and a younger copy of the line wins. The plan counts entries
-       held at an arrival (7) and states the corner that the count leaves
-       open at 1.11 GHz. The releases with the repaired skid run at 1.25 GHz.
-     - ``short_bursts``, with 24 random trials (run skid-bench-1); the
-       review's search at 1.25 GHz found at most 7 held at an arrival
+       port, and a younger copy of the line wins. The interface
+       specification defines a stream at 21.7 Gb/s burst by burst and covers
+       bursts of at most 16 words. For those streams the plan counts at most
+       29 words in the window at either clock, so at most 7 entries held at
+       an arrival, and the other bank's lines come before the replayed
+       bank's, which closes the corner at 1.11 GHz (release 1.4).
+     - ``short_bursts``, with 24 random trials (run skid-bench-1) and, in
+       release 1.4's bench, streams of 6 to 16 words and the densest mixed
+       stream at 900.9 ps; ``make rate-search`` at both clocks (run
+       rate-search-1). A line pushed twice around a window's first cycle
+       is covered by the search only
    * - S2
      - high
      - A one-word segment that updates an older entry and then drops on the

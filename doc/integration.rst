@@ -153,9 +153,10 @@ Spare cells and metal-only changes
 
 Release 1.2 is the layout for the chip's base-layer tape-out. It is release
 1.1 with clusters of spare cells added, and its function, pins, pin order
-and outline are those of release 1.1. Every later change to the 1.11 GHz part
-is metal-only. It changes only wires and vias, and takes any gate or flop that
-it needs from the spare cells.
+and outline are those of release 1.1. Every later change on release 1.2's
+base layers is metal-only. It changes only wires and vias, and takes any gate
+or flop that it needs from the spare cells. Release 1.4 leaves those base
+layers (see 1.11 GHz part on new base layers).
 
 A cluster is 13 cells that abut in one row, always in the same order. The
 clusters stand on a grid of about 20 um over the standard-cell rows and of
@@ -284,6 +285,33 @@ release, so software that relies on the disable closing an open burst must
 learn the chip's revision in some other way.
 
 
+1.11 GHz part on new base layers
+--------------------------------
+
+Release 1.4 is the 1.11 GHz part with the repaired write skid, which release
+1.3 cannot take in metal. It runs ``clk_core`` at 900.9 ps with release
+1.3's port budgets, insertion and skew limits, ``clk_apb``, APB budget and
+scan shift. Its pins, pin order, LEF pins and outline (202.986 x 304.479 um)
+are those of release 1.0, so the chip floorplan places it as before.
+
+Release 1.4 is a new set of base layers with a full mask set of its own, laid
+out from release 2.1's RTL, and is not a change on the masks of releases 1.0
+to 1.3. Its timing views are made from its own routed layout at 900.9 ps, and
+a chip-level run must take them and not those of release 1.3 or 2.1.
+Software sees release 1.3's registers, and ``ID`` reads the same value. Two
+things differ from release 1.3: short bursts no longer drop while their bank
+is replayed (interface specification, Drops), and the counters are the
+grade's split counters. If ``PORT_BURSTS`` holds 0x0000FFFF and a burst is
+counted in core cycle c, a read performed in cycle c + 1 returns 0x0000FFFF,
+where release 1.3 returns 0x00010000, and a read from c + 2 on returns
+0x00010000 (see Counters in the interface specification).
+
+Release 1.4 holds 126 spare clusters on release 1.2's grid, placed with its
+logic as in release 2.1, so only its own spare map describes them. Its
+hand-off set is built into ``build/rev/work/handoff`` and held to release
+1.0's pins and outline.
+
+
 1.25 GHz grade
 --------------
 
@@ -399,8 +427,9 @@ CHECK_STAGE=eco2`` builds release 1.2's from ECO 2's into
 ``build/eco2/handoff``. ``make handoff CHECK_STAGE=eco`` builds release 1.1's
 from ECO 1's routed database into ``build/eco/handoff``, and ``make handoff``
 builds release 1.0's from its final routed database into ``build/handoff``.
-``make signoff`` also builds release 2.0's set from the grade's final
-database into ``build/grade/work/handoff``.
+``make signoff`` also builds release 2.1's set from the grade's final
+database into ``build/grade/work/handoff`` and release 1.4's from its own into
+``build/rev/work/handoff``.
 Every file of a set lies in one folder, and ``files.sha256`` there lists each
 file with its SHA-256 in the format that ``sha256sum -c`` reads. No ECO moves a
 pin, so the pin files and the pins and size of the LEF of releases 1.1, 1.2 and

@@ -26,8 +26,8 @@ from 0 to 1.
    * - ``clk_core``
      - in
      - 1
-     - core clock, 1.11 GHz in releases 1.0 to 1.3 and 1.25 GHz in release
-       2.0
+     - core clock, 1.11 GHz in releases 1.0 to 1.4 and 1.25 GHz in releases
+       2.0, 2.1, 3.0 and 3.1
    * - ``clk_apb``
      - in
      - 1
@@ -196,7 +196,8 @@ belongs to.
 
 The last rule follows from the RTL, in which each port copies the one
 ``CTRL`` register into a flop of its own on the ungated core clock, and an
-assertion in the testbench of the 1.25 GHz grade checks it in every cycle.
+assertion in the testbench of the split-counter releases (1.4, 2.0, 2.1, 3.0
+and 3.1) checks it in every cycle.
 
 Release 1.3 brings the close at the disable. In release 1.2 and earlier a
 burst in progress when its port was disabled completed normally, and the
@@ -336,9 +337,19 @@ free. Every descriptor closed and not yet granted holds an entry. The skid
 holds ``SKID_LINES`` = 8 bank lines. Lines for a bank line that is already
 waiting share its entry, except the bank's oldest entry outside a replay read
 of that bank, and the replay of one bank does not hold the other bank's
-lines, so the skid rides out the longest replay of a bank at 21.7 Gb/s
-whatever the burst lengths. A burst that arrives at one word per cycle while its bank replays
-a long segment can fill it, so such a burst may drop even with ready high.
+lines.
+
+A port's stream is at 21.7 Gb/s when, for each burst of n words, the next
+burst starts at least n / 0.61 core cycles after the burst's first word and
+at least n / 0.61 - n cycles after its last word (n / 0.54 and
+n / 0.54 - n at 1.25 GHz). For a burst at one word per cycle the two bounds
+are the same. The skid rides out the longest replay of a bank for every
+stream at 21.7 Gb/s whose bursts are at most 16 words long, with ready high,
+whatever the lengths of the bursts up to 16 words and the spacing of their
+words. A longer burst may arrive at one word per cycle, and from 30 words
+such a burst can fill the skid while its bank replays a 512-byte segment, so
+it may drop even with ready high and within 21.7 Gb/s. Bursts of 17 to 29
+words are not covered (plan, Skid depth).
 The outcome at the lanes depends on what of the burst is already queued.
 
 In releases 1.0 to 1.3, 2.0 and 3.0 every segment's partial last line takes
@@ -404,14 +415,17 @@ Every burst that is not ignored is counted once, in ``PORT_BURSTS`` or in
 ``PORT_DROPS``. A dropped burst counts only as a drop, even if it carried
 ``err``.
 
-At 1.25 GHz a counter carries into bit 16 one core cycle after the increment
+In releases 1.4, 2.0, 2.1, 3.0 and 3.1, whose counters are split at bit 16, a
+counter carries into bit 16 one core cycle after the increment
 that takes bits 15:0 from 0xFFFF to 0x0000. A read performed in that cycle
 (the carry cycle) returns the value before the increment, for example
 0x0000FFFF in place of 0x00010000, and a read from the next cycle on returns
 the new value. The value returned in the carry cycle is one that the counter
 held during the read's transfer, and no read returns a value made of two
-different counts. At 1.11 GHz, and at 1.25 GHz outside a carry cycle, an
-increment shows in a read performed in the next core cycle.
+different counts. In releases 1.0 to 1.3, and in the others outside a carry
+cycle, an increment shows in a read performed in the next core cycle. Release
+1.4 is the 1.11 GHz part with the split counters, so its carry cycle differs
+from release 1.3's reads.
 
 
 Resets
@@ -577,7 +591,8 @@ live view. It reads 0x02010000 after reset and whenever the port holds no
 descriptor and no unread word.
 
 A read returns the value held at the start of the core cycle that performs
-it, except for a counter read in a carry cycle at 1.25 GHz (see Counters). A
+it, except for a counter read in a carry cycle of the split counters (see
+Counters). A
 write takes effect at the end of that cycle, and the transfer completes
 after it.
 
@@ -604,7 +619,7 @@ Contention and ordering
        age
    * - a read and a skid write on one bank
      - the read goes first, and the line waits in the skid. The skid drains at
-       most one line per cycle. From release 2.1 the other bank's lines keep
+       most one line per cycle. From releases 1.4 and 2.1 the other bank's lines keep
        draining meanwhile. Bank 1 takes a line only in a cycle in which bank
        0 has none ready (its oldest line in its write window and no replay
        read), also when bank 0 reads its head line in that cycle instead

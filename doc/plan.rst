@@ -245,7 +245,7 @@ Skid and bank port
 ~~~~~~~~~~~~~~~~~~
 
 Every completed line (full, or the partial last line of a segment) enters the
-port's skid with its bank and line address. From release 2.1 the skid holds
+port's skid with its bank and line address. From releases 1.4 and 2.1 the skid holds
 ``SKID_LINES`` entries, each a bank line waiting for its bank, with the number
 of segments that end in it. A line for a bank line that a waiting entry
 already holds updates that entry, its data and its end count, so short
@@ -395,7 +395,7 @@ The bank named by a port's head descriptor requests when three things hold:
 - every line of the head segment has been written from the skid into the bank
   (a segment counts as complete one cycle after the write of the skid entry
   that holds its last line, which carries the segment in its end count from
-  release 2.1 and in a last-of-segment tag before),
+  releases 1.4 and 2.1 and in a last-of-segment tag before),
 - the segment's first line is valid in the bank's read register,
 - the port has no segment in flight.
 
@@ -535,41 +535,83 @@ Skid depth
 
 A port at 21.7 Gb/s brings one word every 32 / 21.7 = 1.47 ns, which is 0.61
 words per cycle of ``clk_core`` at 1.11 GHz and 0.54 at 1.25 GHz, and a full
-128-bit line every 6.55 or 7.37 cycles. The longest replay reads 33 bank
-lines (a 512-byte segment that starts past the first word of a line), with
-its head-line read ahead of it, and the bank port is busy for those 33
-cycles. We size the skid of release 2.1 by the entries that can be held at
-the start of a cycle in which a line arrives, since a line that finds all
-``SKID_LINES`` held drops its burst:
+128-bit line every 6.55 or 7.37 cycles. The interface specification (Drops)
+takes a stream to be at 21.7 Gb/s when, for each burst of n words, the next
+burst starts at least n / 0.61 cycles (n / 0.54 at 1.25 GHz) after the
+burst's first word and at least that less n after its last word. The bound is
+set per burst, so a burst at one word per cycle is always allowed, and a
+burst whose words are spaced out loses none of the gap after it.
 
-- Words of the replayed bank that arrive in the window touch at most
-  ceil((n + 3) / 4) bank lines for n words. A stream at 21.7 Gb/s brings at
-  most 21 words in the window at 1.11 GHz (bursts of 3 words every 5 cycles)
-  and 19 at 1.25 GHz, so at most 6 lines. Short segments that share a line
-  update its entry, also the bank's oldest while the replay reads, so the
-  burst length does not matter.
-- Lines of the other bank leave the skid as they come, one per cycle, since
-  the replayed bank writes nothing. One of them waits at most, or two in a
-  cycle in which that bank reads its head line again after a write to it.
+The longest replay reads 33 bank lines (a 512-byte segment that starts past
+the first word of a line). The bank port is busy for those 33 cycles and for
+the head-line read of the bank's next segment right after them, so the bank
+writes nothing for at most 34 cycles, and a line pushed in the cycle before
+them waits too. The lines that can be held together therefore come from the
+words of at most 35 cycles. We size the skid of releases 1.4, 2.1 and 3.1 by
+the entries held at the start of a cycle in which a line arrives, since a line
+that finds all ``SKID_LINES`` held drops its burst:
 
-That is 7 entries held at an arrival, one less than ``SKID_LINES`` = 8, so the
-skid rides out the longest replay of a bank at 21.7 Gb/s whatever the burst
-lengths. The count leaves one corner open at 1.11 GHz: six lines of the
-replayed bank need 18 of its words, and two waiting lines of the other bank
-with a further arrival need three more, which 21 words allow at 1.11 GHz but
-not the 19 of 1.25 GHz. A review search over the plan's rules before the
-oldest entry could be updated found at most 7 entries held at an arrival at
-1.25 GHz and a drop at 1.11 GHz (review case S1). At the interface's peak of
-one word per cycle a line comes every 4 cycles, and a port that sends at that
-peak through a whole replay of the bank it is writing can still drop its
-burst.
+- n words of the replayed bank touch at most ceil((n + 3) / 4) bank lines.
+  The most words that a stream at 21.7 Gb/s with bursts of at most 16 words
+  brings in 35 cycles is 27 at 1.11 GHz (bursts of 1, 1, 3, 3, 3 and 16
+  words at one word per cycle, each as early as the bound allows) and 26 at
+  1.25 GHz. It stays at 29 or fewer up to 38 cycles at 1.11 GHz and 40 at
+  1.25 GHz, so three cycles more at either end of the window change nothing.
+  The counts come from an exhaustive search over such streams, bursts at one
+  word per cycle, every start cycle and every length from 1 to 16 words
+  (``model/window_words.py``). A burst whose words are spaced out brings no
+  more words into a window than one at one word per cycle, since the bound
+  after its last word keeps the gap that its length sets. 29 words
+  touch at most 8 lines, so a line of the replayed bank that arrives finds
+  at most 7 of them held. Short segments that share a line update its entry,
+  also the bank's oldest while the replay reads.
+- A new segment takes the bank with more free lines. The replayed bank frees
+  a line in every cycle of the replay and a port fills at most a quarter of a
+  line per cycle, so once the port's segments go to the replayed bank in a
+  window they stay there. The other bank's lines leave the skid as they come,
+  one per cycle, since the replayed bank writes nothing, so only the last of
+  them can still wait, for one cycle, or two when that bank reads its head
+  line again after a write to it, and that is before the replayed bank's
+  lines of the window arrive. A line of the other bank that waits while the
+  replayed bank holds 7 lines would need both banks' words in the same
+  35 cycles, which the count above then leaves fewer of.
+
+That is at most 7 entries held at an arrival, one less than ``SKID_LINES`` =
+8, at both clocks, so the skid rides out the longest replay of a bank for
+every stream at 21.7 Gb/s with bursts of at most 16 words. Longer bursts at
+one word per cycle bring more words into a window, so the count bounds the
+burst length. It closes the corner that review case S1 found at 1.11 GHz for
+these streams: six lines of the replayed bank and two waiting lines of the
+other bank at one arrival cannot meet, because the other bank's lines come
+before the replayed bank's in a window.
+
+A burst of more than 16 words is not covered. From 30 words at one word per
+cycle a single burst touches 9 lines of its bank within the window, so it can
+find 8 held and drop even with ready high. Bursts of 17 to 29 words are left
+out because the count above does not bound them with room, not because a drop
+was seen. A search of the RTL in the bench (``short_bursts`` with a stream set
+by the run's arguments, at 900.9 ps and 800 ps, run rate-search-1) dropped
+bursts of 30 and 32 words at one word per cycle spaced to the port rate, at
+both clocks, and none of 1 to 29 words. The same search ran 16,000 mixed
+streams of 1- to 4-word bursts ahead of each burst of 1 to 16 words, with
+the replay starting at every cycle of a round of the stream, and lost no
+burst at either clock. The bench's short-burst part at 900.9 ps (release 1.4)
+runs the longer bursts of 6 to 16 words and the densest mixed stream above,
+each at four starts of the replay, in its ``random`` run.
+
+The count rests on two facts of the RTL that no proof checks: a bank writes
+nothing for at most 34 cycles in a replay, and a new segment keeps to the
+replayed bank once it has taken it in a window. A line of the replayed bank
+pushed twice around the first cycle of a window, once before the replay
+reads and once in its first read, would take two entries, and the count
+covers that only through the search.
 
 The FIFO of the earlier releases holds the same 8 lines but meets this only
 for full lines. Every short segment's partial last line takes an entry, and
 lines of the bank that is not read wait behind the replayed bank's head, so
 one-word bursts every second cycle fill it in 16 cycles of a replay. The
 bench run ``short_bursts`` drops 9 of 40 such bursts on releases 1.3 and 2.0
-and none on release 2.1 (run skid-bench-1). No depth in the allowed 2 to 12
+and none on releases 1.4 and 2.1 (runs skid-bench-1 and rev-signoff-1). No depth in the allowed 2 to 12
 covers one-word bursts in that skid.
 
 The depth is set within 2 to 12 to come nearest 80,000 placed instances.
@@ -2211,14 +2253,32 @@ its 850 gates). The clusters also stand on a 20 um grid across the die, with
 at most a few of them near each port's skid, while the repair's logic sits
 with the skid's flops and their 128-bit multiplexer.
 
-A repair of the 1.11 GHz part needs new base layers. Release 2.1 carries the
-repaired function on release 1.3's outline, pins and pin order, and its
-timing at 800 ps covers 900.9 ps, but its counters are the grade's split
-ones and it is signed off against the grade's limits only. A base-layer
-revision of release 1.3 would lay out release 1.3's RTL with the repaired
-skid in release 1.0's flow and sign it off against the 1.11 GHz limits. We
-have built neither for the 1.11 GHz part, so release 1.3 keeps the fault,
-which the README lists.
+The 1.11 GHz part's repair therefore comes on new base layers, as release 1.4.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is the 1.11 GHz part with the repaired skid. It lays out release
+2.1's RTL, file for file (``make rev-same-rtl``), synthesized at 900.9 ps, on
+release 2.1's outline, pins, pin order, floorplan, power grid and spare grid
+(release 1.2's grid), with release 1.0's flow in a tree of its own
+(``tools/rev.mk``). It is signed off against the 1.11 GHz limits and
+set-up of releases 1.0 to 1.3. We took release 2.1's RTL rather than release
+1.3's RTL with the repaired skid, because release 2.1's RTL is the repaired
+function that the grade's benches, mutants and layouts have already tried,
+and a third copy of the function would need its own. Its function is
+therefore release 2.1's: release 1.3's with the repaired skid, the registered
+skid head and the split counters. A counter read in the carry cycle returns
+the value before the increment, where release 1.3 returns the new one
+(interface specification, Counters). No other difference shows at the pins.
+
+Synthesis at 900.9 ps gives 72,721 cells with 28,697 registers, against
+72,871 at 800 ps, and the same starting utilization of 64.6%. The flow's
+placement ended at +16.8 ps at SS before its repair and +31.5 ps after it,
+and the final repair at +69.6 ps of setup at SS and +9.6 ps of hold at FF
+(run rev-flow-1). Its bench (``rev/skid_tb.patch``) adds the streams of
+longer bursts and the densest mixed stream of Skid depth to the short-burst
+run and to the ``random`` run.
 
 Verification of the repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2232,6 +2292,19 @@ Verification of the repair
   standalone run to fail on release 1.3's and release 2.0's RTL
   (``short-bursts-unrepaired``), and sign-off runs ``shared_lines`` on
   release 2.1's.
+- Release 1.4's bench adds ``rev/skid_tb.patch`` at 900.9 ps: bursts of 6, 8,
+  12, 13 and 16 words at one word per cycle, each spaced to the port rate, and
+  the densest mixed stream of Skid depth (1, 1, 3, 3, 3 and 16 words), each at
+  four rises of ready spread over a round of the stream. They take about
+  38,000 cycles, which ``shared_lines`` (133,713 cycles at 900.9 ps) has no
+  room for under the locked bench's 150,000-cycle watchdog, so the ``random``
+  run carries them in sign-off, and the standalone ``+test=short_bursts``
+  runs them after the fixed streams. CI's run on release 1.3's RTL carries
+  them, at 900.9 ps.
+- ``make rate-search`` (outside CI) runs the short-burst run over 30,400
+  streams at each clock with ``rev/rate_search_tb.patch`` and
+  ``tools/rate_search.py``, and fails on a lost burst of a stream whose bursts
+  are at most 16 words (run rate-search-1).
 - The locked bench's twelve runs and the grade's enable-copy checker pass on
   the repaired RTL unchanged, and the reference model and the bank pipeline
   model follow the repaired skid.

@@ -75,3 +75,7 @@ edge-bench-1,bench shared_lines with the window edge trials (release 2.1),,,,,,,
 release-2.1,release bars (release 2.1),26.9,0.0,7.1,0,0,40011,92358,"signoff run signoff/tephra_ebuf_1g25.toml --release on the clean clone of clean-signoff-1: at 26de881 SIGNOFF PASS (28 checks; lock N/A, no limits beside the clone; mutants 86.7%); at 79aa9d8 with the window edge trials and the limits beside it SIGNOFF PASS (29 checks), mutants 93.3% and 100%, nothing open (29 min); signoff lock LOCK PASS; final DEF 10be418c"
 release-3.1,release bars (release 3.1),35.5,0.0,7.4,0,0,40146,93254,"signoff run signoff/tephra_ebuf_compact.toml --release on the same clone: at 26de881 SIGNOFF PASS (28 checks; lock N/A; mutants 86.7%); at 79aa9d8 SIGNOFF PASS (29 checks), mutants 93.3% and 100%, nothing open (31 min); final DEF 66a30c80; pin files equal to release 3.0's"
 release-ci-2.1,CI on a clean clone (429ca30),,,,,,,,".ci/run with an empty HOME: exit 0 in 1847 s (30.8 min); final DEFs of releases 1.0 to 1.3, 2.1 (10be418c) and 3.1 (66a30c80) equal their records, 6 of 6; derivative's netlist equal to the grade's (cbde71e2); short-bursts-unrepaired fails on 1.3 and 2.0 as it must"
+rev-flow-1,flow through the final repair (release 1.4 at 900.9 ps),69.57,0.0,9.63,0,0,40024,,"release 2.1's RTL synthesized at 900.9 ps (72,721 cells, 28,697 registers), starting utilization 64.6%; placement +16.8 ps, after its repair +31.5 ps, tree +31.95 ps; route check PASS with 0 router markers"
+rate-search-1,short-burst search at 900.9 and 800 ps (release 2.1's RTL),,,,,,,,"36,400 streams at each clock; no lost burst with bursts of at most 29 words; 30- and 32-word bursts at one word per cycle within the port rate drop at both clocks; model/window_words.py: at most 27 words in 35 cycles at 1.11 GHz and 26 at 1.25 GHz with bursts of at most 16 words; the tool fails on release 1.3's RTL"
+rev-signoff-1,make signoff-rev (release 1.4),74.1,0.0,5.4,0,0,,92071,"own checks, read-back and four-state check pass; sign-off FAIL: shared_lines stopped by the 150,000-cycle watchdog after the new streams, and no record row"
+rev-signoff-2,signoff run signoff/tephra_ebuf_rev.toml --record (release 1.4),74.1,0.0,5.4,0,0,,92071,"SIGNOFF PASS tephra_ebuf-1g11, 28 groups; IR 0.95%; 87.5 mW; 284.16 Gb/s; lines 98.6%, branches 97.8%; mutants 93.3% (24 and 29 survive) and 100%; final DEF 54a328b9; 32 min"

@@ -15,6 +15,22 @@ tephra_ebuf,setup_slack_ns,0.038114
 tephra_ebuf,synth_cells,65526
 tephra_ebuf,timed_endpoints,119646
 tephra_ebuf,wire_length_um,885630
+tephra_ebuf-1g11,bench_close_to_line_cycles,16
+tephra_ebuf-1g11,bench_cycles,19926
+tephra_ebuf-1g11,bench_lane_gbps,284.16
+tephra_ebuf-1g11,cell_area_um2,16720.4
+tephra_ebuf-1g11,core_area_um2,59432.9
+tephra_ebuf-1g11,die_area_um2,61805
+tephra_ebuf-1g11,excepted_endpoints,450
+tephra_ebuf-1g11,exceptions,18
+tephra_ebuf-1g11,hold_slack_ns,0.005425
+tephra_ebuf-1g11,max_delays_ns,10.9009
+tephra_ebuf-1g11,period_ns,0.9009
+tephra_ebuf-1g11,power_mw,87.5077
+tephra_ebuf-1g11,setup_slack_ns,0.074065
+tephra_ebuf-1g11,synth_cells,72697
+tephra_ebuf-1g11,timed_endpoints,121902
+tephra_ebuf-1g11,wire_length_um,930598
 tephra_ebuf-1g25,bench_close_to_line_cycles,16
 tephra_ebuf-1g25,bench_cycles,20641
 tephra_ebuf-1g25,bench_lane_gbps,320
