@@ -15,12 +15,7 @@ $(ECO)/src.sha256: FORCE
 	@$(STAMP) $@ $(ECO_PATCHES) $(RTL_FILES) $(TB_FILES)
 
 $(ECO_SRC)/applied.txt: $(ECO)/src.sha256
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done > $@
-	@cat $@
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES),eco)
 
 $(ECO)/design.json: $(ECO_SRC)/applied.txt design.json flow/eco_design.py
 	$(PYTHON) flow/eco_design.py design.json --source $(ECO_SRC) --out $@

@@ -14,12 +14,7 @@ $(ECO3)/src.sha256: FORCE
 	@$(STAMP) $@ $(ECO3_PATCHES) $(RTL_FILES) $(TB_FILES)
 
 $(ECO3_SRC)/applied.txt: $(ECO3)/src.sha256
-	rm -rf $(ECO3_SRC) && mkdir -p $(ECO3_SRC)
-	cp -r rtl tb $(ECO3_SRC)/
-	for patch in $(ECO3_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO3_SRC) < $$patch || { echo "eco3: $$patch does not apply"; exit 1; }; \
-	done > $@
-	@cat $@
+	$(call patched_copy,$(ECO3_SRC),$(ECO3_PATCHES),eco3)
 
 $(ECO3)/design.json: $(ECO3_SRC)/applied.txt design.json flow/eco_design.py
 	$(PYTHON) flow/eco_design.py design.json --source $(ECO3_SRC) --out $@

@@ -35,12 +35,7 @@ $(GRADE)/src.sha256: FORCE
 	@$(STAMP) $@ $(GRADE_PATCHES) $(RTL_FILES) $(TB_FILES)
 
 $(GRADE_SRC)/applied.txt: $(GRADE)/src.sha256
-	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
-	cp -r rtl tb $(GRADE_SRC)/
-	for patch in $(GRADE_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || { echo "grade: $$patch does not apply"; exit 1; }; \
-	done > $@
-	@cat $@
+	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),grade)
 
 $(GRADE)/design.json: $(GRADE_SRC)/applied.txt design.json flow/eco_design.py
 	$(PYTHON) flow/eco_design.py design.json --source $(GRADE_SRC) --out $@ --period clk_core=$(GRADE_PERIOD_NS) \

@@ -24,12 +24,7 @@ $(REV)/src.sha256: FORCE
 	@$(STAMP) $@ $(REV_PATCHES) $(RTL_FILES) $(TB_FILES)
 
 $(REV_SRC)/applied.txt: $(REV)/src.sha256
-	rm -rf $(REV_SRC) && mkdir -p $(REV_SRC)
-	cp -r rtl tb $(REV_SRC)/
-	for patch in $(REV_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(REV_SRC) < $$patch || { echo "rev: $$patch does not apply"; exit 1; }; \
-	done > $@
-	@cat $@
+	$(call patched_copy,$(REV_SRC),$(REV_PATCHES),rev)
 
 $(REV)/design.json: $(REV_SRC)/applied.txt design.json flow/eco_design.py
 	$(PYTHON) flow/eco_design.py design.json --source $(REV_SRC) --out $@ --period clk_core=$(REV_PERIOD_NS) \

@@ -17,6 +17,17 @@ SIM_SOURCES = $(sort $(wildcard rtl/*.sv)) $(SIM_MODELS) $(sort $(wildcard tb/*.
 # Sources of a patched copy in folder $(1): its RTL and bench files with the same models.
 copy_sim_sources = $(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)) $(SIM_MODELS) $(patsubst tb/%,$(1)/tb/%,$(TB_FILES))
 
+# A patched copy in folder $(1): this checkout's rtl/ and tb/ with the patches $(2) applied in order, whose
+# output goes to the copy's applied.txt. $(3) names the copy in the message of a patch that does not apply.
+define patched_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(2); do \
+	  patch -p1 --no-backup-if-mismatch -d $(1) < $$patch || { echo "$(3): $$patch does not apply"; exit 1; }; \
+	done > $(1)/applied.txt
+	@cat $(1)/applied.txt
+endef
+
 SIM_COMMAND = $(SIM_TOOL) sim -f $(SIM_DIR)/files.f --top tephra_ebuf_tb --seed $(SIM_SEED) \
   --threads 1 --build-threads $(SIM_THREADS)
 
