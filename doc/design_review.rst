@@ -720,7 +720,7 @@ specification).
      - The plan offered the die for the 1.11 GHz bin as well. With
        ``PORT_BURSTS`` at 0x0000FFFF and a burst counted in cycle c, a read
        in c + 1 returns 0x0000FFFF on the grade's split counters, where the
-       1.11 GHz part's specification gives 0x00010000. No timing run shows
+       specification of releases 1.0 to 1.3 gives 0x00010000. No timing run shows
        this, and the hand-off set carries only the 800 ps constraints.
      - The bin claim is dropped. The derivative is the 1.25 GHz grade only,
        signed off at 800 ps, with the grade's counter figures.
@@ -787,8 +787,9 @@ Repaired write skid).
        bank, and the next line finds 8 held.
      - The bank's oldest entry takes updates while a replay read holds its
        port, and a younger copy of the line wins. The interface
-       specification defines a stream at 21.7 Gb/s burst by burst and covers
-       bursts of at most 16 words. For those streams the plan counts at most
+       specification defines a stream at 21.7 Gb/s by its words in any k
+       consecutive cycles (at most 0.61 k + 6.24 at 1.11 GHz), over the
+       window of the replay. For those streams the plan counts at most
        29 words in the window at either clock, so at most 7 entries held at
        an arrival, and the other bank's lines come before the replayed
        bank's, which closes the corner at 1.11 GHz (release 1.4).

@@ -409,7 +409,7 @@ the APB budget and scan shift are those of release 2.0 (see 1.25 GHz grade).
 Software sees release 2.0's registers, and ``ID`` reads the same value. The
 counters are the grade's split counters. If ``PORT_BURSTS`` holds 0x0000FFFF
 and a burst is counted in core cycle c, a read performed in cycle c + 1
-returns 0x0000FFFF, where the 1.11 GHz part returns 0x00010000, and a read
+returns 0x0000FFFF, where releases 1.0 to 1.3 return 0x00010000, and a read
 from c + 2 on returns 0x00010000 (see Counters in the interface
 specification). The same holds for every counter at a carry out of bit 15.
 

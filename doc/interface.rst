@@ -339,17 +339,21 @@ waiting share its entry, except the bank's oldest entry outside a replay read
 of that bank, and the replay of one bank does not hold the other bank's
 lines.
 
-A port's stream is at 21.7 Gb/s when, for each burst of n words, the next
-burst starts at least n / 0.61 core cycles after the burst's first word and
-at least n / 0.61 - n cycles after its last word (n / 0.54 and
-n / 0.54 - n at 1.25 GHz). For a burst at one word per cycle the two bounds
-are the same. The skid rides out the longest replay of a bank for every
-stream at 21.7 Gb/s whose bursts are at most 16 words long, with ready high,
-whatever the lengths of the bursts up to 16 words and the spacing of their
-words. A longer burst may arrive at one word per cycle, and from 30 words
-such a burst can fill the skid while its bank replays a 512-byte segment, so
-it may drop even with ready high and within 21.7 Gb/s. Bursts of 17 to 29
-words are not covered (plan, Skid depth).
+A port's stream is at 21.7 Gb/s when no k consecutive core cycles carry
+more than 0.61 k + 6.24 of its words (0.54 k + 7.36 at 1.25 GHz). A burst of
+any length whose words come evenly at 0.61 per cycle or fewer (0.54 at
+1.25 GHz) keeps this bound, and so does a burst of up to 16 words at one word
+per cycle. Bursts of up to 16 words at one word per cycle keep it when each
+burst of n words is followed by at least n / 0.61 - n idle cycles
+(n / 0.54 - n at 1.25 GHz). The skid rides out the longest replay of a bank
+for every stream whose words keep the bound over the cycles from the one
+before the replay's first read to the one after its last read, whatever the
+port sent before, with ready high on the lane that reads the replay from its
+first read to its last (plan, Skid depth). Ready may be low before the
+replay, as it is while a segment waits for its replay. A burst of more than
+16 words at one word per cycle is above the bound, and from 30 words such a
+burst can fill the skid while its bank replays a 512-byte segment, so it may
+drop even with ready high.
 The outcome at the lanes depends on what of the burst is already queued.
 
 In releases 1.0 to 1.3, 2.0 and 3.0 every segment's partial last line takes

@@ -536,11 +536,13 @@ Skid depth
 A port at 21.7 Gb/s brings one word every 32 / 21.7 = 1.47 ns, which is 0.61
 words per cycle of ``clk_core`` at 1.11 GHz and 0.54 at 1.25 GHz, and a full
 128-bit line every 6.55 or 7.37 cycles. The interface specification (Drops)
-takes a stream to be at 21.7 Gb/s when, for each burst of n words, the next
-burst starts at least n / 0.61 cycles (n / 0.54 at 1.25 GHz) after the
-burst's first word and at least that less n after its last word. The bound is
-set per burst, so a burst at one word per cycle is always allowed, and a
-burst whose words are spaced out loses none of the gap after it.
+takes a stream to be at 21.7 Gb/s when no k consecutive cycles carry more
+than 0.61 k + 6.24 of its words (0.54 k + 7.36 at 1.25 GHz). The constant is
+what a burst of 16 words at one word per cycle needs (16 - 0.61 x 16), so
+such a burst keeps the bound, and a burst of any length at the port rate
+keeps it too. The rule asks the bound only of the words in the window below,
+whatever the port sent before, since the count takes the lines held at an
+arrival from the words of that window alone.
 
 The longest replay reads 33 bank lines (a 512-byte segment that starts past
 the first word of a line). The bank port is busy for those 33 cycles and for
@@ -552,16 +554,15 @@ the entries held at the start of a cycle in which a line arrives, since a line
 that finds all ``SKID_LINES`` held drops its burst:
 
 - n words of the replayed bank touch at most ceil((n + 3) / 4) bank lines.
-  The most words that a stream at 21.7 Gb/s with bursts of at most 16 words
-  brings in 35 cycles is 27 at 1.11 GHz (bursts of 1, 1, 3, 3, 3 and 16
-  words at one word per cycle, each as early as the bound allows) and 26 at
-  1.25 GHz. It stays at 29 or fewer up to 38 cycles at 1.11 GHz and 40 at
-  1.25 GHz, so three cycles more at either end of the window change nothing.
-  The counts come from an exhaustive search over such streams, bursts at one
-  word per cycle, every start cycle and every length from 1 to 16 words
-  (``model/window_words.py``). A burst whose words are spaced out brings no
-  more words into a window than one at one word per cycle, since the bound
-  after its last word keeps the gap that its length sets. 29 words
+  By the bound, a stream at 21.7 Gb/s brings at most 27 words in 35 cycles
+  at 1.11 GHz (0.61 x 35 + 6.24 = 27.59) and 26 at 1.25 GHz
+  (0.54 x 35 + 7.36 = 26.26). It stays at 29 or fewer up to 38 cycles at
+  1.11 GHz and 40 at 1.25 GHz, so three cycles more at either end of the
+  window change nothing. 27 is reached: bursts of 1, 1, 3, 3, 3 and 16 words
+  at one word per cycle, each followed by the idle cycles that the
+  interface specification gives for such bursts, bring 27 words into
+  35 cycles, the most that an exhaustive search over those streams finds
+  (``model/window_words.py``, which finds 26 at 1.25 GHz). 29 words
   touch at most 8 lines, so a line of the replayed bank that arrives finds
   at most 7 of them held. Short segments that share a line update its entry,
   also the bank's oldest while the replay reads.
@@ -578,30 +579,32 @@ that finds all ``SKID_LINES`` held drops its burst:
 
 That is at most 7 entries held at an arrival, one less than ``SKID_LINES`` =
 8, at both clocks, so the skid rides out the longest replay of a bank for
-every stream at 21.7 Gb/s with bursts of at most 16 words. Longer bursts at
-one word per cycle bring more words into a window, so the count bounds the
-burst length. It closes the corner that review case S1 found at 1.11 GHz for
-these streams: six lines of the replayed bank and two waiting lines of the
-other bank at one arrival cannot meet, because the other bank's lines come
-before the replayed bank's in a window.
+every stream at 21.7 Gb/s over the window, whatever the lengths of its
+bursts, with ready high on the reading lane through the replay. It closes the corner
+that review case S1 found at 1.11 GHz for these streams: six lines of the
+replayed bank and two waiting lines of the other bank at one arrival cannot
+meet, because the other bank's lines come before the replayed bank's in a
+window.
 
-A burst of more than 16 words is not covered. From 30 words at one word per
-cycle a single burst touches 9 lines of its bank within the window, so it can
-find 8 held and drop even with ready high. Bursts of 17 to 29 words are left
-out because the count above does not bound them with room, not because a drop
-was seen. A search of the RTL in the bench (``short_bursts`` with a stream set
-by the run's arguments, at 900.9 ps and 800 ps, run rate-search-1) dropped
-bursts of 30 and 32 words at one word per cycle spaced to the port rate, at
-both clocks, and none of 1 to 29 words. The same search ran 16,000 mixed
-streams of 1- to 4-word bursts ahead of each burst of 1 to 16 words, with
-the replay starting at every cycle of a round of the stream, and lost no
-burst at either clock. The bench's short-burst part at 900.9 ps (release 1.4)
-runs the longer bursts of 6 to 16 words and the densest mixed stream above,
-each at four starts of the replay, in its ``random`` run.
+A burst of more than 16 words at one word per cycle is above the bound. From
+30 words such a burst touches 9 lines of its bank within the window, so it
+can find 8 held and drop even with ready high. A search of the RTL in the
+bench (``short_bursts`` with a stream set by the run's arguments, at
+900.9 ps and 800 ps, run rate-search-1) dropped bursts of 30 and 32 words at
+one word per cycle, each followed by the idle cycles of the rule for bursts
+of up to 16 words, at both clocks, and none of 1 to 29 words. The same search
+ran 16,000 mixed streams of 1- to 4-word bursts ahead of each burst of 1 to
+16 words, with the replay starting at every cycle of a round of the stream,
+and lost no burst at either clock. Neither the search nor the bench's
+short-burst part sends a burst of more than 16 words at the port rate through
+a replay, so the count alone covers such bursts. The bench's short-burst part at
+900.9 ps (release 1.4) runs the bursts of 6 to 16 words and the densest mixed
+stream above, each at four starts of the replay, in its ``random`` run.
 
-The count rests on two facts of the RTL that no proof checks: a bank writes
-nothing for at most 34 cycles in a replay, and a new segment keeps to the
-replayed bank once it has taken it in a window. A line of the replayed bank
+The count rests on facts of the RTL that no proof checks: a bank writes
+nothing for at most 34 cycles in a replay, the lines held at an arrival come
+from the words of the window alone, and a new segment keeps to the replayed
+bank once it has taken it in a window. A line of the replayed bank
 pushed twice around the first cycle of a window, once before the replay
 reads and once in its first read, would take two entries, and the count
 covers that only through the search.
@@ -1770,8 +1773,8 @@ The derivative keeps the following from release 2.0:
 
 The derivative is the 1.25 GHz grade only and is signed off at 800 ps alone.
 It is not offered for the 1.11 GHz bin, because its split counters return
-the previous value in a carry cycle where the 1.11 GHz part returns the new
-one (review case C3 of the derivative). Its flow is the grade's, run in a
+the previous value in a carry cycle where the 1.11 GHz part of releases 1.0
+to 1.3 returns the new one (review case C3 of the derivative). Its flow is the grade's, run in a
 tree of its own, and its outline comes from ``floorplan/compact.toml``, which
 ``flow/floorplan.py`` and the floorplan check read through ``--settings``.
 Without that option every script keeps the constants of releases 1.0 to 2.0,

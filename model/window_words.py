@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Most words that one port's stream at 21.7 Gb/s brings into a window of the replayed bank.
 
-The interface specification (Drops) takes a stream to be at 21.7 Gb/s when, for each burst of n words, the next
-burst starts at least n / 0.61 core cycles after the burst's first word (n / 0.54 at 1.25 GHz) and at least that
-less n after its last word. The search takes every burst at one word per cycle and the next burst at the first
-whole cycle that keeps the port rate, as the bench spaces its streams, and tries every start and every length
-up to the bound. The first burst may start before the window, so that only its tail counts. The plan's Skid
-depth derives the skid depth from these counts.
+The interface specification (Drops) takes a stream to be at 21.7 Gb/s when no k consecutive core cycles carry
+more than 0.61 k + 6.24 of its words (0.54 k + 7.36 at 1.25 GHz). A stream of bursts of at most 16 words at one
+word per cycle, each burst of n words starting at least n / 0.61 cycles after the one before it started
+(n / 0.54 at 1.25 GHz), keeps that bound. The search takes such streams, with the next burst at the first whole
+cycle that keeps the port rate, as the bench spaces its streams, and tries every start and every length up to
+the longest. The first burst may start before the window, so that only its tail counts. The plan's Skid depth
+takes its counts from the bound and shows with this search that a stream reaches them.
 """
 import argparse
 import functools

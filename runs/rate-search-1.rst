@@ -88,10 +88,13 @@ lines, so a line that arrives finds at most 7 of the window's lines held.
 Decision
 --------
 
-The interface specification (Drops) covers streams whose bursts are at most
-16 words, with the stream's rate defined burst by burst, and says that a
-burst of 30 words or more at one word per cycle can drop. The plan's Skid
-depth gives the count. Release 1.4's bench runs the streams of 6 to 16 words
+After this run the interface specification (Drops) covered streams whose
+bursts are at most 16 words, with the stream's rate defined burst by burst.
+It now defines the rate by the words in any k consecutive cycles of the
+replay's window (at most 0.61 k + 6.24 at 1.11 GHz), which every stream of
+this search with bursts of at most 16 words keeps, and says that a burst of
+30 words or more at one word per cycle can drop. The plan's Skid depth gives
+the count. Release 1.4's bench runs the streams of 6 to 16 words
 and the densest mixed stream at four rises each.
 
 The search's tool was tried on a bad input and a good one, with every

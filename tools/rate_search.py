@@ -15,7 +15,8 @@ burst ahead of R and the replay lane. Three lists run at 900.9 ps and at 800 ps:
 A run passes when the bench passes. A run whose ready rises after the stream has ended fails the bench's check
 that the replay starts while the stream runs, and is counted as not judged. Any other failed run, a run that
 prints no verdict, or a lost burst in a stream whose bursts are at most 16 words fails the search. Lost bursts of
-longer bursts are printed: the interface specification covers bursts of at most 16 words.
+longer bursts are printed: a burst of more than 16 words at one word per cycle is above the bound of the
+interface specification (Drops).
 """
 import argparse
 import collections
