@@ -30,15 +30,41 @@ and the record row of the sign-off command came after it):
   short-bursts-unrepaired``, which fails on release 1.3's and release 2.0's
   RTL as it must.
 
-Not run for this release: ``make signoff`` as a whole on a clean clone, the
-release bars (``--release``), DRC draws beyond the default, and mutant seeds
+On a clean clone of commit ebe8e78, with an empty build folder, an empty
+HOME and the locked limits beside it (run clean-signoff-2; the later commits
+change documents, records and two docstrings only):
+
+- ``make signoff``: releases 1.0 to 1.2 passed; the disk filled in release
+  1.3's stage and the run failed from there on. Release 1.3's, the grade's
+  and the derivative's stages were not run again,
+- release 1.4's stage, ``make signoff-rev``, again in the same clone: the
+  hand-off set, picture, path record, every own check and the four-state
+  check passed; the sign-off command, run again by itself after an empty
+  ``design.json`` written on the full disk was made again, gave
+  ``SIGNOFF PASS tephra_ebuf-1g11: 29 passed``, with the figures below,
+- the release bars, ``signoff run signoff/tephra_ebuf_rev.toml --release``
+  in the same clone: ``SIGNOFF PASS tephra_ebuf-1g11: 29 passed``, nothing
+  open, the same figures, in 32 minutes,
+- ``make check-release-defs`` in the same clone: 7 of 7 final DEFs equal
+  their records, this release's 54a328b9 among them.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
+ad8631e in 34.4 minutes, with ``rev-same-rtl``, the revision's flow, bench,
+spare check, ``--early`` and function groups, and ``check_release_defs:
+PASS (7 of 7 equal)``. That commit's code, configurations and recipes equal
+ebe8e78's and the landing commit's.
+
+Not run for this release: DRC draws beyond the default, and mutant seeds
 other than the default.
 
 Figures
 -------
 
 Run rev-signoff-2 gave ``SIGNOFF PASS tephra_ebuf-1g11: 28 passed``. The
-own checks come from run rev-signoff-1 on the same layout.
+own checks come from run rev-signoff-1 on the same layout. The clean clone
+(run clean-signoff-2) gave the same figures, own checks and hand-off
+checksums (the GDS and SPEF files aside, which carry a date), with ``lock``
+passed as a 29th group.
 
 - setup +74.1 ps at SS, limited by a skid head into a bank's write (record
   rev-paths); hold +5.4 ps at FF, +12.7 ps at SS, +10.8 ps at TT

@@ -79,3 +79,7 @@ rev-flow-1,flow through the final repair (release 1.4 at 900.9 ps),69.57,0.0,9.6
 rate-search-1,short-burst search at 900.9 and 800 ps (release 2.1's RTL),,,,,,,,"36,400 streams at each clock; no lost burst with bursts of at most 29 words; 30- and 32-word bursts at one word per cycle within the port rate drop at both clocks; model/window_words.py: at most 27 words in 35 cycles at 1.11 GHz and 26 at 1.25 GHz with bursts of at most 16 words; the tool fails on release 1.3's RTL"
 rev-signoff-1,make signoff-rev (release 1.4),74.1,0.0,5.4,0,0,,92071,"own checks, read-back and four-state check pass; sign-off FAIL: shared_lines stopped by the 150,000-cycle watchdog after the new streams, and no record row"
 rev-signoff-2,signoff run signoff/tephra_ebuf_rev.toml --record (release 1.4),74.1,0.0,5.4,0,0,,92071,"SIGNOFF PASS tephra_ebuf-1g11, 28 groups; IR 0.95%; 87.5 mW; 284.16 Gb/s; lines 98.6%, branches 97.8%; mutants 93.3% (24 and 29 survive) and 100%; final DEF 54a328b9; 32 min"
+clean-signoff-2,make signoff on a clean clone (ebe8e78),,,,,,,,"empty build folder and HOME, limits beside the clone; releases 1.0 to 1.2 SIGNOFF PASS (29 and 30 groups, lock passed) with own checks and xcheck, 170 minutes; the disk filled in release 1.3's stage (older 49 GB clone and a CI clone beside it) and make signoff failed from there, exit 2 after 11,776 s; release 1.3's, the grade's and the derivative's stages not run again; check-release-defs 7 of 7 in the clone"
+clean-signoff-2-rev,make signoff-rev on the same clone (release 1.4),74.1,0.0,5.4,0,0,,92071,"hand-off read-back +79.56 / +9.84 ps, LEF pins 851 of 851; own checks and xcheck pass; sign-off command failed on an empty build/rev/design.json left by the full disk; file made again by make rev-src, then signoff run: SIGNOFF PASS tephra_ebuf-1g11, 29 groups with lock, figures equal rev-signoff-2's"
+release-ci-1.4,CI on a clean clone (ad8631e),,,,,,,,".ci/run with an empty HOME: exit 0 in 2066 s (34.4 min); rev-same-rtl 17 files; the revision's flow, bench, spares, --early and function groups pass; check_release_defs 7 of 7; short-bursts-unrepaired fails on 1.3 and 2.0 as it must. A first run on the same commit failed when the disk filled"
+release-1.4-bars,release bars (release 1.4) on the clone of clean-signoff-2 (ebe8e78),74.1,0.0,5.4,0,0,,92071,"signoff run signoff/tephra_ebuf_rev.toml --release: SIGNOFF PASS tephra_ebuf-1g11, 29 groups with lock, nothing open; IR 0.95%; 87.5 mW; mutants 93.3% and 100%; 32 min"
