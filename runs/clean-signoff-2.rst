@@ -1,5 +1,5 @@
 Clean signoff 2: make signoff from a clean checkout with release 1.4's stage
-===========================================================================
+============================================================================
 
 ``make signoff`` was run on a clean clone of commit ebe8e78 with an empty
 build folder, an empty HOME and the locked limits beside the clone, on a
