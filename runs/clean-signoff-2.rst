@@ -33,8 +33,9 @@ What ran and what did not
   ``make signoff`` then failed in every later step for the same cause and
   ended with exit 2 after 11,776 seconds. The stage was not run again.
 - The grade's and the derivative's stages (``signoff-grade``,
-  ``signoff-compact``) did not run in this clone. Their final DEFs, built
-  here, equal their records (below).
+  ``signoff-compact``) ran only within that failed rest, on the full disk,
+  and were not run again. Their final DEFs, built here, equal their records
+  (below).
 - Release 1.4's stage (``make signoff-rev``) ran again by its own target in
   the same clone once the older clone was deleted (below), and then the
   release bars of release 1.4 (record release-1.4).

@@ -52,7 +52,9 @@ CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
 ad8631e in 34.4 minutes, with ``rev-same-rtl``, the revision's flow, bench,
 spare check, ``--early`` and function groups, and ``check_release_defs:
 PASS (7 of 7 equal)``. That commit's code, configurations and recipes equal
-ebe8e78's and the landing commit's.
+ebe8e78's. CI passed again on a clean clone of commit 61bcd46, which holds
+this record, in 31.3 minutes, with ``check_release_defs: PASS (7 of 7
+equal)``.
 
 Not run for this release: DRC draws beyond the default, and mutant seeds
 other than the default.

@@ -81,5 +81,5 @@ rev-signoff-1,make signoff-rev (release 1.4),74.1,0.0,5.4,0,0,,92071,"own checks
 rev-signoff-2,signoff run signoff/tephra_ebuf_rev.toml --record (release 1.4),74.1,0.0,5.4,0,0,,92071,"SIGNOFF PASS tephra_ebuf-1g11, 28 groups; IR 0.95%; 87.5 mW; 284.16 Gb/s; lines 98.6%, branches 97.8%; mutants 93.3% (24 and 29 survive) and 100%; final DEF 54a328b9; 32 min"
 clean-signoff-2,make signoff on a clean clone (ebe8e78),,,,,,,,"empty build folder and HOME, limits beside the clone; releases 1.0 to 1.2 SIGNOFF PASS (29 and 30 groups, lock passed) with own checks and xcheck, 170 minutes; the disk filled in release 1.3's stage (older 49 GB clone and a CI clone beside it) and make signoff failed from there, exit 2 after 11,776 s; release 1.3's, the grade's and the derivative's stages not run again; check-release-defs 7 of 7 in the clone"
 clean-signoff-2-rev,make signoff-rev on the same clone (release 1.4),74.1,0.0,5.4,0,0,,92071,"hand-off read-back +79.56 / +9.84 ps, LEF pins 851 of 851; own checks and xcheck pass; sign-off command failed on an empty build/rev/design.json left by the full disk; file made again by make rev-src, then signoff run: SIGNOFF PASS tephra_ebuf-1g11, 29 groups with lock, figures equal rev-signoff-2's"
-release-ci-1.4,CI on a clean clone (ad8631e),,,,,,,,".ci/run with an empty HOME: exit 0 in 2066 s (34.4 min); rev-same-rtl 17 files; the revision's flow, bench, spares, --early and function groups pass; check_release_defs 7 of 7; short-bursts-unrepaired fails on 1.3 and 2.0 as it must. A first run on the same commit failed when the disk filled"
+release-ci-1.4,CI on a clean clone (ad8631e),,,,,,,,".ci/run with an empty HOME: exit 0 in 2066 s (34.4 min); rev-same-rtl 17 files; the revision's flow, bench, spares, --early and function groups pass; check_release_defs 7 of 7; short-bursts-unrepaired fails on 1.3 and 2.0 as it must. A first run on the same commit failed when the disk filled; on 61bcd46, which holds these records, exit 0 in 1876 s (31.3 min) with check_release_defs 7 of 7"
 release-1.4-bars,release bars (release 1.4) on the clone of clean-signoff-2 (ebe8e78),74.1,0.0,5.4,0,0,,92071,"signoff run signoff/tephra_ebuf_rev.toml --release: SIGNOFF PASS tephra_ebuf-1g11, 29 groups with lock, nothing open; IR 0.95%; 87.5 mW; mutants 93.3% and 100%; 32 min"
