@@ -211,6 +211,9 @@ HANDOFF_WORK = $(HANDOFF).work
 HANDOFF_TIMER := openroad
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+# The six constraint sessions run side by side, two threads each: they spend their time reading the layout and
+# its parasitics, which more threads hardly shorten.
+HANDOFF_SESSION_THREADS := 2
 HANDOFF_INPUTS := flow/handoff_sdc.tcl flow/resolve_sdc.py flow/handoff.tcl flow/pin_files.py flow/check_pins.py \
   flow/kit_manifest.py flow/check_no_slvt.py flow/handoff_readback.tcl flow/compare_handoff.py \
   constraints/func.sdc constraints/shift.sdc floorplan/pin_order.csv $(BUILD)/timing_views/views.tcl $(BUILD)/kit/kit.json
@@ -231,16 +234,26 @@ $(HANDOFF)/files.sha256: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF
 	cp $(CHECK_DEF) $(HANDOFF)/tephra_ebuf.def
 	cp $(CHECK_GDS) $(HANDOFF)/tephra_ebuf.gds
 	cp $(CHECK_NETLIST) $(HANDOFF)/tephra_ebuf.v
+	pids=; for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    FLOW_THREADS=$(HANDOFF_SESSION_THREADS) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	      HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DEF=$(HANDOFF)/tephra_ebuf.def HANDOFF_SPEF=$(CHECK_SPEF) \
+	      $(HANDOFF_TIMER) -no_init -threads $(HANDOFF_SESSION_THREADS) -exit flow/handoff_sdc.tcl \
+	      > $(HANDOFF_WORK)/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; set -- $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(mode)_$(corner))); \
+	for pid in $$pids; do \
+	  wait $$pid || { tail -20 $(HANDOFF_WORK)/$$1.log; echo "handoff: the $$1 session failed"; status=1; }; shift; \
+	done; \
+	test $$status = 0
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
-	    FLOW_THREADS=$(FLOW_THREADS) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_WORK=$(HANDOFF_WORK) \
-	      HANDOFF_DEF=$(HANDOFF)/tephra_ebuf.def HANDOFF_SPEF=$(CHECK_SPEF) \
-	      $(HANDOFF_TIMER) -no_init -threads $(FLOW_THREADS) -exit flow/handoff_sdc.tcl \
-	      > $(HANDOFF_WORK)/$${mode}_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$${mode}_$$corner.log; exit 1; }; \
 	    grep -h "^handoff_sdc:" $(HANDOFF_WORK)/$${mode}_$$corner.log; \
 	    $(PYTHON) flow/resolve_sdc.py --written $(HANDOFF_WORK)/$${mode}_$$corner.written.sdc \
 	      --arrivals $(HANDOFF_WORK)/$${mode}_$$corner.arrivals.tsv --source constraints/$$mode.sdc --corner $$corner \
-	      --out $(HANDOFF)/tephra_ebuf_$${mode}_$$corner.sdc; \
+	      --out $(HANDOFF)/tephra_ebuf_$${mode}_$$corner.sdc || exit 1; \
 	  done; \
 	  cp $(CHECK_SPEF) $(HANDOFF)/tephra_ebuf_$$corner.spef; \
 	done

@@ -53,7 +53,8 @@ rev-bench: $(REV_SRC)/applied.txt
 
 # SIGN-OFF
 # Own checks in the revision's tree and its sign-off from here. Its hand-off set carries its spare map and is
-# held to release 1.0's pins and outline, as the grade's is.
+# held to release 1.0's pins and outline, as the grade's is. Its sign-off applies the release bars of release
+# 1.4, so that one run of the command judges the layout and leaves nothing open.
 REV_OWN_CHECKS = $(OWN_CHECKS) check-grade-spares
 REV_HANDOFF_MAKE = $(REV_MAKE) HANDOFF_SPARE_MAP=build/final/spare_map.tsv HANDOFF_COMPARE=$(abspath $(BUILD))/handoff
 
@@ -72,7 +73,7 @@ signoff-rev: rev-src rev-tree rev-own-checks $(BUILD)/handoff/files.sha256
 	  $(REV_MAKE) $$check || { echo "own check $$check FAILED on the revision's layout"; status=1; }; \
 	done; \
 	$(REV_MAKE) xcheck SIM_PERIOD_NS=$(REV_PERIOD_NS) || { echo "own check xcheck FAILED on the revision's RTL"; status=1; }; \
-	signoff run $(REV_CONFIG) || status=1; \
+	signoff run $(REV_CONFIG) --release || status=1; \
 	exit $$status
 
 # CI
