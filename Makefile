@@ -241,8 +241,9 @@ ci-xcheck: eco-src eco3-src
 
 # PATH REPORT
 # The limiting paths of the layout under check (CHECK_STAGE), timed in openroad on its extraction like the
-# clock check, one corner and mode a session. It reads the layout and the views as they stand and writes only
-# its folder and its record. With -o on the DEF and the views, make leaves the stages behind them alone.
+# clock check, one corner and mode a session, the sessions side by side on one thread each. It reads the layout
+# and the views as they stand and writes only its folder and its record. With -o on the DEF and the views, make
+# leaves the stages behind them alone.
 .PHONY: path-report
 PATH_TIMER := openroad
 PATHS := $(CHECK_OUT)/paths
@@ -256,12 +257,18 @@ PATH_SESSIONS := SS:func:max FF:func:min FF:shift:min
 path-report: $(CHECK_DEF) $(CHECK_SPEF) $(BUILD)/timing_views/views.tcl
 	$(if $(PATH_RECORD),,$(error no path record is kept for the $(CHECK_STAGE) stage))
 	rm -rf $(PATHS) && mkdir -p $(PATHS)
-	for session in $(PATH_SESSIONS); do \
+	pids=; for session in $(PATH_SESSIONS); do \
 	  IFS=: read corner mode check <<< "$$session"; \
 	  out=$(PATHS)/$${corner}_$$mode; mkdir -p $$out; \
 	  PATH_VIEWS=$(BUILD)/timing_views/views.tcl PATH_CORNER=$$corner PATH_DEF=$< PATH_SPEF=$(CHECK_SPEF) \
 	    PATH_SDC=constraints/$$mode.sdc PATH_OUT=$$out PATH_CHECK=$$check \
-	    $(PATH_TIMER) -no_init -threads 1 -exit flow/path_report.tcl > $$out/log.txt 2>&1 \
-	    || { tail -20 $$out/log.txt; echo "path-report: the $$corner $$mode session failed"; exit 1; }; \
-	done
+	    $(PATH_TIMER) -no_init -threads 1 -exit flow/path_report.tcl > $$out/log.txt 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; set -- $(PATH_SESSIONS); for pid in $$pids; do \
+	  IFS=: read corner mode check <<< "$$1"; shift; \
+	  wait $$pid || { tail -20 $(PATHS)/$${corner}_$$mode/log.txt; \
+	    echo "path-report: the $$corner $$mode session failed"; status=1; }; \
+	done; \
+	exit $$status
 	$(PYTHON) flow/path_report.py $(PATHS) --out $(PATH_RECORD)
