@@ -48,6 +48,23 @@ change documents, records and two docstrings only):
 - ``make check-release-defs`` in the same clone: 7 of 7 final DEFs equal
   their records, this release's 54a328b9 among them.
 
+On a clean clone of commit 6355c1c, with an empty build folder, an empty
+HOME, the locked limits beside it and the disk to itself (run
+clean-signoff-3):
+
+- ``make signoff``: releases 1.0 to 1.3 passed, each in 54 to 59 minutes;
+  the run was stopped in the grade's stage, since the whole run and the
+  release bars after it would have outlasted the working window. The
+  grade's, the derivative's and this release's stages did not run within it,
+- after the hand-off set's and the path record's sessions were put side by
+  side and this release's sign-off given its release bars (commits 144e6bf
+  and 722af82), ``make signoff-rev`` in the same clone at 722af82: the
+  hand-off set (equal to the record but the dated GDS and SPEF), picture,
+  path record (unchanged), every own check and the four-state check passed,
+  and ``signoff run signoff/tephra_ebuf_rev.toml --release`` gave
+  ``SIGNOFF PASS tephra_ebuf-1g11: 29 passed``, nothing open, with the
+  figures below, in 42 minutes for the stage.
+
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
 ad8631e in 34.4 minutes, with ``rev-same-rtl``, the revision's flow, bench,
 spare check, ``--early`` and function groups, and ``check_release_defs:
@@ -56,17 +73,17 @@ ebe8e78's. CI passed again on a clean clone of commit 61bcd46, which holds
 this record, in 31.3 minutes, with ``check_release_defs: PASS (7 of 7
 equal)``.
 
-Not run for this release: DRC draws beyond the default, and mutant seeds
-other than the default.
+Not run for this release: ``make signoff`` as a whole on a clean clone to its
+end, DRC draws beyond the default, and mutant seeds other than the default.
 
 Figures
 -------
 
 Run rev-signoff-2 gave ``SIGNOFF PASS tephra_ebuf-1g11: 28 passed``. The
-own checks come from run rev-signoff-1 on the same layout. The clean clone
-(run clean-signoff-2) gave the same figures, own checks and hand-off
-checksums (the GDS and SPEF files aside, which carry a date), with ``lock``
-passed as a 29th group.
+own checks come from run rev-signoff-1 on the same layout. The clean clones
+(runs clean-signoff-2 and clean-signoff-3) gave the same figures, own
+checks and hand-off checksums (the GDS and SPEF files aside, which carry a
+date), with ``lock`` passed as a 29th group.
 
 - setup +74.1 ps at SS, limited by a skid head into a bank's write (record
   rev-paths); hold +5.4 ps at FF, +12.7 ps at SS, +10.8 ps at TT
