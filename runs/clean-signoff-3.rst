@@ -11,8 +11,8 @@ seconds.
 
 The run was stopped in the grade's stage, after release 1.3's, because the
 whole run and the release bars of release 1.4 after it would have taken
-longer than the working window that the runs and their records have
-(Time, below). Release 1.4 is therefore still not signed off by one whole
+longer than the time available for the run and its records (Time,
+below). Release 1.4 is therefore still not signed off by one whole
 ``make signoff`` on a clean clone.
 
 What ran and what did not

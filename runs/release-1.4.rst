@@ -54,7 +54,7 @@ clean-signoff-3):
 
 - ``make signoff``: releases 1.0 to 1.3 passed, each in 54 to 59 minutes;
   the run was stopped in the grade's stage, since the whole run and the
-  release bars after it would have outlasted the working window. The
+  release bars after it would have outlasted the time available for them. The
   grade's, the derivative's and this release's stages did not run within it,
 - after the hand-off set's and the path record's sessions were put side by
   side and this release's sign-off given its release bars (commits 144e6bf
