@@ -71,7 +71,11 @@ spare check, ``--early`` and function groups, and ``check_release_defs:
 PASS (7 of 7 equal)``. That commit's code, configurations and recipes equal
 ebe8e78's. CI passed again on a clean clone of commit 61bcd46, which holds
 this record, in 31.3 minutes, with ``check_release_defs: PASS (7 of 7
-equal)``.
+equal)``, and on a clean clone of commit 722af82, with the sessions side by
+side and the release bars in this release's stage, in 29.5 minutes, with
+``rev-same-rtl``, ``check_release_defs: PASS (7 of 7 equal)`` and the
+short-burst run failing on releases 1.3 and 2.0 as it must; the later
+commits change records and documents only.
 
 Not run for this release: ``make signoff`` as a whole on a clean clone to its
 end, DRC draws beyond the default, and mutant seeds other than the default.
