@@ -265,10 +265,6 @@ path-report: $(CHECK_DEF) $(CHECK_SPEF) $(BUILD)/timing_views/views.tcl
 	    $(PATH_TIMER) -no_init -threads 1 -exit flow/path_report.tcl > $$out/log.txt 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
-	status=0; set -- $(PATH_SESSIONS); for pid in $$pids; do \
-	  IFS=: read corner mode check <<< "$$1"; shift; \
-	  wait $$pid || { tail -20 $(PATHS)/$${corner}_$$mode/log.txt; \
-	    echo "path-report: the $$corner $$mode session failed"; status=1; }; \
-	done; \
-	exit $$status
+	$(call wait_sessions,$(foreach session,$(PATH_SESSIONS),$(word 1,$(subst :, ,$(session)))_$(word 2,$(subst :, ,$(session)))),\
+	  $(PATHS)/%/log.txt,path-report)
 	$(PYTHON) flow/path_report.py $(PATHS) --out $(PATH_RECORD)
