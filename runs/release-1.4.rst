@@ -74,8 +74,10 @@ this record, in 31.3 minutes, with ``check_release_defs: PASS (7 of 7
 equal)``, and on a clean clone of commit 722af82, with the sessions side by
 side and the release bars in this release's stage, in 29.5 minutes, with
 ``rev-same-rtl``, ``check_release_defs: PASS (7 of 7 equal)`` and the
-short-burst run failing on releases 1.3 and 2.0 as it must; the later
-commits change records and documents only.
+short-burst run failing on releases 1.3 and 2.0 as it must, and on a clean
+clone of commit a0fcf1f, where the hand-off set and the path record wait for
+their sessions with one shared function, in 29.9 minutes with the same
+lines.
 
 Not run for this release: ``make signoff`` as a whole on a clean clone to its
 end, DRC draws beyond the default, and mutant seeds other than the default.

@@ -85,4 +85,5 @@ release-ci-1.4,CI on a clean clone (ad8631e),,,,,,,,".ci/run with an empty HOME:
 release-1.4-bars,release bars (release 1.4) on the clone of clean-signoff-2 (ebe8e78),74.1,0.0,5.4,0,0,,92071,"signoff run signoff/tephra_ebuf_rev.toml --release: SIGNOFF PASS tephra_ebuf-1g11, 29 groups with lock, nothing open; IR 0.95%; 87.5 mW; mutants 93.3% and 100%; 32 min"
 clean-signoff-3,make signoff on a clean clone (6355c1c),,,,,,,,"empty build folder and HOME, limits beside the clone, disk to itself; releases 1.0 to 1.3 SIGNOFF PASS (29, 30, 30, 30 groups, lock passed) with every own check and xcheck, 54.0, 53.6, 53.6 and 59.2 minutes; stopped in the grade's stage because the whole run and release 1.4's bars would have outlasted the time available for it; the grade's, the derivative's and release 1.4's stages and check-release-defs not run within it"
 clean-signoff-3-rev,make signoff-rev on the same clone at 722af82 (release 1.4),74.1,0.0,5.4,0,0,,92071,"hand-off sessions and path sessions side by side: set in about 4.5 min, path record in 3 min, files equal the sequential set's but GDS and SPEF (dated), rev-paths.rst unchanged; own checks and xcheck pass; signoff run --release: SIGNOFF PASS tephra_ebuf-1g11, 29 groups with lock, nothing open, figures equal rev-signoff-2's; 2504 s"
-release-ci-1.4-722af82,CI on a clean clone (722af82),,,,,,,,".ci/run with an empty HOME: exit 0 in 1769 s (29.5 min); rev-same-rtl 17 files; check_release_defs 7 of 7; short-bursts-unrepaired fails on 1.3 and 2.0 as it must. The later commits change records and documents only"
+release-ci-1.4-722af82,CI on a clean clone (722af82),,,,,,,,".ci/run with an empty HOME: exit 0 in 1769 s (29.5 min); rev-same-rtl 17 files; check_release_defs 7 of 7; short-bursts-unrepaired fails on 1.3 and 2.0 as it must"
+release-ci-1.4-a0fcf1f,CI on a clean clone (a0fcf1f),,,,,,,,".ci/run with an empty HOME: exit 0 in 1795 s (29.9 min); rev-same-rtl 17 files; check_release_defs 7 of 7; short-bursts-unrepaired fails on 1.3 and 2.0 as it must"
